@@ -1,0 +1,171 @@
+# =============================================================================
+# test_model.py : self-tests of the reference model
+# =============================================================================
+"""Run with `python3 -m pytest -q model` or `python3 model/test_model.py`."""
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import engine
+import frontend
+import slice_model
+import waveform
+
+
+# -----------------------------------------------------------------------------
+# Front end
+# -----------------------------------------------------------------------------
+def test_halfband_dc_gain():
+    assert sum(frontend.HALFBAND) == 512
+    level = np.tile([[12345, -23456]], (64, 1))
+    assert (frontend.halfband(level)[8:] == [12345, -23456]).all()
+
+
+def test_frontend_array_matches_scalar():
+    rng = np.random.default_rng(7)
+    samples = rng.integers(-32768, 32768, (801, 2))
+    for increment in (0, 1, 0x123456, 0x800000, 0xFFFFFF):
+        fast = frontend.frontend(samples, increment)
+        slow = frontend.frontend_reference([tuple(s) for s in samples], increment)
+        assert (fast == np.array(slow)).all()
+
+
+def test_mixer_saturates():
+    y = frontend.mix([(-32768, -32768)] * 2, 0x200000)
+    assert y[1].tolist() == [-32768, 0]
+    assert frontend.mix([(32767, 32767)], 0)[0].tolist() == [32766, 32766]
+
+
+def test_nco_table_quadrants():
+    c, s = frontend.cos_sin(np.arange(256))
+    angle = 2 * np.pi * np.arange(256) / 256
+    assert np.abs(c - 32767 * np.cos(angle)).max() <= 1
+    assert np.abs(s - 32767 * np.sin(angle)).max() <= 1
+
+
+# -----------------------------------------------------------------------------
+# Engine and normalizer
+# -----------------------------------------------------------------------------
+def test_perfect_match_saturates():
+    d = np.zeros((1200, 2), dtype=np.int64)
+    d[300:812, 0] = 16384 * engine.REF_A[1]
+    d[300:812, 1] = 16384 * engine.REF_B[1]
+    assert engine.normalize(*engine.correlate(d, 300))[1] == 65535
+
+
+def test_noise_gives_low_metric():
+    rng = np.random.default_rng(3)
+    d = np.round(rng.normal(0, 3000, (3000, 2))).astype(np.int64)
+    metrics = engine.metrics_of(d, np.arange(2400))
+    assert metrics.max() < 2000
+    assert 60 < metrics.mean() < 250
+
+
+def test_zero_power_gives_zero_metric():
+    d = np.full((600, 2), 100, dtype=np.int64)
+    re, im, power = engine.correlate(d, 10)
+    assert power == 0 and engine.normalize(re, im, power) == [0, 0, 0]
+
+
+def test_engine_walk_matches_array():
+    rng = np.random.default_rng(5)
+    d = rng.integers(-32768, 32768, (1100, 2))
+    for t in (0, 1, 2, 77, 500, 587):
+        assert engine.correlate(d, t) == tuple(engine.correlate_reference(d, t))
+
+
+# -----------------------------------------------------------------------------
+# Slice model
+# -----------------------------------------------------------------------------
+def slice_case(engines=8, mask=0xFF):
+    increment = 0x02468A
+    samples = waveform.compose(4600, [(0, 300, 8000), (2, 801, 6000)], 1500, increment)
+    marks = [
+        slice_model.make_mark("start", 0, 5, mask, 200),
+        slice_model.make_mark("start", 1, 9, 0xFF, 200),
+        slice_model.make_mark("end", 0, 5, 0, 1203),
+        slice_model.make_mark("start", 0, 6, mask, 1203),
+        slice_model.make_mark("end", 0, 6, 0, 3400),
+    ]
+    config = {"increment": increment, "raster": 0, "enable": 1, "pre_threshold": 800}
+    return slice_model.run(samples, marks, config, engines)
+
+
+def test_slice_windows_and_peaks():
+    first, second = slice_case()
+    assert (first["id"], first["k0"], first["k1"], first["searched"]) == (5, 100, 601, 502)
+    assert (second["id"], second["k0"], second["k1"]) == (6, 602, 1699)
+    assert first["peaks"][0][:2] == (200, 0)
+    assert second["peaks"][0][:2] == (801 - 602, 2)
+    assert first["grants"] == 251 * 256 + 251 * 257
+    assert len(first["peaks"]) == 16
+    keys = [(-metric, offset, reference) for offset, reference, metric in first["peaks"]]
+    assert keys == sorted(keys)
+
+
+def test_slice_phase_mask():
+    first, _ = slice_case(engines=6, mask=0x3F)
+    assert first["searched"] == 62 * 6 + 6
+    assert all(offset % 8 < 6 for offset, _, _ in first["peaks"])
+
+
+def test_slice_open_window_not_reported():
+    samples = waveform.compose(1500, noise=1000)
+    marks = [slice_model.make_mark("start", 0, 1, 0xFF, 0), slice_model.make_mark("end", 0, 1, 0, 600)]
+    config = {"raster": 0, "enable": 1}
+    assert slice_model.run(samples, marks, config) == []
+    longer = np.concatenate([samples, np.zeros((124, 2), dtype=np.int64)])
+    assert slice_model.last_sample_needed({"k1": 299}) == len(longer)
+    assert len(slice_model.run(longer, marks, config)) == 1
+    assert slice_model.run(longer[:-1], marks, config) == []
+
+
+def test_slice_disabled_ignores_marks():
+    samples = waveform.compose(1800, noise=1000)
+    marks = [slice_model.make_mark("start", 0, 1, 0xFF, 0), slice_model.make_mark("end", 0, 1, 0, 64)]
+    assert slice_model.run(samples, marks, {"raster": 0, "enable": 0}) == []
+    assert slice_model.run(samples, marks, {"raster": 1, "enable": 1}) == []
+    assert len(slice_model.run(samples, marks, {"raster": 0, "enable": 1})) == 1
+
+
+def test_record_beats():
+    first, _ = slice_case()
+    beats = slice_model.window_beats(first)
+    assert len(beats) == 3 * len(first["peaks"]) + 7
+    assert beats[0][0] == (1 << 14) | (5 << 10) and beats[1][0] == 200
+    assert [last for _, last in beats[:3]] == [False, False, True]
+    summary = [value for value, _ in beats[-7:]]
+    assert summary[:2] == [(2 << 14) | (5 << 10), 502] and summary[2:] == [None] * 5
+    exact = slice_model.window_beats(first, exact_grants=True)[-7:]
+    assert (exact[3][0] << 16) | exact[4][0] == first["grants"]
+
+
+def test_stream_beats_marks_ahead_of_pair():
+    mark = slice_model.make_mark("start", 1, 3, 0x0F, 1)
+    beats = slice_model.stream_beats([(1, -1), (2, -2)], [mark])
+    assert beats == [(0, 1), (0, 0xFFFF), (1, 0x8000 | (3 << 10) | 0x0F), (0, 2), (0, 0xFFFE)]
+    assert slice_model.decode_mark(beats[2][1], 1) == mark
+
+
+# -----------------------------------------------------------------------------
+# Runner
+# -----------------------------------------------------------------------------
+def main():
+    tests = [(name, item) for name, item in sorted(globals().items()) if name.startswith("test_")]
+    failed = 0
+    for name, test in tests:
+        try:
+            test()
+            print("PASS %s" % name)
+        except Exception as error:
+            failed += 1
+            print("FAIL %s: %r" % (name, error))
+    print("%d tests, %d failed" % (len(tests), failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
