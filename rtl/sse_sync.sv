@@ -1,0 +1,20 @@
+// =============================================================================
+// sse_sync.sv : two-flop synchronizer for level signals
+// =============================================================================
+
+module sse_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] meta;
+
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q    <= meta;
+  end
+
+endmodule
