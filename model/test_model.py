@@ -11,6 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import engine
 import frontend
+import loop
 import slice_model
 import waveform
 
@@ -148,6 +149,95 @@ def test_stream_beats_marks_ahead_of_pair():
     beats = slice_model.stream_beats([(1, -1), (2, -2)], [mark])
     assert beats == [(0, 1), (0, 0xFFFF), (1, 0x8000 | (3 << 10) | 0x0F), (0, 2), (0, 0xFFFE)]
     assert slice_model.decode_mark(beats[2][1], 1) == mark
+
+
+# -----------------------------------------------------------------------------
+# Loop block
+# -----------------------------------------------------------------------------
+def run_loop(steps, revision="A"):
+    block = loop.LoopBlock(8, revision)
+    return block, [block.step(dispatch, write) for dispatch, write in steps]
+
+
+def test_loop_rotating_priority():
+    steps = [((1, 8, 0), None), ((2, 8, 0), 16), (None, None), (None, None)]
+    _, results = run_loop(steps)
+    assert loop.trace_line(results[1]["banks"]) == "WR -- -- -- -- -- -- --"
+    assert loop.trace_line(results[2]["banks"]) == "E1.0 -- -- -- -- -- -- --"
+    assert loop.trace_line(results[3]["banks"]) == "E2.0 E1.1 -- -- -- -- -- --"
+
+
+def test_loop_revision_b_promotes_refused_engine():
+    steps = [((5, 8, 0), None), ((3, 8, 0), 16), (None, 24), (None, None)]
+    block, results = run_loop(steps, "A")
+    assert results[3]["banks"][0].engine == 3
+    block, results = run_loop(steps, "B")
+    assert results[3]["banks"][0].engine == 5 and block.pointer[0] == 6 and block.promoted == 1
+
+
+def test_loop_overrun_aborts():
+    steps = [((4, 0, 1), None), (None, 2048), (None, None)]
+    block, results = run_loop(steps)
+    assert results[1]["aborts"] == [4] and results[1]["banks"][0].write
+    assert not block.busy[4] and not any(results[2]["requests"])
+
+
+def test_loop_last_word_and_wrap():
+    first = (1 << 20) - 100
+    steps = [((0, first, 1), None)] + [(None, None)] * 258
+    block, results = run_loop(steps)
+    reads = [r["banks"][(first + n) % 8] for n, r in enumerate(results[1:258])]
+    assert [access.index for access in reads] == list(range(257))
+    assert reads[0].first and reads[-1].last and not reads[-2].last
+    assert reads[-1].word == (first + 256) & loop.COUNT_MASK
+    assert not block.busy[0] and results[257]["done"] == [0]
+
+
+def test_loop_rules_on_random_cases():
+    stimulus = loop.random_stimulus(1500, 8, 3, write_gap=(1, 4), dispatch_chance=1.0, stale_chance=0.2)
+    for revision in ("A", "B"):
+        trace = loop.replay(stimulus, 8, revision)
+        assert loop.check_trace(stimulus, trace, 8, revision) == []
+    assert loop.statistics(stimulus, 8, "B")["promoted"] > 0
+    assert loop.replay(stimulus, 8, "A") != loop.replay(stimulus, 8, "B")
+
+
+def test_loop_corrupted_trace_rejected():
+    stimulus = loop.random_stimulus(600, 8, 4, write_gap=(2, 6), dispatch_chance=1.0)
+    trace = loop.replay(stimulus)
+    n = next(n for n, line in enumerate(trace) if "WR" in line and line.count("E") >= 2)
+    fields = trace[n].split()
+    reader = next(b for b, field in enumerate(fields) if field.startswith("E"))
+    writer = fields.index("WR")
+
+    swapped = list(fields)
+    swapped[reader], swapped[writer] = fields[writer], fields[reader]
+    errors = loop.check_trace(stimulus, trace[:n] + [" ".join(swapped)] + trace[n + 1:])
+    assert any("read while written" in error for error in errors)
+
+    doubled = list(fields)
+    doubled[writer] = fields[reader]
+    doubled[reader] = "--"
+    other = next(b for b, field in enumerate(fields) if field.startswith("E") and b != reader)
+    doubled[other] = fields[reader]
+    errors = loop.check_trace(stimulus, trace[:n] + [" ".join(doubled)] + trace[n + 1:])
+    assert any("two banks" in error for error in errors)
+
+    shifted = trace[:n] + trace[n + 1:] + ["-- -- -- -- -- -- -- --"]
+    assert loop.check_trace(stimulus, shifted)
+
+
+def test_loop_cases_on_disk_match_model():
+    folder = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases", "loop")
+    assert os.path.isdir(folder), "no loop cases in " + folder
+    for name in sorted(os.listdir(folder)):
+        if not name.endswith("_stim.txt"):
+            continue
+        stimulus = loop.data_lines(os.path.join(folder, name))
+        engines = int(open(os.path.join(folder, name)).read().split("engines ")[1].split(",")[0])
+        for revision, suffix in (("A", ""), ("B", "_revb")):
+            trace = loop.data_lines(os.path.join(folder, name.replace("_stim", "_trace" + suffix)))
+            assert loop.check_trace(stimulus, trace, engines, revision) == [], name
 
 
 # -----------------------------------------------------------------------------
