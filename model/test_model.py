@@ -13,6 +13,7 @@ import engine
 import frontend
 import loop
 import slice_model
+import top_model
 import waveform
 
 
@@ -238,6 +239,86 @@ def test_loop_cases_on_disk_match_model():
         for revision, suffix in (("A", ""), ("B", "_revb")):
             trace = loop.data_lines(os.path.join(folder, name.replace("_stim", "_trace" + suffix)))
             assert loop.check_trace(stimulus, trace, engines, revision) == [], name
+
+
+# -----------------------------------------------------------------------------
+# Top
+# -----------------------------------------------------------------------------
+def test_time_base_and_periods():
+    counter, frame = top_model.time_base(1000, frame_pulses=[300])
+    assert counter[299] == 299 and counter[300] == 0 and frame[300] == 1 and frame[299] == 0
+    assert top_model.period_position(0, 5, 1300) == 100
+    assert top_model.period_position(3, 6, 17) == 2 * 2400 + 17
+
+
+def test_scheduler_least_recently_searched():
+    sources = [top_model.source_config(1, 0, 0, 0, 1) for _ in range(16)]
+    config = {"raster_enable": (1, 0), "sources": sources}
+    count = 1200 * 128 * 17 + 1
+    windows, marks, stats = top_model.schedule(count, config)
+    assert [w["source"] for w in windows] == list(range(16)) + [0, 1]
+    assert [s["searched"] for s in stats] == [2, 2] + [1] * 14
+    assert stats[0]["deferred"] == 16 and stats[15]["deferred"] == 17
+    assert [w["id"] for w in windows] == list(range(16)) + [0, 1]
+    assert marks[0] == slice_model.make_mark("start", 0, 0, 0xFF, 0)
+
+
+def test_scheduler_defers_on_open_and_unreported_windows():
+    sources = [top_model.source_config(1, 0, 0, 0, 4), top_model.source_config(1, 0, 0, 2, 2),
+               top_model.source_config(1, 0, 0, 4, 1), top_model.source_config(1, 0, 0, 5, 1),
+               top_model.source_config(1, 0, 0, 6, 1)]
+    windows, marks, stats = top_model.schedule(128 * 20, {"raster_enable": (1, 1), "sources": sources})
+    assert [(w["source"], w["start_tick"], w["end_tick"]) for w in windows] == [(0, 0, 4), (2, 4, 5)]
+    assert [s["deferred"] for s in stats[:5]] == [0, 1, 0, 1, 1]
+    ends = [m for m in marks if m.before == 4 * 128]
+    assert [m.kind for m in ends] == ["end", "start"]
+
+
+def test_scheduler_phase_masks():
+    sources = [top_model.source_config(1, 1, 0, 0, 1)]
+    windows, _, _ = top_model.schedule(1200 * 128 * 4 + 1, {"raster_enable": (0, 1), "sources": sources}, engines=6)
+    assert [w["mask"] for w in windows] == [0x3F, 0xCF, 0xF3, 0xFC, 0x3F]
+
+
+def test_combiner_keeps_references_apart():
+    peaks = [[(40, r, 9000) for r in range(3)] for _ in range(4)]
+    assert top_model.combine(peaks, 0) == [(40, 0, 36000), (40, 1, 36000), (40, 2, 36000)]
+
+
+def test_combiner_anchor_and_ties():
+    peaks = [[(100, 0, 50)], [(101, 0, 50)], [(102, 0, 40)], []]
+    assert top_model.combine(peaks, 0) == [(100, 0, 100), (102, 0, 40)]
+    assert top_model.combine(peaks, 41) == [(100, 0, 100)]
+    spread = [[(10, 1, 500)], [(11, 1, 300)], [(9, 1, 200)], [(12, 1, 900)]]
+    assert top_model.combine(spread, 0) == [(12, 1, 1200), (10, 1, 700)]
+
+
+def test_report_encoding():
+    value = top_model.candidate_report(1, 9, 2, 0x1ABCD, 0x3FFFF, 0x2A5)
+    assert top_model.decode_report(value) == {"kind": "candidate", "raster": 1, "source": 9, "reference": 2,
+                                              "offset": 0x1ABCD, "metric": 0x3FFFF, "sfn": 0x2A5}
+    value = top_model.window_end_report(0, 3, 15, 0b1010, 8, 0xFFFF, 0x3FF)
+    fields = top_model.decode_report(value)
+    assert (fields["window"], fields["overrun"], fields["reported"], fields["lag"]) == (15, 10, 8, 0xFFFF)
+    assert value & ((1 << 19) - 1) == 0
+
+
+def test_top_finds_cells_on_four_antennas():
+    count = 128 * 24
+    cells = [(0, 400, 4000), (1, 400, 4000), (2, 400, 4000)]
+    samples = np.stack([waveform.compose(count, cells, 1500, 0x020000, seed=a) for a in range(4)], axis=1)
+    config = {"raster_enable": (1, 0), "increment": (0x020000, 0), "slice_threshold": 2000,
+              "combined_threshold": 40000, "sources": [top_model.source_config(1, 0, 0, 1, 8)]}
+    result = top_model.run(samples, config)
+    fields = [top_model.decode_report(value) for value, _ in result["reports"][0]]
+    found = sorted((f["reference"], f["offset"]) for f in fields if f["kind"] == "candidate")
+    assert found == [(0, 336), (1, 336), (2, 336)]
+    assert fields[-1]["kind"] == "window_end" and fields[-1]["reported"] == 3
+    assert result["reports"][0][-1][1] == top_model.FULL_MASK & ~top_model.LAG_MASK
+
+    config["combined_threshold"] = 200000
+    fields = [top_model.decode_report(value) for value, _ in top_model.run(samples, config)["reports"][0]]
+    assert [f["kind"] for f in fields] == ["window_end"]
 
 
 # -----------------------------------------------------------------------------

@@ -16,20 +16,21 @@ HALFBAND_DELAY = 4
 
 
 def pss_input(nid2):
-    """PSS of one N_ID2 at 30.72 Msps, 1024 complex samples, unit peak magnitude."""
+    """PSS of one N_ID2 at 30.72 Msps, 1024 complex samples of unit mean power."""
     wave = pss_time(nid2)
     spectrum = np.fft.fft(wave)
     wide = np.zeros(2 * TAPS, dtype=complex)
     wide[:TAPS // 2] = spectrum[:TAPS // 2]
     wide[-TAPS // 2:] = spectrum[TAPS // 2:]
     upsampled = np.fft.ifft(wide) * 2
-    return upsampled / np.abs(upsampled).max()
+    return upsampled / np.sqrt(np.mean(np.abs(upsampled) ** 2))
 
 
 def compose(count, cells=(), noise=0.0, increment=0, seed=1):
     """Input samples as an int array (count, 2).
 
-    cells      [(nid2, t0, amplitude)] with t0 a decimated offset
+    cells      [(nid2, t0, amplitude)] with t0 a decimated offset and the
+               amplitude an RMS value (peaks reach about twice it)
     noise      standard deviation of complex Gaussian noise per component
     increment  NCO increment that removes the carrier offset (24-bit phase)
     """

@@ -1,0 +1,289 @@
+# =============================================================================
+# top_model.py : time base, window scheduler, combiner and reports
+# =============================================================================
+"""Functional model of the top, one step per tick of 128 input samples.
+
+The slices are taken from slice_model, so timing is not modelled. The one
+timing rule that the scheduler needs, whether a raster still holds two
+windows that are not fully reported, is taken as a fixed number of ticks.
+"""
+import numpy as np
+
+import slice_model
+from frontend import frontend
+
+ANTENNAS = 4
+RASTERS = 2
+SOURCES = 16
+FRAME_SAMPLES = 307200
+TICK_SAMPLES = 128
+FRAME_UNITS = FRAME_SAMPLES // TICK_SAMPLES
+SFN_MASK = 1023
+PHASES = 8
+REPORTS_KEPT = 8
+COMBINED_MAX = (1 << 18) - 1
+
+# A window ending at tick T needs input up to 8 ticks later for its last
+# offset, and its reports leave within the ninth tick when nothing holds
+# cand_ready low.
+REPORT_TICKS = 9
+
+DEFAULT_CONFIG = {
+    "raster_enable": (0, 0),
+    "increment": (0, 0),
+    "slice_threshold": 0,
+    "combined_threshold": 0,
+    "sources": (),
+}
+
+
+def source_config(enable=1, raster=0, period=0, start=0, length=1):
+    """One SRC_CONFIG, SRC_START and SRC_LENGTH set as a dict."""
+    return {"enable": enable, "raster": raster, "period": period, "start": start, "length": length}
+
+
+# -----------------------------------------------------------------------------
+# Time base
+# -----------------------------------------------------------------------------
+def time_base(count, frame_pulses=()):
+    """Sample counter s and SFN of input samples 0..count-1.
+
+    frame_pulses holds the indices of the samples that a frame pulse
+    precedes, so that sample gets s = 0 and a new SFN.
+    """
+    pulses = set(frame_pulses)
+    counter = np.zeros(count, dtype=np.int64)
+    frame = np.zeros(count, dtype=np.int64)
+    s, sfn = 0, 0
+    for i in range(count):
+        if i in pulses and i > 0:
+            s, sfn = 0, (sfn + 1) & SFN_MASK
+        counter[i] = s
+        frame[i] = sfn
+        s += 1
+        if s == FRAME_SAMPLES:
+            s, sfn = 0, (sfn + 1) & SFN_MASK
+    return counter, frame
+
+
+def period_position(code, sfn, unit):
+    """Position of a tick within a period of 5 * 2^code ms, in units."""
+    if code == 0:
+        return unit % (FRAME_UNITS // 2)
+    return (sfn % (1 << (code - 1))) * FRAME_UNITS + unit
+
+
+# -----------------------------------------------------------------------------
+# Scheduler
+# -----------------------------------------------------------------------------
+def schedule(count, config, engines=8, frame_pulses=(), report_ticks=REPORT_TICKS):
+    """Windows and marks of a run of `count` input samples.
+
+    Returns (windows, marks, stats). windows are dicts in start order with
+    raster, id, source, start and end (input sample indices; end None while
+    open), sfn and mask. stats holds per source the windows searched and the
+    occasions deferred.
+    """
+    settings = dict(DEFAULT_CONFIG)
+    settings.update(config)
+    sources = list(settings["sources"]) + [source_config(enable=0)] * (SOURCES - len(settings["sources"]))
+    counter, frame = time_base(count, frame_pulses)
+
+    windows = []
+    marks = []
+    stats = [{"searched": 0, "deferred": 0} for _ in range(SOURCES)]
+    last_searched = [None] * SOURCES
+    phase_pointer = [0] * SOURCES
+    window_id = [0] * RASTERS
+    open_window = [None] * RASTERS
+    ticks_left = [0] * RASTERS
+    pending = [[] for _ in range(RASTERS)]
+    tick = 0
+
+    for i in np.nonzero(counter % TICK_SAMPLES == 0)[0]:
+        i = int(i)
+        unit = int(counter[i]) // TICK_SAMPLES
+        sfn = int(frame[i])
+
+        # Window ends
+        for raster in range(RASTERS):
+            window = open_window[raster]
+            if window is None:
+                continue
+            ticks_left[raster] -= 1
+            if ticks_left[raster] == 0:
+                window["end"] = i
+                window["end_tick"] = tick
+                marks.append(slice_model.make_mark("end", raster, window["id"], 0, i))
+                open_window[raster] = None
+
+        # Occasions and arbitration
+        for raster in range(RASTERS):
+            pending[raster] = [w for w in pending[raster]
+                               if w["end"] is None or tick < w["end_tick"] + report_ticks]
+            competitors = [n for n, source in enumerate(sources)
+                           if source["enable"] and source["raster"] == raster
+                           and settings["raster_enable"][raster]
+                           and period_position(source["period"], sfn, unit) == source["start"]]
+            if not competitors:
+                continue
+            if open_window[raster] is not None or len(pending[raster]) >= 2:
+                for n in competitors:
+                    stats[n]["deferred"] += 1
+                continue
+
+            # Never searched comes first, then the oldest search, then the lower number
+            winner = min(competitors, key=lambda n: (last_searched[n] is not None, last_searched[n] or 0, n))
+            for n in competitors:
+                if n != winner:
+                    stats[n]["deferred"] += 1
+            stats[winner]["searched"] += 1
+            last_searched[winner] = tick
+
+            if engines >= PHASES:
+                mask = 0xFF
+            else:
+                mask = 0
+                for k in range(engines):
+                    mask |= 1 << ((phase_pointer[winner] + k) % PHASES)
+                phase_pointer[winner] = (phase_pointer[winner] + engines) % PHASES
+
+            window = {"raster": raster, "id": window_id[raster], "source": winner, "start": i,
+                      "end": None, "start_tick": tick, "sfn": sfn, "mask": mask}
+            window_id[raster] = (window_id[raster] + 1) % 16
+            windows.append(window)
+            pending[raster].append(window)
+            open_window[raster] = window
+            ticks_left[raster] = sources[winner]["length"]
+            marks.append(slice_model.make_mark("start", raster, window["id"], mask, i))
+        tick += 1
+
+    # End marks of one tick go ahead of its start marks, raster 0 first
+    marks.sort(key=lambda mark: (mark.before, mark.kind == "start", mark.raster))
+    return windows, marks, stats
+
+
+# -----------------------------------------------------------------------------
+# Combiner and sort
+# -----------------------------------------------------------------------------
+def peak_key(peak):
+    metric, offset, antenna, reference = peak
+    return (-metric, offset, antenna, reference)
+
+
+def combine(antenna_peaks, threshold):
+    """Combined candidates of one window, best first, at most eight.
+
+    antenna_peaks holds per antenna a list of (relative offset, reference,
+    metric). Returns [(offset, reference, combined metric)].
+    """
+    remaining = [(metric, offset, antenna, reference)
+                 for antenna, peaks in enumerate(antenna_peaks)
+                 for offset, reference, metric in peaks]
+    combined = []
+    while remaining:
+        anchor = min(remaining, key=peak_key)
+        remaining.remove(anchor)
+        total = anchor[0]
+        for antenna in range(len(antenna_peaks)):
+            if antenna == anchor[2]:
+                continue
+            near = [peak for peak in remaining
+                    if peak[2] == antenna and peak[3] == anchor[3] and abs(peak[1] - anchor[1]) <= 1]
+            if near:
+                best = min(near, key=peak_key)
+                remaining.remove(best)
+                total += best[0]
+        if total >= threshold:
+            combined.append((anchor[1], anchor[3], total))
+    combined.sort(key=lambda item: (-item[2], item[0], item[1]))
+    return combined[:REPORTS_KEPT]
+
+
+# -----------------------------------------------------------------------------
+# Candidate reports
+# -----------------------------------------------------------------------------
+LAG_SHIFT = 29
+LAG_MASK = 0xFFFF << LAG_SHIFT
+FULL_MASK = (1 << 64) - 1
+
+
+def candidate_report(raster, source, reference, offset, metric, sfn):
+    return ((1 << 62) | (raster << 61) | (source << 57) | (reference << 55)
+            | ((offset & 0x1FFFF) << 38) | ((metric & COMBINED_MAX) << 20) | ((sfn & SFN_MASK) << 10))
+
+
+def window_end_report(raster, source, window_id, overrun, reported, lag, sfn):
+    """overrun is a 4-bit antenna mask; lag None leaves the field zero."""
+    return ((2 << 62) | (raster << 61) | (source << 57) | (window_id << 53) | (overrun << 49)
+            | (reported << 45) | (((lag or 0) & 0xFFFF) << LAG_SHIFT) | ((sfn & SFN_MASK) << 19))
+
+
+def decode_report(value):
+    """Fields of a 64-bit report as a dict, for messages in benches."""
+    kind = value >> 62
+    fields = {"kind": {1: "candidate", 2: "window_end"}.get(kind, "bad"), "raster": (value >> 61) & 1,
+              "source": (value >> 57) & 15}
+    if kind == 1:
+        fields.update(reference=(value >> 55) & 3, offset=(value >> 38) & 0x1FFFF,
+                      metric=(value >> 20) & COMBINED_MAX, sfn=(value >> 10) & SFN_MASK)
+    else:
+        fields.update(window=(value >> 53) & 15, overrun=(value >> 49) & 15, reported=(value >> 45) & 15,
+                      lag=(value >> 29) & 0xFFFF, sfn=(value >> 19) & SFN_MASK)
+    return fields
+
+
+# -----------------------------------------------------------------------------
+# Top run
+# -----------------------------------------------------------------------------
+def run(samples, config, engines=8, frame_pulses=(), report_ticks=REPORT_TICKS):
+    """Run the top on `samples`, an int array (count, 4, 2) of antenna I/Q.
+
+    config keys: raster_enable (two bits), increment (two NCO increments),
+    slice_threshold, combined_threshold, sources (up to 16 source_config dicts).
+
+    Returns a dict:
+      reports  per raster, a list of (value, mask): the 64-bit report and
+               the bits that are exact (the lag field of a window end is not)
+      windows  scheduled windows, each with its combined candidates once complete
+      marks    the marks inserted into every antenna stream
+      stats    per source: searched, deferred
+    Reports of one raster come in this order. How the two rasters' reports
+    interleave on the output is free.
+    """
+    settings = dict(DEFAULT_CONFIG)
+    settings.update(config)
+    samples = np.asarray(samples, dtype=np.int64).reshape(-1, ANTENNAS, 2)
+    windows, marks, stats = schedule(len(samples), settings, engines, frame_pulses, report_ticks)
+
+    # Slices
+    closed = {}
+    for raster in range(RASTERS):
+        slice_config = {"increment": settings["increment"][raster], "raster": raster,
+                        "enable": settings["raster_enable"][raster],
+                        "pre_threshold": settings["slice_threshold"]}
+        for antenna in range(ANTENNAS):
+            decimated = frontend(samples[:, antenna], slice_config["increment"])
+            for window in slice_model.run(None, marks, slice_config, engines, decimated=decimated):
+                closed.setdefault((raster, window["k0"]), [None] * ANTENNAS)[antenna] = window
+
+    # Combining in window order per raster
+    reports = [[], []]
+    complete = [True, True]
+    for window in windows:
+        raster = window["raster"]
+        found = closed.get((raster, (window["start"] + 1) // 2))
+        if not complete[raster] or found is None or None in found:
+            complete[raster] = False
+            continue
+        candidates = combine([w["peaks"] for w in found], settings["combined_threshold"])
+        window["candidates"] = candidates
+        window["antennas"] = found
+        for offset, reference, metric in candidates:
+            value = candidate_report(raster, window["source"], reference, offset, metric, window["sfn"])
+            reports[raster].append((value, FULL_MASK))
+        overrun = sum(int(w["overrun"]) << a for a, w in enumerate(found))
+        value = window_end_report(raster, window["source"], window["id"], overrun, len(candidates), None,
+                                  window["sfn"])
+        reports[raster].append((value, FULL_MASK & ~LAG_MASK))
+    return {"reports": reports, "windows": windows, "marks": marks, "stats": stats}
