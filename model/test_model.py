@@ -308,7 +308,7 @@ def test_top_finds_cells_on_four_antennas():
     cells = [(0, 400, 4000), (1, 400, 4000), (2, 400, 4000)]
     samples = np.stack([waveform.compose(count, cells, 1500, 0x020000, seed=a) for a in range(4)], axis=1)
     config = {"raster_enable": (1, 0), "increment": (0x020000, 0), "slice_threshold": 2000,
-              "combined_threshold": 40000, "sources": [top_model.source_config(1, 0, 0, 1, 8)]}
+              "combined_threshold": 52000, "sources": [top_model.source_config(1, 0, 0, 1, 8)]}
     result = top_model.run(samples, config)
     fields = [top_model.decode_report(value) for value, _ in result["reports"][0]]
     found = sorted((f["reference"], f["offset"]) for f in fields if f["kind"] == "candidate")
