@@ -16,7 +16,6 @@ module sse_loop_block
   input  logic                              write_valid,
   input  logic [COUNT_BITS-1:0]             write_word,
   input  logic [DATA_BITS-1:0]              write_data,
-  input  logic [COUNT_BITS-1:0]             written_words,
 
   output logic [BANKS-1:0]                  bank_ce,
   output logic [BANKS-1:0]                  bank_we,
@@ -34,12 +33,23 @@ module sse_loop_block
   // ---------------------------------------------------------------------------
   // Dispatch freshness
   // ---------------------------------------------------------------------------
-  // An offset whose first word has been overwritten, or is overwritten at this
-  // edge, is aborted at dispatch and never requests.
+  // An offset whose first word has been overwritten, or is overwritten by the
+  // write announced with it, is aborted at dispatch and never requests. The
+  // overrun test at later writes alone would miss an engine that has read the
+  // lost word and moved on before the next write.
+  logic [COUNT_BITS-1:0] next_write;
   logic [COUNT_BITS-1:0] stale_margin;
   logic                  dispatch_stale;
 
-  assign stale_margin   = written_words - dispatch_word - COUNT_BITS'(BUFFER_WORDS) - COUNT_BITS'(!write_valid);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_write <= '0;
+    end else if (write_valid) begin
+      next_write <= write_word + 1'b1;
+    end
+  end
+
+  assign stale_margin   = next_write - dispatch_word - COUNT_BITS'(BUFFER_WORDS) - COUNT_BITS'(!write_valid);
   assign dispatch_stale = !stale_margin[COUNT_BITS-1];
 
   // ---------------------------------------------------------------------------

@@ -206,7 +206,6 @@ module sse_slice
     .write_valid     (write_valid),
     .write_word      (write_word),
     .write_data      (write_data),
-    .written_words   (written_words),
     .bank_ce         (bank_ce),
     .bank_we         (bank_we),
     .bank_addr       (bank_addr),
