@@ -174,8 +174,8 @@ module sse_top_scheduler
     if (!rst_n) begin
       test_occasion <= 1'b0;
     end else begin
-      test_occasion <= read_valid && read_enable && (read_period <= 3'd5)
-                       && (position[read_period] == read_start);
+      test_occasion <= read_valid && read_enable && raster_enable[read_raster]
+                       && (read_period <= 3'd5) && (position[read_period] == read_start);
     end
   end
 
@@ -234,7 +234,7 @@ module sse_top_scheduler
     won = 16'd0;
     for (int r = 0; r < 2; r++) begin
       ending[r] = open[r] && (remaining[r] <= 16'd1);
-      refuse[r] = (open[r] && !ending[r]) || (queue_count[r] == 2'd2) || !raster_enable[r];
+      refuse[r] = (open[r] && !ending[r]) || (queue_count[r] == 2'd2);
       win[r]    = best_valid[r] && !refuse[r];
       if (win[r]) begin
         won[best_index[r]] = 1'b1;
