@@ -1,0 +1,71 @@
+{
+  "top": "sse_slice",
+  "files": [
+    "rtl/sse_pkg.sv",
+    "rtl/sse_clock_gate.sv",
+    "rtl/sse_sram_bank.sv",
+    "rtl/sse_input_regs.sv",
+    "rtl/sse_nco_mixer.sv",
+    "rtl/sse_halfband.sv",
+    "rtl/sse_sample_writer.sv",
+    "rtl/sse_dispatcher.sv",
+    "rtl/sse_address_gen.sv",
+    "rtl/sse_bank_arbiter.sv",
+    "rtl/sse_loop_block.sv",
+    "rtl/sse_bank_read_reg.sv",
+    "rtl/sse_return_path.sv",
+    "rtl/sse_pss_rom.sv",
+    "rtl/sse_engine.sv",
+    "rtl/sse_normalizer.sv",
+    "rtl/sse_peak_tracker.sv",
+    "rtl/sse_peak_output.sv",
+    "rtl/sse_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.01725,
+      "target_ns": 1.01725
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "sse_slice_tb",
+    "files": [
+      "tb/sse_slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/slice"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/slice_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/sse_slice/setup.tcl",
+    "sdc": [
+      "constraints/sse_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
