@@ -66,7 +66,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=r1",
+      "+test=r2",
+      "+test=ties",
+      "+test=scheduler",
+      "+test=stall",
+      "+test=reset_core",
+      "+test=reset_apb"
     ]
   },
   "spec": "doc/specification.rst",
