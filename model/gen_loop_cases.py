@@ -21,7 +21,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = [
     ("nominal",   4000, 11, dict(write_gap=(128, 128), in_turn=True, backlog_chance=0.0, dispatch_chance=1.0)),
     ("conflict",  3000, 12, dict(write_gap=(4, 12), dispatch_chance=1.0, backlog_chance=0.9, spread=3)),
-    ("collide",   3000, 13, dict(write_gap=(1, 3), dispatch_chance=1.0, backlog_chance=0.9, spread=6)),
+    ("collide",   3000, 15, dict(write_gap=(1, 3), dispatch_chance=1.0, backlog_chance=0.9, spread=6)),
     ("overrun",   4000, 14, dict(write_gap=(3, 8), stale_chance=0.3)),
     ("wrap",      3000, 15, dict(write_gap=(8, 16), base_word=(1 << 20) - 300)),
     ("scattered", 5000, 16, dict(write_gap=(24, 40), dispatch_chance=0.6)),

@@ -6,7 +6,8 @@
 LoopBlock.step() takes the inputs presented in one cycle (a dispatch and the
 write announce) and returns the bank accesses decided in that cycle, which
 are loaded into the bank pin registers at the end of it. Words and the write
-word are 20-bit counters and wrap.
+word are 20-bit counters and wrap. The block keeps the word after the last
+one announced (0 from reset) to judge whether a dispatched offset is stale.
 """
 import random
 
@@ -54,7 +55,7 @@ class LoopBlock:
     several such engines at one bank the pointer order decides.
     """
 
-    def __init__(self, engines=8, revision="A"):
+    def __init__(self, engines=8, revision="A", written=0):
         if revision not in ("A", "B"):
             raise ValueError("revision must be A or B")
         self.engines = engines
@@ -68,6 +69,7 @@ class LoopBlock:
         self.refused = [False] * engines
         self.refused_before = [False] * engines
         self.promoted = 0
+        self.written = written & COUNT_MASK
         self.cycle = 0
 
     def bank_of(self, engine):
@@ -83,8 +85,9 @@ class LoopBlock:
         write     None or the 20-bit word announced for writing in this cycle
 
         Returns a dict: banks (eight entries, Access or None), requests and
-        grants (per engine booleans), aborts (engines stopped by an overrun in
-        this cycle) and done (engines whose last word was granted).
+        grants (per engine booleans), aborts (engines stopped in this cycle by
+        an overrun or a stale dispatch) and done (engines whose last word was
+        granted).
         """
         engines = range(self.engines)
         requests = list(self.busy)
@@ -139,16 +142,23 @@ class LoopBlock:
         self.refused_before = self.refused
         self.refused = refused
 
-        # Dispatch wins over a completion or an abort of the same engine
+        # Dispatch wins over a completion or an abort of the same engine. An
+        # offset whose first word is gone, or goes at this edge, is aborted at
+        # once and never requests.
         if dispatch is not None:
             engine, first, odd = dispatch
             first &= COUNT_MASK
-            self.busy[engine] = True
+            stale = signed_count(self.written - first - BUFFER_WORDS - (write is None)) >= 0
+            if stale:
+                aborts.append(engine)
+            self.busy[engine] = not stale
             self.word[engine] = first
             self.first_word[engine] = first
             self.last_word[engine] = (first + WORDS_EVEN - 1 + (1 if odd else 0)) & COUNT_MASK
             self.gen[engine] ^= 1
 
+        if write is not None:
+            self.written = (write + 1) & COUNT_MASK
         self.cycle += 1
         return {"banks": banks, "requests": requests, "grants": grants, "aborts": aborts, "done": done}
 
@@ -238,7 +248,8 @@ def random_stimulus(cycles, engines=8, seed=1, write_gap=(32, 32), dispatch_chan
     dispatch_chance chance per cycle that a free engine gets an offset
     backlog_chance  chance that the offset is an older ready one, not the next
     stale_chance    chance that the offset starts at or behind the overwrite edge
-    base_word       first word announced; the buffer is full behind it
+    base_word       first word announced, in the first cycle; the buffer is
+                    taken as full behind it
     in_turn         hand offsets to engines in turn, as the slice dispatcher does
     spread          older offsets are taken within this many offsets of the next
                     one (None: anywhere in the buffer), to crowd engines onto banks
@@ -250,11 +261,11 @@ def random_stimulus(cycles, engines=8, seed=1, write_gap=(32, 32), dispatch_chan
     blocks = [LoopBlock(engines, "A"), LoopBlock(engines, "B")]
     written = base_word - 1
     next_write = base_word
-    wait = rng.randint(*write_gap)
+    wait = 1
     next_offset = 2 * (base_word - BUFFER_WORDS) + 2 * 64
     turn = 0
     lines = []
-    for _ in range(cycles):
+    for cycle in range(cycles):
         write = None
         wait -= 1
         if wait <= 0:
@@ -266,7 +277,7 @@ def random_stimulus(cycles, engines=8, seed=1, write_gap=(32, 32), dispatch_chan
         free = [e for e in range(engines) if not any(block.busy[e] for block in blocks)]
         if in_turn:
             free = [turn] if turn in free else []
-        if free and rng.random() < dispatch_chance:
+        if cycle and free and rng.random() < dispatch_chance:
             engine = rng.choice(free)
             oldest = 2 * (written - BUFFER_WORDS + 1)
             newest = 2 * (written - WORDS_EVEN) + 1

@@ -183,6 +183,16 @@ def test_loop_overrun_aborts():
     assert not block.busy[4] and not any(results[2]["requests"])
 
 
+def test_loop_stale_dispatch_never_requests():
+    block = loop.LoopBlock(8, "A", written=3000)
+    fresh = block.step((1, 3000 - 2048, 0), None)
+    stale = block.step((2, 3000 - 2048, 0), 3000)
+    older = block.step((3, 3001 - 2049, 1), None)
+    assert fresh["aborts"] == [] and stale["aborts"] == [1, 2] and older["aborts"] == [3]
+    assert block.busy[1:4] == [False, False, False] and block.gen[2] == 1
+    assert block.written == 3001
+
+
 def test_loop_last_word_and_wrap():
     first = (1 << 20) - 100
     steps = [((0, first, 1), None)] + [(None, None)] * 258
