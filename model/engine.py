@@ -10,8 +10,8 @@ import numpy as np
 
 from pss import REFERENCES, TAPS, references
 
-METRIC_MAX = 65535
-POWER_SHIFT = 8
+METRIC_MAX   = 65535
+POWER_SHIFT  = 8
 ENERGY_SHIFT = 11
 
 

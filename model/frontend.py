@@ -13,7 +13,7 @@ import numpy as np
 PHASE_BITS = 24
 PHASE_MASK = (1 << PHASE_BITS) - 1
 SINE_TABLE = [round(32767 * math.sin(2 * math.pi * k / 256)) for k in range(65)]
-HALFBAND = (3, 0, -25, 0, 150, 256, 150, 0, -25, 0, 3)
+HALFBAND   = (3, 0, -25, 0, 150, 256, 150, 0, -25, 0, 3)
 
 
 def saturate16(values):

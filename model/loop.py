@@ -11,12 +11,12 @@ one announced (0 from reset) to judge whether a dispatched offset is stale.
 """
 import random
 
-BANKS = 8
-ROWS = 256
+BANKS        = 8
+ROWS         = 256
 BUFFER_WORDS = BANKS * ROWS
-COUNT_BITS = 20
-COUNT_MASK = (1 << COUNT_BITS) - 1
-WORDS_EVEN = 256
+COUNT_BITS   = 20
+COUNT_MASK   = (1 << COUNT_BITS) - 1
+WORDS_EVEN   = 256
 
 
 def signed_count(value):

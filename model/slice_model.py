@@ -12,11 +12,11 @@ from collections import namedtuple
 
 import numpy as np
 
-from engine import TAPS, metrics_of, words_of
+from engine import metrics_of, words_of
 from frontend import frontend
 
 QUEUE_DEPTH = 16
-PHASES = 8
+PHASES      = 8
 
 Mark = namedtuple("Mark", "kind raster window mask before")
 Mark.__doc__ = """Window mark ahead of input sample `before`.

@@ -259,6 +259,10 @@ def test_time_base_and_periods():
     assert counter[299] == 299 and counter[300] == 0 and frame[300] == 1 and frame[299] == 0
     assert top_model.period_position(0, 5, 1300) == 100
     assert top_model.period_position(3, 6, 17) == 2 * 2400 + 17
+    assert top_model.period_position(6, 0, 0) is None
+    counter, frame = top_model.time_base(307202, frame_pulses=[307200, 307201])
+    assert counter[307199] == 307199 and counter[307200] == 0 and counter[307201] == 0
+    assert frame[307200] == 1 and frame[307201] == 2
 
 
 def test_scheduler_least_recently_searched():
@@ -282,6 +286,13 @@ def test_scheduler_defers_on_open_and_unreported_windows():
     assert [s["deferred"] for s in stats[:5]] == [0, 1, 0, 1, 1]
     ends = [m for m in marks if m.before == 4 * 128]
     assert [m.kind for m in ends] == ["end", "start"]
+
+
+def test_scheduler_disabled_raster_defers():
+    sources = [top_model.source_config(1, 1, 0, 0, 0), top_model.source_config(1, 0, 0, 0, 0)]
+    windows, _, stats = top_model.schedule(128 * 1202, {"raster_enable": (1, 0), "sources": sources})
+    assert [(w["source"], w["end_tick"] - w["start_tick"]) for w in windows] == [(1, 1), (1, 1)]
+    assert stats[0] == {"searched": 0, "deferred": 2}
 
 
 def test_scheduler_phase_masks():

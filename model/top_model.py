@@ -12,16 +12,16 @@ import numpy as np
 import slice_model
 from frontend import frontend
 
-ANTENNAS = 4
-RASTERS = 2
-SOURCES = 16
+ANTENNAS      = 4
+RASTERS       = 2
+SOURCES       = 16
 FRAME_SAMPLES = 307200
-TICK_SAMPLES = 128
-FRAME_UNITS = FRAME_SAMPLES // TICK_SAMPLES
-SFN_MASK = 1023
-PHASES = 8
-REPORTS_KEPT = 8
-COMBINED_MAX = (1 << 18) - 1
+TICK_SAMPLES  = 128
+FRAME_UNITS   = FRAME_SAMPLES // TICK_SAMPLES
+SFN_MASK      = 1023
+PHASES        = 8
+REPORTS_KEPT  = 8
+COMBINED_MAX  = (1 << 18) - 1
 
 # A window ending at tick T needs input up to 8 ticks later for its last
 # offset, and its reports leave within the ninth tick when nothing holds
@@ -55,19 +55,24 @@ def time_base(count, frame_pulses=()):
     counter = np.zeros(count, dtype=np.int64)
     frame = np.zeros(count, dtype=np.int64)
     s, sfn = 0, 0
-    for i in range(count):
-        if i in pulses and i > 0:
-            s, sfn = 0, (sfn + 1) & SFN_MASK
+    for i in range(1, count):
+        # A pulse that meets the natural wrap advances the SFN once
+        if i in pulses or counter[i - 1] + 1 == FRAME_SAMPLES:
+            s, sfn = 0, (int(frame[i - 1]) + 1) & SFN_MASK
+        else:
+            s += 1
         counter[i] = s
         frame[i] = sfn
-        s += 1
-        if s == FRAME_SAMPLES:
-            s, sfn = 0, (sfn + 1) & SFN_MASK
     return counter, frame
 
 
 def period_position(code, sfn, unit):
-    """Position of a tick within a period of 5 * 2^code ms, in units."""
+    """Position of a tick within a period of 5 * 2^code ms, in units.
+
+    Codes 6 and 7 have no period and give None.
+    """
+    if code >= 6:
+        return None
     if code == 0:
         return unit % (FRAME_UNITS // 2)
     return (sfn % (1 << (code - 1))) * FRAME_UNITS + unit
@@ -123,11 +128,11 @@ def schedule(count, config, engines=8, frame_pulses=(), report_ticks=REPORT_TICK
                                if w["end"] is None or tick < w["end_tick"] + report_ticks]
             competitors = [n for n, source in enumerate(sources)
                            if source["enable"] and source["raster"] == raster
-                           and settings["raster_enable"][raster]
                            and period_position(source["period"], sfn, unit) == source["start"]]
             if not competitors:
                 continue
-            if open_window[raster] is not None or len(pending[raster]) >= 2:
+            refused = not settings["raster_enable"][raster]
+            if refused or open_window[raster] is not None or len(pending[raster]) >= 2:
                 for n in competitors:
                     stats[n]["deferred"] += 1
                 continue
@@ -154,7 +159,7 @@ def schedule(count, config, engines=8, frame_pulses=(), report_ticks=REPORT_TICK
             windows.append(window)
             pending[raster].append(window)
             open_window[raster] = window
-            ticks_left[raster] = sources[winner]["length"]
+            ticks_left[raster] = max(sources[winner]["length"], 1)
             marks.append(slice_model.make_mark("start", raster, window["id"], mask, i))
         tick += 1
 
@@ -204,7 +209,7 @@ def combine(antenna_peaks, threshold):
 # Candidate reports
 # -----------------------------------------------------------------------------
 LAG_SHIFT = 29
-LAG_MASK = 0xFFFF << LAG_SHIFT
+LAG_MASK  = 0xFFFF << LAG_SHIFT
 FULL_MASK = (1 << 64) - 1
 
 
