@@ -1,0 +1,43 @@
+# =============================================================================
+# sse_top.toml : sign-off configuration of the top level
+# =============================================================================
+
+include = "signoff/sse_top.limits.toml"
+design = "designs/sse_top.json"
+patience = 6
+
+[files]
+synth = "build/sse_top/1_synth.v"
+odb   = "build/sse_top/6_final.odb"
+gds   = "build/sse_top/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "sse_slice"
+lef  = "build/sse_slice/views/sse_slice.lef"
+gds  = "build/sse_slice/6_final.gds"
+lib  = { slow = "build/sse_slice/views/sse_slice_SS.lib", fast = "build/sse_slice/views/sse_slice_FF.lib", typical = "build/sse_slice/views/sse_slice_TT.lib" }
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sse_top.func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc  = ["constraints/sse_top.scan.sdc"]
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "apb_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each through its own synchronizer"
+
+# Scan flops and chains are inserted after synthesis
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched on the placed database, so the synthesized netlist has none"
