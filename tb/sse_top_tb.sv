@@ -24,8 +24,9 @@ module sse_top_tb;
   localparam int          CONFIG_DEPTH     = 256;
   localparam int          SAMPLE_SPACING   = 32;
   localparam int          APB_TIMEOUT      = 400;
-  localparam int          CONFIG_SETTLE    = 2000;
-  localparam int          DRAIN_CYCLES     = 20000;
+  localparam int          CONFIG_SETTLE    = 1000;
+  localparam int          DRAIN_CYCLES     = 4096;
+  localparam int          REPORT_TIMEOUT   = 40000;
 
   // ===========================================================================
   // Clocks and resets
@@ -282,7 +283,7 @@ module sse_top_tb;
   task automatic wait_reports();
     int idle;
     idle = 0;
-    while (reports_left() > 0 && idle < 4 * DRAIN_CYCLES) begin
+    while (reports_left() > 0 && idle < REPORT_TIMEOUT) begin
       @(posedge core_clk);
       idle++;
     end
@@ -489,6 +490,8 @@ module sse_top_tb;
         if (reports_seen != 0)
           fail($sformatf("%0d reports passed while cand_ready was low", reports_seen));
         repeat (DRAIN_CYCLES) @(posedge core_clk);
+        if (!cand_valid)
+          fail("no report waiting at the end of the stall");
         ready_hold = 1'b0;
       end
     join
@@ -647,7 +650,7 @@ module sse_top_tb;
     apb_expect(THRESHOLD_ADDR, 32'h0000_5634, 32'h0000_FFFF);
     apb_write(12'h7F0, 32'hFFFF_FFFF);
     apb_expect(12'h7F0, 32'h0, '1);
-    apb_write(ID_ADDR, 32'h0);
+    apb_access(1'b1, ID_ADDR, 32'h0, 4'hF, data, error);
     apb_expect(ID_ADDR, ID_VALUE, '1);
   endtask
 

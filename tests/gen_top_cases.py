@@ -23,6 +23,8 @@ import numpy as np
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
+import engine  # noqa: E402
+import frontend  # noqa: E402
 import top_model  # noqa: E402
 import waveform  # noqa: E402
 
@@ -216,23 +218,32 @@ def expect(condition, message):
 # =============================================================================
 # Cases
 # =============================================================================
+# A window that ends at tick T is complete once sample 128 (T + 8) - 1 is in
+LOOKAHEAD_TICKS = 8
+MARGIN = 16
+
+
+def length_after(last_end_tick):
+    return (last_end_tick + LOOKAHEAD_TICKS) * TICK + MARGIN
+
+
 def workload():
-    # Three back-to-back windows of 12 ticks on each raster, 2,304 offsets
-    starts = (1, 13, 25)
-    length = 12
+    # Three back-to-back windows of 11 ticks on each raster, 2,112 offsets
+    starts = (1, 12, 23)
+    length = 11
     sources = [top_model.source_config(1, raster, 1, start, length) for raster in (0, 1) for start in starts]
-    count = (starts[-1] + length + 9) * TICK + 64
+    count = length_after(starts[-1] + length)
     rng = np.random.default_rng(21)
 
     # A few cells a window, some one sample apart between antennas
-    streams = []
     plan = []
     for start in starts:
         base = tick_offset(start)
         for raster in (0, 1):
             for _ in range(3):
-                plan.append((raster, int(rng.integers(3)), base + int(rng.integers(20, 740)),
+                plan.append((raster, int(rng.integers(3)), base + int(rng.integers(20, 680)),
                              int(rng.integers(2500, 7000)), rng.integers(-1, 2, 4), rng.uniform(0.6, 1.0, 4)))
+    streams = []
     for antenna in range(4):
         cells = ([], [])
         for raster, nid2, t0, amplitude, shift, gain in plan:
@@ -250,8 +261,8 @@ def workload():
 
 def review_r1():
     # Raster 0: three co-sited cells. Raster 1: one cell at t, t+1, t+2 on antennas 0 to 2.
-    sources = [top_model.source_config(1, 0, 1, 1, 2), top_model.source_config(1, 1, 1, 1, 2)]
-    count = 13 * TICK
+    sources = [top_model.source_config(1, raster, 1, 1, 2) for raster in (0, 1)]
+    count = length_after(3)
     k0 = tick_offset(1)
     cosited = k0 + 40
     adjacent = k0 + 90
@@ -273,46 +284,53 @@ def review_r1():
     return case
 
 
-def review_r2():
-    # A cell at 0.8 of a single-antenna threshold, then a window of noise alone
-    single = 8000
-    level = int(0.8 * single)
-    sources = [top_model.source_config(1, 0, 1, 1, 2), top_model.source_config(1, 0, 1, 11, 2)]
-    count = 23 * TICK
-    cell = tick_offset(1) + 50
-    streams = [antenna_stream(count, [(2, cell, 1)], noise=NOISE, seed=300 + a) for a in range(4)]
+def peak_metric(stream, t0, nid2, increment=0):
+    decimated = frontend.frontend(stream, increment)
+    return int(engine.metrics_of(decimated, [t0])[0][nid2])
 
-    # Scale the cell until every antenna sits near 0.8 of the single threshold
-    amplitude = 1000.0
+
+def noise_maximum(streams, offsets, increment):
+    return max(int(engine.metrics_of(frontend.frontend(s, increment), offsets).max()) for s in streams)
+
+
+def review_r2():
+    # Raster 0 holds a cell at 0.8 of a single-antenna threshold; raster 1 has no cell
+    single = 8000
+    level = 0.8 * single
+    sources = [top_model.source_config(1, raster, 1, 1, 2) for raster in (0, 1)]
+    count = length_after(3)
+    cell = tick_offset(1) + 50
+
+    # Scale the cell until the antennas average 0.8 of the single threshold
+    amplitude = 800.0
     for _ in range(30):
         streams = [antenna_stream(count, [(2, cell, amplitude)], seed=300 + a) for a in range(4)]
         metrics = [peak_metric(s, cell, 2) for s in streams]
         if abs(np.mean(metrics) - level) < 0.03 * level:
             break
-        amplitude *= np.sqrt(level / max(np.mean(metrics), 1))
+        amplitude *= np.sqrt(level / max(np.mean(metrics), 1.0))
 
     case = Case("r2", stack(streams), make_config(sources, 400, int(2.5 * single)))
     expect(max(metrics) < single, "a single antenna already passes (%s)" % metrics)
-    first, second = case.window_ends(0)
-    expect(first["reported"] >= 1 and case.candidates(0)[0]["offset"] == 50, "0.8 cell not found")
-    expect(second["reported"] == 0, "noise window reports %d candidates" % second["reported"])
-    noise_window = case.result["windows"][1]
+    expect([c["offset"] for c in case.candidates(0)][:1] == [50], "0.8 cell not found")
+    expect(case.window_ends(1)[0]["reported"] == 0, "raster 1 reports a candidate")
+
+    # Raster 1 must see noise peaks that pass the pre-threshold and nothing stronger
+    offsets = np.arange(tick_offset(1), tick_offset(3))
+    plain = [antenna_stream(count, seed=300 + a) for a in range(4)]
+    floor = noise_maximum(plain, offsets, RASTER1_INCREMENT)
+    seen = noise_maximum(streams, offsets, RASTER1_INCREMENT)
+    expect(seen < 2 * floor, "raster 1 is not noise alone (%d against %d)" % (seen, floor))
+    noise_window = [w for w in case.result["windows"] if w["raster"] == 1][0]
     expect(all(len(w["peaks"]) > 0 for w in noise_window["antennas"]),
-           "noise window has no slice peaks, so the combined threshold is not tested")
+           "raster 1 has no slice peaks, so the combined threshold is not tested")
     return case
-
-
-def peak_metric(stream, t0, nid2):
-    import engine
-    import frontend
-    decimated = frontend.frontend(stream, 0)
-    return int(engine.metrics_of(decimated, [t0])[0][nid2])
 
 
 def tie_order():
     # Antenna 1 repeats antenna 0 one decimated sample later, so their peaks tie
     sources = [top_model.source_config(1, 0, 1, 1, 2)]
-    count = 13 * TICK
+    count = length_after(3)
     k0 = tick_offset(1)
     base = antenna_stream(count + 8, [(0, k0 + 102, 5000)], seed=400)
     extra = antenna_stream(count + 8, noise=NOISE, seed=401)
@@ -341,35 +359,36 @@ def tie_order():
 
 
 def scheduler():
-    # 16 sources with one window each frame, frames of 6 ticks
-    frame = 6 * TICK
-    frames = 18
+    # 16 sources with the same window in every frame of 6 ticks; the run ends
+    # one tick after the sixteenth occasion, so the last windows stay open
+    frame_ticks = 6
+    frame = frame_ticks * TICK
+    occasions = 16
     sources = [top_model.source_config(1, 0, 1, 1, 1) for _ in range(SOURCES)]
-    count = (frames * 6 + 10) * TICK
+    count = ((occasions - 1) * frame_ticks + 2) * TICK + MARGIN
     pulses = [frame * n for n in range(1, count // frame + 1)]
-    k0 = tick_offset(1)
     streams = []
     for antenna in range(4):
-        cells = [(n % 3, frame // 2 * n + k0 + 10 + 3 * n, 5000) for n in range(frames)]
+        cells = [(n % 3, frame // 2 * n + tick_offset(1) + 10 + 3 * n, 5000) for n in range(occasions)]
         streams.append(antenna_stream(count, cells, seed=500 + antenna))
     case = Case("scheduler", stack(streams), make_config(sources, 4000, 30000, rasters=(1, 0)), pulses)
 
     order = [end["source"] for end in case.window_ends(0)]
-    expect(order[:16] == list(range(16)) and order[16:] == list(range(len(order) - 16)), "search order %s" % order)
+    expect(order == list(range(len(order))) and len(order) >= 14, "search order %s" % order)
+    searched = [stats["searched"] for stats in case.result["stats"]]
     deferred = [stats["deferred"] for stats in case.result["stats"]]
-    expect(min(deferred) > 0, "deferral counts %s" % deferred)
+    expect(searched == [1] * SOURCES, "windows searched %s" % searched)
+    expect(deferred == [occasions - 1] * SOURCES, "deferral counts %s" % deferred)
     return case
 
 
 def backpressure():
     # Two windows on each raster, all of them reported while cand_ready is low
     sources = [top_model.source_config(1, raster, 1, start, 2) for raster in (0, 1) for start in (1, 3)]
-    count = 15 * TICK
+    count = length_after(5)
     rng = np.random.default_rng(61)
-    streams = []
     cells = [(int(rng.integers(3)), tick_offset(1) + int(rng.integers(0, 250)), 4000) for _ in range(12)]
-    for antenna in range(4):
-        streams.append(antenna_stream(count, cells[:6], cells[6:], seed=600 + antenna))
+    streams = [antenna_stream(count, cells[:6], cells[6:], seed=600 + a) for a in range(4)]
     case = Case("stall", stack(streams), make_config(sources, 1500, 0), event=0, release=count,
                 late_ticks=10000)
     expect(len(case.reports()) > 24, "only %d reports, the queue never fills" % len(case.reports()))
@@ -377,28 +396,30 @@ def backpressure():
 
 
 def core_reset():
-    # Traffic with one window reported and held, then the reset; a fresh run after it
-    sources = [top_model.source_config(1, raster, 1, 1, 2) for raster in (0, 1)]
-    before = 13 * TICK + 16
-    after = 13 * TICK
-    cells = [(0, tick_offset(1) + 30, 5000)]
+    # Before the reset: raster 0 reported and held, raster 1 still searching.
+    # After it: a fresh run from the next sample on.
+    sources = [top_model.source_config(1, 0, 1, 1, 1), top_model.source_config(1, 1, 1, 5, 4)]
+    held = length_after(2)
+    before = held + 8
+    after = length_after(9)
+    cells = [(0, tick_offset(1) + 30, 5000), (1, tick_offset(5) + 30, 5000)]
     first = stack([antenna_stream(before, cells, cells, seed=700 + a) for a in range(4)])
     second = stack([antenna_stream(after + 1, cells, cells, seed=710 + a) for a in range(4)])
     samples = np.concatenate([first, second])
-    case = Case("reset_core", samples, make_config(sources, 3000, 20000), event=before - 8,
-                release=before, flags=1, model_from=before + 1)
-    held = Case("reset_core_head", first[:before - 8], case.config)
-    expect(len(held.reports()) > 0, "no report is waiting at the core reset")
-    expect(len(case.reports()) > 0, "nothing is reported after the core reset")
+    case = Case("reset_core", samples, make_config(sources, 3000, 20000), event=held, release=before,
+                flags=1, model_from=before + 1)
+    head = Case("reset_core", first[:held], case.config)
+    expect(len(head.reports(0)) > 0 and len(head.reports(1)) == 0, "wrong reports waiting at the core reset")
+    expect(all(len(case.window_ends(r)) == 1 for r in (0, 1)), "nothing reported after the core reset")
     return case
 
 
 def apb_reset():
     # Windows open on both rasters while the APB resets land, more after them
     sources = [top_model.source_config(1, raster, 1, start, length)
-               for raster in (0, 1) for start, length in ((1, 4), (5, 2))]
-    count = 17 * TICK
-    cells = [(1, tick_offset(1) + 60, 5000), (2, tick_offset(5) + 20, 5000)]
+               for raster in (0, 1) for start, length in ((1, 3), (4, 1))]
+    count = length_after(5)
+    cells = [(1, tick_offset(1) + 60, 5000), (2, tick_offset(4) + 20, 5000)]
     streams = [antenna_stream(count, cells, cells[::-1], seed=800 + a) for a in range(4)]
     case = Case("reset_apb", stack(streams), make_config(sources, 3000, 20000), event=200)
     expect(all(len(case.window_ends(r)) == 2 for r in (0, 1)), "reset_apb windows missing")
