@@ -55,11 +55,11 @@ module sse_loop_block
   // ---------------------------------------------------------------------------
   // Address generators
   // ---------------------------------------------------------------------------
-  logic [ENGINES-1:0][BANKS-1:0]    request;
+  logic [BANKS-1:0]                 request [ENGINES];
   logic [ENGINES-1:0][ROW_BITS-1:0] row;
   logic [ENGINES-1:0][TAG_BITS-1:0] tag;
   logic [ENGINES-1:0]               granted;
-  logic [BANKS-1:0][ENGINES-1:0]    grant;
+  logic [ENGINES-1:0]               grant [BANKS];
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
     sse_address_gen #(
@@ -85,10 +85,12 @@ module sse_loop_block
     );
 
     always_comb begin
-      granted[e] = 1'b0;
+      logic any;
+      any = 1'b0;
       for (int b = 0; b < BANKS; b++) begin
-        granted[e] = granted[e] | grant[b][e];
+        any = any | grant[b][e];
       end
+      granted[e] = any;
     end
   end
 

@@ -22,16 +22,23 @@ module sse_return_path
   // ---------------------------------------------------------------------------
   // An engine holds at most one grant per cycle, so at most one bank names
   // it and the select is a plain AND-OR.
-  logic [ENGINES-1:0][BANKS-1:0]     hit;
-  logic [ENGINES-1:0][TAG_BITS-1:0]  select_tag;
-  logic [ENGINES-1:0][DATA_BITS-1:0] select_data;
+  logic [BANKS-1:0]     hit         [ENGINES];
+  logic [TAG_BITS-1:0]  select_tag  [ENGINES];
+  logic [DATA_BITS-1:0] select_data [ENGINES];
+  logic [3:0]           tag_engine  [BANKS];
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      tag_engine[b] = 4'(read_tag[b] >> TAG_ENGINE_LO);
+    end
+  end
 
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
       select_tag[e]  = '0;
       select_data[e] = '0;
       for (int b = 0; b < BANKS; b++) begin
-        hit[e][b]      = read_valid[b] & (read_tag[b][TAG_ENGINE_HI:TAG_ENGINE_LO] == 4'(e));
+        hit[e][b]      = read_valid[b] & (tag_engine[b] == 4'(e));
         select_tag[e]  = select_tag[e] | (read_tag[b] & {TAG_BITS{hit[e][b]}});
         select_data[e] = select_data[e] | (read_data[b] & {DATA_BITS{hit[e][b]}});
       end
