@@ -67,6 +67,7 @@ module sse_top (
   sse_top_input u_input (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .fe_valid       (fe_valid),
     .fe_data        (fe_data),
     .sample_valid   (sample_valid),
@@ -107,6 +108,7 @@ module sse_top (
   sse_top_apb u_apb (
     .clk                (apb_clk),
     .rst_n              (apb_reset_n),
+    .scan_en            (scan_en),
     .apb_psel           (apb_psel),
     .apb_penable        (apb_penable),
     .apb_pwrite         (apb_pwrite),
@@ -153,6 +155,7 @@ module sse_top (
   sse_top_config u_config (
     .clk                       (core_clk),
     .rst_n                     (core_reset_n),
+    .scan_en                   (scan_en),
     .commit_request            (commit_request),
     .read_request              (read_request),
     .read_select               (read_select),
@@ -205,6 +208,7 @@ module sse_top (
   sse_top_scheduler u_scheduler (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .stamp_valid   (stamp_valid),
     .stamp_tick    (stamp_tick),
     .stamp_unit    (stamp_unit),
@@ -424,6 +428,7 @@ module sse_top (
   sse_top_combiner u_combiner (
     .clk                (core_clk),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
     .peak_valid         (peak_valid),
     .peak_last          (peak_last),
     .peak_data          (peak_data),
@@ -443,6 +448,7 @@ module sse_top (
   sse_top_queue u_queue (
     .clk        (core_clk),
     .rst_n      (core_reset_n),
+    .scan_en    (scan_en),
     .push_valid (report_valid),
     .push_data  (report_data),
     .push_ready (report_ready),

@@ -5,6 +5,7 @@
 module sse_top_apb (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -138,43 +139,104 @@ module sse_top_apb (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      control            <= 2'd0;
-      nco_increment[0]   <= 24'd0;
-      nco_increment[1]   <= 24'd0;
-      slice_threshold    <= 16'd0;
-      combined_threshold <= 18'd0;
-      source_enable      <= 16'd0;
-      source_raster      <= 16'd0;
-      for (int n = 0; n < 16; n++) begin
-        source_period[n] <= 3'd0;
-        source_start[n]  <= 16'd0;
-        source_length[n] <= 16'd0;
-      end
-    end else if (shadow_write) begin
-      if (source_page) begin
-        case (field)
-          2'd0: begin
-            source_enable[source] <= merged[0];
-            source_raster[source] <= merged[1];
-            source_period[source] <= merged[4:2];
-          end
-          2'd1: source_start[source]  <= merged[15:0];
-          2'd2: source_length[source] <= merged[15:0];
-          default: ;
-        endcase
-      end else begin
-        case (word)
-          10'd1:   control            <= merged[1:0];
-          10'd4:   nco_increment[0]   <= merged[23:0];
-          10'd5:   nco_increment[1]   <= merged[23:0];
-          10'd6:   slice_threshold    <= merged[15:0];
-          10'd7:   combined_threshold <= merged[17:0];
-          default: ;
-        endcase
+  // One clock gate per shadow register. The gates also open in reset so that
+  // the synchronous reset reaches the registers.
+  logic [4:0]  local_write;
+  logic [15:0] source_write [3];
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      local_write[k] = 1'b0;
+    end
+    if (shadow_write && !source_page) begin
+      local_write[0] = (word == 10'd1);
+      local_write[1] = (word == 10'd4);
+      local_write[2] = (word == 10'd5);
+      local_write[3] = (word == 10'd6);
+      local_write[4] = (word == 10'd7);
+    end
+    for (int f = 0; f < 3; f++) begin
+      source_write[f] = 16'd0;
+      if (shadow_write && source_page && field == 2'(f)) begin
+        source_write[f][source] = 1'b1;
       end
     end
+  end
+
+  logic [4:0] local_clk;
+
+  for (genvar k = 0; k < 5; k++) begin : g_local
+    sse_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (local_write[k] | ~rst_n),
+      .scan_en (scan_en),
+      .gclk    (local_clk[k])
+    );
+  end
+
+  always_ff @(posedge local_clk[0]) begin
+    control <= rst_n ? merged[1:0] : 2'd0;
+  end
+
+  logic [23:0] nco_low_raster;
+  logic [23:0] nco_high_raster;
+
+  always_ff @(posedge local_clk[1]) begin
+    nco_low_raster <= rst_n ? merged[23:0] : 24'd0;
+  end
+
+  always_ff @(posedge local_clk[2]) begin
+    nco_high_raster <= rst_n ? merged[23:0] : 24'd0;
+  end
+
+  assign nco_increment[0] = nco_low_raster;
+  assign nco_increment[1] = nco_high_raster;
+
+  always_ff @(posedge local_clk[3]) begin
+    slice_threshold <= rst_n ? merged[15:0] : 16'd0;
+  end
+
+  always_ff @(posedge local_clk[4]) begin
+    combined_threshold <= rst_n ? merged[17:0] : 18'd0;
+  end
+
+  for (genvar n = 0; n < 16; n++) begin : g_source
+    logic [2:0] source_clk;
+
+    for (genvar f = 0; f < 3; f++) begin : g_field
+      sse_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (source_write[f][n] | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (source_clk[f])
+      );
+    end
+
+    logic        enable_bit;
+    logic        raster_bit;
+    logic [2:0]  period;
+    logic [15:0] start;
+    logic [15:0] length;
+
+    always_ff @(posedge source_clk[0]) begin
+      enable_bit <= rst_n & merged[0];
+      raster_bit <= rst_n & merged[1];
+      period     <= rst_n ? merged[4:2] : 3'd0;
+    end
+
+    always_ff @(posedge source_clk[1]) begin
+      start <= rst_n ? merged[15:0] : 16'd0;
+    end
+
+    always_ff @(posedge source_clk[2]) begin
+      length <= rst_n ? merged[15:0] : 16'd0;
+    end
+
+    assign source_enable[n] = enable_bit;
+    assign source_raster[n] = raster_bit;
+    assign source_period[n] = period;
+    assign source_start[n]  = start;
+    assign source_length[n] = length;
   end
 
   // ---------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 module sse_top_combiner (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [7:0]  peak_valid,
   input  logic [7:0]  peak_last,
@@ -155,9 +156,24 @@ module sse_top_combiner (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (peak_write) begin
-      store[parse_antenna][count[parse_antenna][3:0]] <= {staging_reference, staging_offset, parse_data};
+  for (genvar a = 0; a < 4; a++) begin : g_row
+    for (genvar i = 0; i < 16; i++) begin : g_entry
+      logic entry_clk;
+
+      sse_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (peak_write && (parse_antenna == 2'(a)) && (count[a][3:0] == 4'(i))),
+        .scan_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      logic [34:0] value;
+
+      always_ff @(posedge entry_clk) begin
+        value <= {staging_reference, staging_offset, parse_data};
+      end
+
+      assign store[a][i] = value;
     end
   end
 
@@ -419,6 +435,7 @@ module sse_top_combiner (
   sse_top_sort u_sort (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .clear            (clear),
     .insert_valid     (insert_valid),
     .insert_metric    (combined),

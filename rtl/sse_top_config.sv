@@ -5,6 +5,7 @@
 module sse_top_config (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        commit_request,
   input  logic        read_request,
@@ -107,7 +108,16 @@ module sse_top_config (
   // ---------------------------------------------------------------------------
   // Committed configuration
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  logic commit_clk;
+
+  sse_clock_gate u_commit_gate (
+    .clk     (clk),
+    .enable  (load_commit | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk) begin
     if (!rst_n) begin
       raster_enable      <= 2'd0;
       combined_threshold <= 18'd0;
@@ -118,7 +128,7 @@ module sse_top_config (
         source_start[n]  <= 16'd0;
         source_length[n] <= 16'd0;
       end
-    end else if (load_commit) begin
+    end else begin
       raster_enable      <= shadow_control;
       combined_threshold <= shadow_combined_threshold;
       source_enable      <= shadow_enable;

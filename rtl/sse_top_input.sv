@@ -5,6 +5,7 @@
 module sse_top_input (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         fe_valid,
   input  logic [127:0] fe_data,
@@ -50,10 +51,17 @@ module sse_top_input (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      sample_data <= fe_data;
-    end
+  logic sample_clk;
+
+  sse_clock_gate u_sample_gate (
+    .clk     (clk),
+    .enable  (accept),
+    .scan_en (scan_en),
+    .gclk    (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    sample_data <= fe_data;
   end
 
   // ---------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 module sse_top_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        push_valid,
   input  logic [53:0] push_data,
@@ -29,10 +30,23 @@ module sse_top_queue (
   assign push       = push_valid & push_ready;
   assign pop        = (fill != 5'd0) & (~cand_valid | cand_ready);
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= push_data;
+  for (genvar i = 0; i < 16; i++) begin : g_entry
+    logic entry_clk;
+
+    sse_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (push && (write_pointer == 4'(i))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    logic [53:0] value;
+
+    always_ff @(posedge entry_clk) begin
+      value <= push_data;
     end
+
+    assign entry[i] = value;
   end
 
   always_ff @(posedge clk) begin

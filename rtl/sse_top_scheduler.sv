@@ -7,6 +7,7 @@ module sse_top_scheduler
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        stamp_valid,
   input  logic        stamp_tick,
@@ -339,23 +340,36 @@ module sse_top_scheduler
   // ---------------------------------------------------------------------------
   // Source statistics and phase pointers
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int n = 0; n < 16; n++) begin
-        searched[n] <= 16'd0;
-        deferred[n] <= 16'd0;
-        phase[n]    <= 3'd0;
-      end
-    end else if (state == DECIDE) begin
-      for (int n = 0; n < 16; n++) begin
-        if (occasion[n] && won[n]) begin
-          searched[n] <= searched[n] + 16'd1;
-          phase[n]    <= phase[n] + 3'(ENGINES);
-        end else if (occasion[n]) begin
-          deferred[n] <= deferred[n] + 16'd1;
-        end
+  for (genvar n = 0; n < 16; n++) begin : g_source
+    logic source_clk;
+
+    sse_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (~rst_n | ((state == DECIDE) & occasion[n])),
+      .scan_en (scan_en),
+      .gclk    (source_clk)
+    );
+
+    logic [15:0] searched_count;
+    logic [15:0] deferred_count;
+    logic [2:0]  pointer;
+
+    always_ff @(posedge source_clk) begin
+      if (!rst_n) begin
+        searched_count <= 16'd0;
+        deferred_count <= 16'd0;
+        pointer        <= 3'd0;
+      end else if (won[n]) begin
+        searched_count <= searched_count + 16'd1;
+        pointer        <= pointer + 3'(ENGINES);
+      end else begin
+        deferred_count <= deferred_count + 16'd1;
       end
     end
+
+    assign searched[n] = searched_count;
+    assign deferred[n] = deferred_count;
+    assign phase[n]    = pointer;
   end
 
   // ---------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 module sse_top_sort (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        clear,
   input  logic        insert_valid,
@@ -67,17 +68,29 @@ module sse_top_sort (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (shift_valid) begin
-      if (!ahead[0]) begin
-        key[0] <= shift_key;
+  for (genvar j = 0; j < 8; j++) begin : g_slot
+    logic slot_clk;
+
+    sse_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (shift_valid && !ahead[j]),
+      .scan_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    logic [36:0] value;
+
+    if (j == 0) begin : g_first
+      always_ff @(posedge slot_clk) begin
+        value <= shift_key;
       end
-      for (int j = 1; j < 8; j++) begin
-        if (!ahead[j]) begin
-          key[j] <= ahead[j-1] ? shift_key : key[j-1];
-        end
+    end else begin : g_next
+      always_ff @(posedge slot_clk) begin
+        value <= ahead[j-1] ? shift_key : key[j-1];
       end
     end
+
+    assign key[j] = value;
   end
 
   // ---------------------------------------------------------------------------
