@@ -2,8 +2,6 @@
   "top": "sse_top",
   "files": [
     "rtl/sse_pkg.sv",
-    "rtl/sse_sync.sv",
-    "rtl/sse_reset_sync.sv",
     "rtl/sse_clock_gate.sv",
     "rtl/sse_sram_bank.sv",
     "rtl/sse_input_regs.sv",
@@ -18,7 +16,12 @@
     "rtl/sse_return_path.sv",
     "rtl/sse_pss_rom.sv",
     "rtl/sse_engine.sv",
+    "rtl/sse_normalizer.sv",
+    "rtl/sse_peak_tracker.sv",
+    "rtl/sse_peak_output.sv",
     "rtl/sse_slice.sv",
+    "rtl/sse_sync.sv",
+    "rtl/sse_reset_sync.sv",
     "rtl/sse_top_input.sv",
     "rtl/sse_top_time_base.sv",
     "rtl/sse_top_scheduler.sv",

@@ -501,8 +501,12 @@ module sse_top_combiner (
           state <= HEAD;
         end
         HEAD: begin
-          state <= (|present) ? PAIR : FLUSH;
           flush_count <= 2'd0;
+          if (|present) begin
+            state <= PAIR;
+          end else begin
+            state <= FLUSH;
+          end
         end
         PAIR: begin
           state <= CHOOSE;

@@ -133,9 +133,11 @@ module sse_top_config (
       combined_threshold <= shadow_combined_threshold;
       source_enable      <= shadow_enable;
       source_raster      <= shadow_raster;
-      source_period      <= shadow_period;
-      source_start       <= shadow_start;
-      source_length      <= shadow_length;
+      for (int n = 0; n < 16; n++) begin
+        source_period[n] <= shadow_period[n];
+        source_start[n]  <= shadow_start[n];
+        source_length[n] <= shadow_length[n];
+      end
     end
   end
 
