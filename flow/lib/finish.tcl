@@ -1,0 +1,21 @@
+# =============================================================================
+# finish.tcl : final database, DEF, netlist and reports
+# =============================================================================
+
+source flow/lib/open.tcl
+load_stage 5_route
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+source $rc_tcl
+
+# ------------------------------------------------------------------- outputs
+write_db      $out/6_final.odb
+write_def     $out/6_final.def
+write_verilog $out/6_final.v
+write_verilog -include_pwr_gnd $out/6_final_pg.v
+
+# ------------------------------------------------------------------- reports
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_stage 6_final
+report_loop 6_final

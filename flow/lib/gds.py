@@ -1,0 +1,33 @@
+# =============================================================================
+# gds.py : merge the routed DEF with the cell GDS
+# =============================================================================
+# klayout -zz -r flow/lib/gds.py -rd def=X.def -rd lefs="..." -rd gds_files="..." -rd map=asap7.lyt -rd out=X.gds -rd top=NAME
+
+import pya
+
+technology = pya.Technology()
+technology.load(map)
+options = technology.load_layout_options
+config = options.lefdef_config
+config.lef_files = lefs.split()
+config.macro_resolution_mode = 1
+
+layout = pya.Layout()
+layout.read(globals()["def"], options)
+top_cell = layout.top_cell()
+
+# Replace every cell view with its GDS, fakeram excepted: the kit ships none
+for path in gds_files.split():
+    layout.read(path)
+
+missing = []
+for cell in layout.each_cell():
+    if cell.is_empty() and cell.name != top_cell.name and not cell.name.startswith("fakeram"):
+        missing.append(cell.name)
+if missing:
+    raise RuntimeError("cells without GDS: " + " ".join(sorted(missing)[:10]))
+
+for cell in list(layout.top_cells()):
+    if cell.name != top:
+        cell.delete()
+layout.write(out)

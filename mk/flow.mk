@@ -1,0 +1,86 @@
+# =============================================================================
+# flow.mk : slice implementation flow
+# =============================================================================
+
+FLOW_BLOCK   ?= sse_slice
+FLOW_BUILD   ?= build/$(FLOW_BLOCK)
+FLOW_DESIGN  ?= designs/$(FLOW_BLOCK).json
+FLOW_THREADS ?= 8
+export FLOW_BLOCK FLOW_BUILD FLOW_THREADS
+
+B        := $(FLOW_BUILD)
+OPENROAD := openroad -no_init -threads $(FLOW_THREADS) -exit
+KIT      := $(FLOW_HOME)/platforms/asap7
+
+flow_rtl    = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_DESIGN))
+flow_common = flow/lib/asap7.tcl flow/lib/open.tcl flow/$(FLOW_BLOCK)/setup.tcl
+flow_sdc    = $(wildcard constraints/$(FLOW_BLOCK).*.sdc)
+
+# ------------------------------------------------------------- stage inputs
+# A stage reruns when the content of its own inputs changes or when the stage
+# before it has been redone. The .sha files are rewritten only on a change.
+inputs_synth     = flow/lib/synth.tcl $(flow_common) $(FLOW_DESIGN) $(flow_rtl)
+inputs_scan      = flow/lib/scan.tcl $(flow_common)
+inputs_floorplan = flow/lib/floorplan.tcl flow/$(FLOW_BLOCK)/floorplan.tcl $(flow_common) $(flow_sdc)
+inputs_pdn       = flow/lib/pdn.tcl flow/$(FLOW_BLOCK)/pdn.tcl $(flow_common)
+inputs_global    = flow/lib/global.tcl flow/lib/scan_stitch.tcl $(flow_common) $(flow_sdc)
+inputs_place     = flow/lib/place.tcl $(flow_common) $(flow_sdc)
+
+$(B)/%.sha: FORCE
+	@mkdir -p $(@D)/reports $(@D)/logs
+	@sha256sum $(inputs_$*) | cmp -s - $@ || sha256sum $(inputs_$*) > $@
+
+# OpenSTA only warns when an SDC name matches nothing, so the log is searched
+define check_log
+	@! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*not found' $(B)/logs/$(1).log
+endef
+
+# -------------------------------------------------------------------- stages
+$(B)/1_synth.v: $(B)/synth.sha
+	FLOW_RTL="$(flow_rtl)" yosys -c flow/lib/synth.tcl > $(B)/logs/synth.log 2>&1 || (tail -20 $(B)/logs/synth.log; false)
+	@grep -A3 'design hierarchy' $(B)/reports/synth_stat.txt | tail -1
+
+$(B)/1_scan.odb: $(B)/1_synth.v $(B)/scan.sha
+	$(OPENROAD) flow/lib/scan.tcl > $(B)/logs/scan.log 2>&1 || (tail -20 $(B)/logs/scan.log; false)
+	@cat $(B)/reports/scan_swap.rpt | head -4
+
+$(B)/2_1_floorplan.odb: $(B)/1_scan.odb $(B)/floorplan.sha
+	$(OPENROAD) flow/lib/floorplan.tcl > $(B)/logs/floorplan.log 2>&1 || (tail -20 $(B)/logs/floorplan.log; false)
+	$(call check_log,floorplan)
+	@grep '^floorplan:' $(B)/logs/floorplan.log
+
+$(B)/2_floorplan.odb: $(B)/2_1_floorplan.odb $(B)/pdn.sha
+	$(OPENROAD) flow/lib/pdn.tcl > $(B)/logs/pdn.log 2>&1 || (tail -20 $(B)/logs/pdn.log; false)
+
+$(B)/3_1_global.odb: $(B)/2_floorplan.odb $(B)/global.sha
+	$(OPENROAD) flow/lib/global.tcl > $(B)/logs/global.log 2>&1 || (tail -20 $(B)/logs/global.log; false)
+	$(call check_log,global)
+	@grep -E '^3_1_global' $(B)/logs/global.log
+
+$(B)/3_place.odb: $(B)/3_1_global.odb $(B)/place.sha
+	$(OPENROAD) flow/lib/place.tcl > $(B)/logs/place.log 2>&1 || (tail -20 $(B)/logs/place.log; false)
+	$(call check_log,place)
+	@grep -E '^3_place' $(B)/logs/place.log
+
+# ------------------------------------------------------------------- targets
+synth:     $(B)/1_synth.v
+scan:      $(B)/1_scan.odb
+floorplan: $(B)/2_1_floorplan.odb
+pdn:       $(B)/2_floorplan.odb
+global:    $(B)/3_1_global.odb
+place:     $(B)/3_place.odb
+
+# CI runs the slice through global placement
+flow-ci: global
+
+# Layout picture of a stage: make picture STAGE=3_place
+STAGE ?= 3_place
+picture: $(B)/$(STAGE).odb
+	echo 'read_db $(B)/$(STAGE).odb; write_def $(B)/$(STAGE).def' > $(B)/def.tcl
+	$(OPENROAD) $(B)/def.tcl > $(B)/logs/def.log 2>&1
+	klayout -zz -r flow/lib/picture.py -rd def=$(B)/$(STAGE).def -rd png=$(B)/images/$(STAGE).png \
+	    -rd lefs="$(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/fakeram_256x64.lef"
+
+FORCE:
+
+.PHONY: synth scan floorplan pdn global place flow-ci picture FORCE
