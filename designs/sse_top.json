@@ -75,8 +75,7 @@
       "+test=ties",
       "+test=scheduler",
       "+test=stall",
-      "+test=reset_core",
-      "+test=reset_apb"
+      "+test=resets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -108,6 +108,8 @@ module sse_top_tb;
   int    config_count;
   int    event_sample;
   int    release_sample;
+  int    apb_event_sample;
+  int    first_reports;
 
   task automatic load_case(input string name);
     string base;
@@ -122,8 +124,10 @@ module sse_top_tb;
     report_count   = int'(info[1]);
     check_count    = int'(info[2]);
     config_count   = int'(info[3]);
-    event_sample   = int'(info[4]);
-    release_sample = int'(info[5]);
+    event_sample     = int'(info[4]);
+    release_sample   = int'(info[5]);
+    apb_event_sample = int'(info[6]);
+    first_reports    = int'(info[7]);
     if (sample_count == 0 || sample_count > SAMPLE_DEPTH)
       fail($sformatf("case %s has no usable samples (%0d)", name, sample_count));
     $display("case %s: %0d samples, %0d reports, %0d checks", name, sample_count, report_count, check_count);
@@ -232,10 +236,10 @@ module sse_top_tb;
     return $sformatf("unknown report %016h", value);
   endfunction
 
-  task automatic arm_reports();
+  task automatic arm_reports(input int first, input int last);
     raster_queue[0].delete();
     raster_queue[1].delete();
-    for (int n = 0; n < report_count; n++)
+    for (int n = first; n < last; n++)
       raster_queue[reports[n][61]].push_back(n);
     reports_seen = 0;
   endtask
@@ -434,7 +438,7 @@ module sse_top_tb;
   endtask
 
   task automatic start_monitor();
-    arm_reports();
+    arm_reports(0, report_count);
     monitor_on = 1'b1;
   endtask
 
@@ -499,72 +503,6 @@ module sse_top_tb;
     run_checks();
   endtask
 
-  // Core reset in mid-traffic while a commit waits for its acknowledge
-  task automatic run_core_reset();
-    logic [31:0] data;
-    bit          error;
-    logic [31:0] control;
-
-    load_case("reset_core");
-    set_deadline(0);
-    reset_both();
-    configure();
-    apb_read(CONTROL_ADDR, control);
-
-    // Traffic up to the event, with reports held back
-    ready_hold = 1'b1;
-    stream_end = event_sample + 8;
-    wait (stream_next >= event_sample);
-    if (info[6] != 0 && !cand_valid)
-      fail("no report was waiting when the core reset came");
-
-    // The reset lands in the setup phase, ahead of any acknowledge
-    apb_setup(1'b1, COMMIT_ADDR, 32'h1, 4'hF);
-    #2.3;
-    core_rst_n = 1'b0;
-    apb_edge();
-    apb_penable = 1'b1;
-    apb_finish(data, error);
-    if (!error)
-      fail("commit that met a core reset ended without pslverr");
-    quiet = 1'b1;
-
-    // Inside the reset: shadow accesses work, core accesses fail
-    apb_expect(CONTROL_ADDR, control, '1);
-    apb_expect_error(1'b0, STATUS_ADDR);
-    apb_expect_error(1'b0, GRANT_ADDR);
-    wait (stream_next >= stream_end);
-    repeat (40) @(posedge core_clk);
-
-    // Release with a sample in the first cycle, which the core must drop
-    stream_paused = 1'b1;
-    jump_target   = release_sample;
-    jump_count++;
-    stream_end    = release_sample + 1;
-    core_edge();
-    stream_paused = 1'b0;
-    core_edge();
-    core_rst_n = 1'b1;
-    quiet      = 1'b0;
-    ready_hold = 1'b0;
-    if (!fe_valid)
-      fail("bench did not place a sample in the first cycle after the core reset");
-    start_monitor();
-
-    // Core read in the first APB cycle after the release: refused or correct
-    apb_access(1'b0, STATUS_ADDR, '0, 4'h0, data, error);
-    if (!error && data != 32'h0)
-      fail($sformatf("STATUS right after the core reset reads %08h", data));
-
-    // Shadows were kept, so a commit alone restores the configuration
-    apb_expect(CONTROL_ADDR, control, '1);
-    commit();
-    repeat (CONFIG_SETTLE) @(posedge core_clk);
-    stream_to(sample_count);
-    wait_reports();
-    run_checks();
-  endtask
-
   // APB reset in mid-traffic while a commit is in flight
   task automatic apb_reset_during_commit(input realtime delay);
     logic [31:0] data;
@@ -614,26 +552,87 @@ module sse_top_tb;
     write_config();
   endtask
 
-  task automatic run_apb_reset();
+  // Core reset in mid-traffic while a commit waits for its acknowledge
+  task automatic core_reset_during_commit();
+    logic [31:0] data;
+    bit          error;
+    logic [31:0] control;
+
+    apb_read(CONTROL_ADDR, control);
+    if (!cand_valid)
+      fail("no report was waiting when the core reset came");
+
+    // The reset lands in the setup phase, ahead of any acknowledge
+    apb_setup(1'b1, COMMIT_ADDR, 32'h1, 4'hF);
+    #2.3;
+    core_rst_n = 1'b0;
+    apb_edge();
+    apb_penable = 1'b1;
+    apb_finish(data, error);
+    if (!error)
+      fail("commit that met a core reset ended without pslverr");
+    quiet = 1'b1;
+
+    // Inside the reset: shadow accesses work, core accesses fail
+    apb_expect(CONTROL_ADDR, control, '1);
+    apb_expect_error(1'b0, STATUS_ADDR);
+    apb_expect_error(1'b0, GRANT_ADDR);
+    wait (stream_next >= stream_end);
+    repeat (40) @(posedge core_clk);
+
+    // Release with a sample in the first cycle, which the core must drop
+    stream_paused = 1'b1;
+    jump_target   = release_sample;
+    jump_count++;
+    stream_end    = release_sample + 1;
+    core_edge();
+    stream_paused = 1'b0;
+    core_edge();
+    core_rst_n = 1'b1;
+    quiet      = 1'b0;
+    ready_hold = 1'b0;
+    if (!fe_valid)
+      fail("bench did not place a sample in the first cycle after the core reset");
+    arm_reports(first_reports, report_count);
+
+    // Core read in the first APB cycle after the release: refused or correct
+    apb_access(1'b0, STATUS_ADDR, '0, 4'h0, data, error);
+    if (!error && data != 32'h0)
+      fail($sformatf("STATUS right after the core reset reads %08h", data));
+
+    // Shadows were kept, so a commit alone restores the configuration
+    apb_expect(CONTROL_ADDR, control, '1);
+    commit();
+    repeat (CONFIG_SETTLE) @(posedge core_clk);
+  endtask
+
+  task automatic run_resets();
     realtime delays [4] = '{0.4, 3.1, 12.4, 17.7};
 
-    load_case("reset_apb");
+    load_case("resets");
     set_deadline(0);
     reset_both();
     check_registers();
-    start_monitor();
+    arm_reports(0, first_reports);
+    monitor_on = 1'b1;
     configure();
 
-    fork
-      stream_to(sample_count);
-      begin
-        for (int n = 0; n < 4; n++) begin
-          wait (stream_next >= event_sample + 40 * n);
-          apb_reset_during_commit(delays[n]);
-        end
-        commit();
-      end
-    join
+    // APB resets with the search running on both rasters
+    stream_end = event_sample + 8;
+    for (int n = 0; n < 4; n++) begin
+      wait (stream_next >= apb_event_sample + 40 * n);
+      apb_reset_during_commit(delays[n]);
+    end
+    commit();
+
+    // Raster 1 reports stay in the queue once raster 0 is through
+    while (reports_left() != 0)
+      @(posedge core_clk);
+    ready_hold = 1'b1;
+    wait (stream_next >= event_sample);
+    core_reset_during_commit();
+
+    stream_to(sample_count);
     wait_reports();
     run_checks();
   endtask
@@ -669,8 +668,7 @@ module sse_top_tb;
       "ties":       run_case("ties");
       "scheduler":  run_case("scheduler");
       "stall":      run_backpressure();
-      "reset_core": run_core_reset();
-      "reset_apb":  run_apb_reset();
+      "resets":     run_resets();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

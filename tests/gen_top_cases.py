@@ -149,7 +149,7 @@ def schedule_is_robust(samples, config, engines, pulses, late_ticks):
 class Case:
     """One run of the testbench: stimulus, configuration and expectation."""
 
-    def __init__(self, name, samples, config, pulses=(), event=0, release=0, flags=0, late_ticks=2,
+    def __init__(self, name, samples, config, pulses=(), event=0, release=0, apb_event=0, late_ticks=2,
                  model_from=0):
         self.name = name
         self.samples = samples
@@ -157,7 +157,7 @@ class Case:
         self.pulses = list(pulses)
         self.event = event
         self.release = release
-        self.flags = flags
+        self.apb_event = apb_event
         self.engines = package_engines()
         tail = samples[model_from:]
         tail_pulses = [p - model_from for p in self.pulses if p >= model_from]
@@ -165,6 +165,7 @@ class Case:
             raise SystemExit("%s: a late report would change the schedule" % name)
         self.result = top_model.run(tail, config, self.engines, tail_pulses)
         self.checks = end_checks(self.result, tail, tail_pulses)
+        self.split = []
 
     def reports(self, raster=None):
         rasters = (0, 1) if raster is None else (raster,)
@@ -188,13 +189,14 @@ class Case:
                 word |= ((i_part << 16) | q_part) << (32 * antenna)
             word |= int(n in pulses) << 128
             sample_lines.append("%033x" % word)
-        info = [len(self.samples), len(self.reports()), len(self.checks), len(writes),
-                self.event, self.release, self.flags]
+        reports = self.split + self.reports()
+        info = [len(self.samples), len(reports), len(self.checks), len(writes),
+                self.event, self.release, self.apb_event, len(self.split)]
         files = {
             "info": ["%08x" % value for value in info],
             "config": ["%03x%08x" % (address, value & FULL) for address, value in writes],
             "samples": sample_lines,
-            "reports": ["%016x" % value for value in self.reports()],
+            "reports": ["%016x" % value for value in reports],
             "checks": ["%03x%08x%08x" % check for check in self.checks],
         }
         for kind, lines in files.items():
@@ -359,19 +361,23 @@ def tie_order():
 
 
 def scheduler():
-    # 16 sources with the same window in every frame of 6 ticks; the run ends
-    # one tick after the sixteenth occasion, so the last windows stay open
-    frame_ticks = 6
-    frame = frame_ticks * TICK
+    # 16 sources with the same window in every frame. Frames of 2 and 9 ticks
+    # alternate, so two windows run close together and the pair before them is
+    # reported a tick ahead of the next occasion. The run ends one tick after
+    # the sixteenth occasion, so the last windows stay open.
     occasions = 16
+    frame_starts = [0]
+    while len(frame_starts) < occasions:
+        frame_starts.append(frame_starts[-1] + (2 if len(frame_starts) % 2 else 9))
     sources = [top_model.source_config(1, 0, 1, 1, 1) for _ in range(SOURCES)]
-    count = ((occasions - 1) * frame_ticks + 2) * TICK + MARGIN
-    pulses = [frame * n for n in range(1, count // frame + 1)]
+    count = (frame_starts[-1] + 2) * TICK + MARGIN
+    pulses = [tick * TICK for tick in frame_starts[1:]]
     streams = []
     for antenna in range(4):
-        cells = [(n % 3, frame // 2 * n + tick_offset(1) + 10 + 3 * n, 5000) for n in range(occasions)]
+        cells = [(n % 3, tick_offset(tick + 1) + 10 + 3 * n, 5000) for n, tick in enumerate(frame_starts)]
         streams.append(antenna_stream(count, cells, seed=500 + antenna))
-    case = Case("scheduler", stack(streams), make_config(sources, 4000, 30000, rasters=(1, 0)), pulses)
+    case = Case("scheduler", stack(streams), make_config(sources, 4000, 30000, rasters=(1, 0)), pulses,
+                late_ticks=1)
 
     order = [end["source"] for end in case.window_ends(0)]
     expect(order == list(range(len(order))) and len(order) >= 14, "search order %s" % order)
@@ -395,38 +401,31 @@ def backpressure():
     return case
 
 
-def core_reset():
-    # Before the reset: raster 0 reported and held, raster 1 still searching.
-    # After it: a fresh run from the next sample on.
-    sources = [top_model.source_config(1, 0, 1, 1, 1), top_model.source_config(1, 1, 1, 5, 4)]
-    held = length_after(2)
+def resets():
+    # Before the core reset: APB resets while both rasters search, raster 0
+    # reported, raster 1 reported but held. After it: a fresh run.
+    sources = [top_model.source_config(1, 0, 1, 1, 1), top_model.source_config(1, 1, 1, 1, 2)]
+    held = length_after(3) + 48
     before = held + 8
-    after = length_after(9)
-    cells = [(0, tick_offset(1) + 30, 5000), (1, tick_offset(5) + 30, 5000)]
-    first = stack([antenna_stream(before, cells, cells, seed=700 + a) for a in range(4)])
+    after = length_after(3)
+    cells = [(0, tick_offset(1) + 30, 5000), (1, tick_offset(1) + 70, 5000)]
+    first = stack([antenna_stream(before, cells, cells[::-1], seed=700 + a) for a in range(4)])
     second = stack([antenna_stream(after + 1, cells, cells, seed=710 + a) for a in range(4)])
     samples = np.concatenate([first, second])
-    case = Case("reset_core", samples, make_config(sources, 3000, 20000), event=held, release=before,
-                flags=1, model_from=before + 1)
-    head = Case("reset_core", first[:held], case.config)
-    expect(len(head.reports(0)) > 0 and len(head.reports(1)) == 0, "wrong reports waiting at the core reset")
+    config = make_config(sources, 3000, 20000)
+
+    head = Case("resets", first[:held], config)
+    case = Case("resets", samples, config, event=held, release=before, apb_event=TICK + 72,
+                model_from=before + 1)
+    expect(len(head.reports(1)) > 0, "no raster 1 report is waiting at the core reset")
     expect(all(len(case.window_ends(r)) == 1 for r in (0, 1)), "nothing reported after the core reset")
+
+    # Raster 0 reports of the first part go ahead of the second part's reports
+    case.split = head.reports(0)
     return case
 
 
-def apb_reset():
-    # Windows open on both rasters while the APB resets land, more after them
-    sources = [top_model.source_config(1, raster, 1, start, length)
-               for raster in (0, 1) for start, length in ((1, 3), (4, 1))]
-    count = length_after(5)
-    cells = [(1, tick_offset(1) + 60, 5000), (2, tick_offset(4) + 20, 5000)]
-    streams = [antenna_stream(count, cells, cells[::-1], seed=800 + a) for a in range(4)]
-    case = Case("reset_apb", stack(streams), make_config(sources, 3000, 20000), event=200)
-    expect(all(len(case.window_ends(r)) == 2 for r in (0, 1)), "reset_apb windows missing")
-    return case
-
-
-CASES = [workload, review_r1, review_r2, tie_order, scheduler, backpressure, core_reset, apb_reset]
+CASES = [workload, review_r1, review_r2, tie_order, scheduler, backpressure, resets]
 
 
 def main():
