@@ -41,3 +41,9 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched on the placed database, so the synthesized netlist has none"
+
+# Report bits held at zero
+[[allow]]
+what   = "constant_output"
+names  = ["cand_data[0]", "cand_data[1]", "cand_data[2]", "cand_data[3]", "cand_data[4]", "cand_data[5]", "cand_data[6]", "cand_data[7]", "cand_data[8]", "cand_data[9]"]
+reason = "bits 9 to 0 of every candidate and window-end report are reserved and read as zero"
