@@ -45,8 +45,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=burst",
+      "+test=odd",
+      "+test=overrun",
+      "+test=stall",
+      "+test=reset",
+      "+test=config",
+      "+test=ties"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/slice_model.py",
