@@ -107,11 +107,11 @@ module sse_slice_tb;
   logic [35:0] stim [STIM_DEPTH];
   logic [23:0] expected [EXPECT_DEPTH];
   string       test_name;
-  int          expected_count;
-  int          flags;
+  int          expected_count = 0;
+  int          flags = 0;
   int          budget = DEFAULT_BUDGET;
-  int          errors;
-  int unsigned cycle;
+  int          errors = 0;
+  int unsigned cycle = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -153,24 +153,24 @@ module sse_slice_tb;
   // ---------------------------------------------------------------------------
   // Record checker
   // ---------------------------------------------------------------------------
-  int          position;
-  int          windows_seen;
-  int          resume_requests;
-  int          resume_done;
-  int          resume_position;
-  logic [31:0] grants;
-  logic [31:0] grants_floor;
-  logic [31:0] requests;
-  logic [15:0] lag;
-  logic        overrun;
-  longint      total_grants;
-  longint      total_requests;
-  int          max_lag;
+  int          position = 0;
+  int          windows_seen = 0;
+  int          resume_requests = 0;
+  int          resume_done = 0;
+  int          resume_position = 0;
+  logic [31:0] grants = '0;
+  logic [31:0] grants_floor = '0;
+  logic [31:0] requests = '0;
+  logic [15:0] lag = '0;
+  logic        overrun = 1'b0;
+  longint      total_grants = 0;
+  longint      total_requests = 0;
+  int          max_lag = 0;
   logic        checking = 1'b0;
   logic [1:0]  reset_history = '0;
   logic        held = 1'b0;
-  logic        held_last;
-  logic [15:0] held_data;
+  logic        held_last = 1'b0;
+  logic [15:0] held_data = '0;
 
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
@@ -304,9 +304,9 @@ module sse_slice_tb;
   // ---------------------------------------------------------------------------
   // Stimulus
   // ---------------------------------------------------------------------------
-  int          now;
+  int          now = 0;
   int          gap = 32;
-  int          last_pair;
+  int          last_pair = 0;
   logic        pair_sent = 1'b0;
   logic [31:0] idle_noise = 32'hACE1_0F0F;
 
