@@ -38,7 +38,7 @@ endef
 # -------------------------------------------------------------------- stages
 $(B)/1_synth.v: $(B)/synth.sha
 	FLOW_RTL="$(flow_rtl)" yosys -c flow/lib/synth.tcl > $(B)/logs/synth.log 2>&1 || (tail -20 $(B)/logs/synth.log; false)
-	@grep -A3 'design hierarchy' $(B)/reports/synth_stat.txt | tail -1
+	@awk '/design hierarchy/ {on = 1} on && $$NF == "$(FLOW_BLOCK)" {print "synth: " $$1 " cells"; exit}' $(B)/reports/synth_stat.txt
 
 $(B)/1_scan.odb: $(B)/1_synth.v $(B)/scan.sha
 	$(OPENROAD) flow/lib/scan.tcl > $(B)/logs/scan.log 2>&1 || (tail -20 $(B)/logs/scan.log; false)
@@ -78,7 +78,7 @@ STAGE ?= 3_place
 picture: $(B)/$(STAGE).odb
 	echo 'read_db $(B)/$(STAGE).odb; write_def $(B)/$(STAGE).def' > $(B)/def.tcl
 	$(OPENROAD) $(B)/def.tcl > $(B)/logs/def.log 2>&1
-	klayout -zz -r flow/lib/picture.py -rd def=$(B)/$(STAGE).def -rd png=$(B)/images/$(STAGE).png \
+	klayout -zz -r flow/lib/picture.py -rd def=$(B)/$(STAGE).def -rd png=$(abspath $(B))/images/$(STAGE).png \
 	    -rd lefs="$(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/fakeram_256x64.lef"
 
 FORCE:

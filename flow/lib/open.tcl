@@ -102,7 +102,7 @@ proc adopt_into_regions {} {
 proc loop_registers {} {
     set group [[ord::get_db_block] findGroup loop_block]
     set names {}
-    foreach inst [$group getInsts] { dict set names [$inst getName] 1 }
+    foreach inst [$group getInsts] { dict set names [string map {\\ ""} [$inst getName]] 1 }
     set registers {}
     foreach register [all_registers -cells] {
         if {[dict exists $names [get_full_name $register]]} { lappend registers $register }
