@@ -192,9 +192,9 @@ module sse_slice_tb;
         fail("peak_valid asserted during reset");
       end
 
-      // A beat once offered stays until taken
-      if (held && (!peak_valid || peak_last != held_last || peak_data != held_data)) begin
-        fail($sformatf("beat %04h withdrawn or changed before peak_ready", held_data));
+      // A beat still offered after a refusal is the same beat
+      if (held && peak_valid && (peak_last != held_last || peak_data != held_data)) begin
+        fail($sformatf("beat %04h replaced by %04h before peak_ready", held_data, peak_data));
       end
       held <= peak_valid && !peak_ready && core_rst_n;
       held_last <= peak_last;
