@@ -93,8 +93,8 @@ module sse_top_tb;
   // ===========================================================================
   // Case data
   // ===========================================================================
-  // Sample line: [128] frame pulse ahead of the sample, [127:0] fe_data.
-  // Check line: [75:64] address, [63:32] expected value, [31:0] compare mask.
+  // Sample line: [128] frame pulse ahead of the sample, [127:0] fe_data
+  // Check line: [75:64] address, [63:32] expected value, [31:0] mask
   logic [131:0] samples [SAMPLE_DEPTH];
   logic [63:0]  reports [REPORT_DEPTH];
   logic [75:0]  checks  [CHECK_DEPTH];
@@ -120,10 +120,10 @@ module sse_top_tb;
     $readmemh({base, ".reports.hex"}, reports);
     $readmemh({base, ".checks.hex"}, checks);
     $readmemh({base, ".config.hex"}, configs);
-    sample_count   = int'(info[0]);
-    report_count   = int'(info[1]);
-    check_count    = int'(info[2]);
-    config_count   = int'(info[3]);
+    sample_count     = int'(info[0]);
+    report_count     = int'(info[1]);
+    check_count      = int'(info[2]);
+    config_count     = int'(info[3]);
     event_sample     = int'(info[4]);
     release_sample   = int'(info[5]);
     apb_event_sample = int'(info[6]);
@@ -266,7 +266,7 @@ module sse_top_tb;
   always @(posedge core_clk) begin
     if (quiet && cand_valid)
       fail("cand_valid high during the core reset");
-    if (monitor_on) begin
+    if (monitor_on && core_rst_n) begin
       if (held_valid && !cand_valid)
         fail("cand_valid fell before cand_ready");
       if (held_valid && cand_valid && cand_data != held_data)
@@ -626,8 +626,10 @@ module sse_top_tb;
     commit();
 
     // Raster 1 reports stay in the queue once raster 0 is through
-    while (reports_left() != 0)
+    while (reports_left() != 0 && stream_next < event_sample)
       @(posedge core_clk);
+    if (reports_left() != 0)
+      fail($sformatf("%0d reports ahead of the core reset never came", reports_left()));
     ready_hold = 1'b1;
     wait (stream_next >= event_sample);
     core_reset_during_commit();

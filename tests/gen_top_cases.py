@@ -11,8 +11,6 @@ Every case has five files, read by the testbench with $readmemh:
   NAME.samples.hex  one input sample set a line, frame pulse flag on top
   NAME.reports.hex  expected candidate reports, raster 0 then raster 1
   NAME.checks.hex   APB reads at the end (address, value, mask)
-
-Run from anywhere: python3 tests/gen_top_cases.py
 """
 import os
 import re
@@ -165,7 +163,7 @@ class Case:
             raise SystemExit("%s: a late report would change the schedule" % name)
         self.result = top_model.run(tail, config, self.engines, tail_pulses)
         self.checks = end_checks(self.result, tail, tail_pulses)
-        self.split = []
+        self.first_reports = []
 
     def reports(self, raster=None):
         rasters = (0, 1) if raster is None else (raster,)
@@ -189,9 +187,9 @@ class Case:
                 word |= ((i_part << 16) | q_part) << (32 * antenna)
             word |= int(n in pulses) << 128
             sample_lines.append("%033x" % word)
-        reports = self.split + self.reports()
+        reports = self.first_reports + self.reports()
         info = [len(self.samples), len(reports), len(self.checks), len(writes),
-                self.event, self.release, self.apb_event, len(self.split)]
+                self.event, self.release, self.apb_event, len(self.first_reports)]
         files = {
             "info": ["%08x" % value for value in info],
             "config": ["%03x%08x" % (address, value & FULL) for address, value in writes],
@@ -421,7 +419,7 @@ def resets():
     expect(all(len(case.window_ends(r)) == 1 for r in (0, 1)), "nothing reported after the core reset")
 
     # Raster 0 reports of the first part go ahead of the second part's reports
-    case.split = head.reports(0)
+    case.first_reports = head.reports(0)
     return case
 
 
