@@ -7,7 +7,7 @@ package sse_pkg;
   // ---------------------------------------------------------------------------
   // Engines and banks
   // ---------------------------------------------------------------------------
-  localparam int ENGINES       = 8;
+  localparam int ENGINES       = 6;
   localparam int ENGINE_BITS   = (ENGINES > 8) ? 4 : 3;
   localparam int BANKS         = 8;
   localparam int BANK_BITS     = 3;
