@@ -16,6 +16,7 @@
     "rtl/sse_return_path.sv",
     "rtl/sse_pss_rom.sv",
     "rtl/sse_engine.sv",
+    "rtl/sse_normalizer_divider.sv",
     "rtl/sse_normalizer.sv",
     "rtl/sse_peak_tracker.sv",
     "rtl/sse_peak_output.sv",
