@@ -71,9 +71,6 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=r1",
-      "+test=r2",
-      "+test=ties",
       "+test=scheduler",
       "+test=stall",
       "+test=resets"

@@ -24,9 +24,10 @@ module sse_top_tb;
   localparam int          CONFIG_DEPTH     = 256;
   localparam int          SAMPLE_SPACING   = 32;
   localparam int          APB_TIMEOUT      = 400;
-  localparam int          CONFIG_SETTLE    = 1000;
-  localparam int          DRAIN_CYCLES     = 4096;
+  localparam int          CONFIG_SETTLE    = 400;
+  localparam int          DRAIN_CYCLES     = 2048;
   localparam int          REPORT_TIMEOUT   = 40000;
+  localparam int          STALL_CYCLES     = 8192;
 
   // ===========================================================================
   // Clocks and resets
@@ -110,6 +111,7 @@ module sse_top_tb;
   int    release_sample;
   int    apb_event_sample;
   int    first_reports;
+  int    first_configs;
 
   task automatic load_case(input string name);
     string base;
@@ -128,6 +130,7 @@ module sse_top_tb;
     release_sample   = int'(info[5]);
     apb_event_sample = int'(info[6]);
     first_reports    = int'(info[7]);
+    first_configs    = info[8] != 0 ? int'(info[8]) : config_count;
     if (sample_count == 0 || sample_count > SAMPLE_DEPTH)
       fail($sformatf("case %s has no usable samples (%0d)", name, sample_count));
     $display("case %s: %0d samples, %0d reports, %0d checks", name, sample_count, report_count, check_count);
@@ -416,13 +419,13 @@ module sse_top_tb;
     repeat (8) @(posedge apb_clk);
   endtask
 
-  task automatic write_config();
-    for (int n = 0; n < config_count; n++)
+  task automatic write_config(input int first, input int last);
+    for (int n = first; n < last; n++)
       apb_write(configs[n][43:32], configs[n][31:0]);
   endtask
 
   task automatic configure();
-    write_config();
+    write_config(0, first_configs);
     commit();
     repeat (CONFIG_SETTLE) @(posedge core_clk);
   endtask
@@ -493,7 +496,7 @@ module sse_top_tb;
         wait (stream_next >= release_sample);
         if (reports_seen != 0)
           fail($sformatf("%0d reports passed while cand_ready was low", reports_seen));
-        repeat (DRAIN_CYCLES) @(posedge core_clk);
+        repeat (STALL_CYCLES) @(posedge core_clk);
         if (!cand_valid)
           fail("no report waiting at the end of the stall");
         ready_hold = 1'b0;
@@ -546,10 +549,10 @@ module sse_top_tb;
     // Every other shadow is back at zero
     apb_expect(ID_ADDR, ID_VALUE, '1);
     apb_expect(address, value, '1);
-    for (int n = 1; n < config_count; n++)
+    for (int n = 1; n < first_configs; n++)
       if (configs[n][43:32] != address)
         apb_expect(configs[n][43:32], 32'h0, '1);
-    write_config();
+    write_config(0, first_configs);
   endtask
 
   // Core reset in mid-traffic while a commit waits for its acknowledge
@@ -600,8 +603,10 @@ module sse_top_tb;
     if (!error && data != 32'h0)
       fail($sformatf("STATUS right after the core reset reads %08h", data));
 
-    // Shadows were kept, so a commit alone restores the configuration
-    apb_expect(CONTROL_ADDR, control, '1);
+    // Shadows were kept; the second part then brings its own settings
+    for (int n = 0; n < first_configs; n++)
+      apb_expect(configs[n][43:32], configs[n][31:0], '1);
+    write_config(first_configs, config_count);
     commit();
     repeat (CONFIG_SETTLE) @(posedge core_clk);
   endtask
@@ -665,10 +670,7 @@ module sse_top_tb;
 
     case (test_name)
       "workload":   run_workload();
-      "r1":         begin ready_random = 1'b1; run_case("r1"); end
-      "r2":         begin ready_random = 1'b1; run_case("r2"); end
-      "ties":       run_case("ties");
-      "scheduler":  run_case("scheduler");
+      "scheduler":  begin ready_random = 1'b1; run_case("scheduler"); end
       "stall":      run_backpressure();
       "resets":     run_resets();
       default:      fail($sformatf("unknown test %s", test_name));

@@ -37,6 +37,11 @@ RASTER1_INCREMENT = 0x0C0000
 
 NOISE = 1500
 
+# Single-antenna threshold that the R2 cell reaches 0.8 of
+R2_SINGLE = 8000
+
+WORKLOAD_OFFSETS = 2048
+
 # =============================================================================
 # Register map
 # =============================================================================
@@ -164,6 +169,7 @@ class Case:
         self.result = top_model.run(tail, config, self.engines, tail_pulses)
         self.checks = end_checks(self.result, tail, tail_pulses)
         self.first_reports = []
+        self.first_config = []
 
     def reports(self, raster=None):
         rasters = (0, 1) if raster is None else (raster,)
@@ -176,7 +182,7 @@ class Case:
         return [top_model.decode_report(v) for v in self.reports(raster) if v >> 62 == 2]
 
     def write(self):
-        writes = registers(self.config)
+        writes = self.first_config + registers(self.config)
         pulses = set(self.pulses)
         sample_lines = []
         for n, row in enumerate(self.samples):
@@ -189,7 +195,7 @@ class Case:
             sample_lines.append("%033x" % word)
         reports = self.first_reports + self.reports()
         info = [len(self.samples), len(reports), len(self.checks), len(writes),
-                self.event, self.release, self.apb_event, len(self.first_reports)]
+                self.event, self.release, self.apb_event, len(self.first_reports), len(self.first_config)]
         files = {
             "info": ["%08x" % value for value in info],
             "config": ["%03x%08x" % (address, value & FULL) for address, value in writes],
@@ -227,60 +233,78 @@ def length_after(last_end_tick):
     return (last_end_tick + LOOKAHEAD_TICKS) * TICK + MARGIN
 
 
+def every_combined(antenna_peaks):
+    """Combined candidates of one window without the threshold and the top-8 cut."""
+    kept = top_model.REPORTS_KEPT
+    top_model.REPORTS_KEPT = 1 << 20
+    try:
+        return top_model.combine(antenna_peaks, 0)
+    finally:
+        top_model.REPORTS_KEPT = kept
+
+
 def workload():
-    # Three back-to-back windows of 11 ticks on each raster, 2,112 offsets
-    starts = (1, 12, 23)
-    length = 11
-    sources = [top_model.source_config(1, raster, 1, start, length) for raster in (0, 1) for start in starts]
-    count = length_after(starts[-1] + length)
+    # Three back-to-back windows on each raster that give every slice 2,048
+    # searched offsets. The first window holds the co-sited cells on raster 0
+    # and the adjacent peaks on raster 1.
+    engines = package_engines()
+    share = min(engines, top_model.PHASES) / top_model.PHASES
+    total = int(np.ceil(WORKLOAD_OFFSETS / (TICK // 2 * share)))
+    lengths = [total // 3 + (n < total % 3) for n in range(3)]
+    starts = [1 + sum(lengths[:n]) for n in range(3)]
+    sources = [top_model.source_config(1, raster, 1, start, length)
+               for raster in (0, 1) for start, length in zip(starts, lengths)]
+    count = length_after(starts[-1] + lengths[-1])
+    cosited = tick_offset(starts[0]) + 300
+    adjacent = tick_offset(starts[0]) + 400
     rng = np.random.default_rng(21)
 
-    # A few cells a window, some one sample apart between antennas
+    # A few cells in the later windows, some one sample apart between antennas
     plan = []
-    for start in starts:
+    for start in starts[1:]:
         base = tick_offset(start)
         for raster in (0, 1):
             for _ in range(3):
-                plan.append((raster, int(rng.integers(3)), base + int(rng.integers(20, 680)),
+                plan.append((raster, int(rng.integers(3)), base + int(rng.integers(20, 620)),
                              int(rng.integers(2500, 7000)), rng.integers(-1, 2, 4), rng.uniform(0.6, 1.0, 4)))
-    streams = []
-    for antenna in range(4):
-        cells = ([], [])
-        for raster, nid2, t0, amplitude, shift, gain in plan:
-            cells[raster].append((nid2, t0 + int(shift[antenna]), amplitude * gain[antenna]))
-        streams.append(antenna_stream(count, cells[0], cells[1], seed=100 + antenna))
+    # The three co-sited cells are levelled, because their mutual leakage differs
+    levels = [5000.0] * 3
+    for _ in range(4):
+        streams = []
+        for antenna in range(4):
+            cells = ([(nid2, cosited, levels[nid2]) for nid2 in range(3)], [])
+            if antenna < 3:
+                cells[1].append((1, adjacent + antenna, 6000))
+            for raster, nid2, t0, amplitude, shift, gain in plan:
+                cells[raster].append((nid2, t0 + int(shift[antenna]), amplitude * gain[antenna]))
+            streams.append(antenna_stream(count, cells[0], cells[1], seed=100 + antenna))
+        peaks = np.mean([[peak_metric(s, cosited, nid2) for nid2 in range(3)] for s in streams], axis=0)
+        levels = [level * np.sqrt(np.mean(peaks) / peak) for level, peak in zip(levels, peaks)]
+    samples = stack(streams)
 
-    case = Case("workload", stack(streams), make_config(sources, 2500, 14000))
+    # Combined threshold between the third and fourth sums around the co-sited cells
+    relative = cosited - tick_offset(starts[0])
+    trial = Case("workload", samples, make_config(sources, 4000, 0))
+    first = [w for w in trial.result["windows"] if w["raster"] == 0][0]
+    sums = [metric for offset, _, metric in every_combined([w["peaks"] for w in first["antennas"]])
+            if abs(offset - relative) <= 3]
+    expect(sums[2] > 1.01 * sums[3], "co-sited sums too close to separate: %s" % sums[:4])
+    case = Case("workload", samples, make_config(sources, 4000, (sums[2] + sums[3]) // 2))
+
     for raster in (0, 1):
         ends = case.window_ends(raster)
         expect(len(ends) == 3, "workload raster %d has %d windows" % (raster, len(ends)))
         expect(all(end["overrun"] == 0 for end in ends), "workload has an overrun")
-        expect(len(case.candidates(raster)) >= 6, "workload raster %d finds few cells" % raster)
-    return case
-
-
-def review_r1():
-    # Raster 0: three co-sited cells. Raster 1: one cell at t, t+1, t+2 on antennas 0 to 2.
-    sources = [top_model.source_config(1, raster, 1, 1, 2) for raster in (0, 1)]
-    count = length_after(3)
-    k0 = tick_offset(1)
-    cosited = k0 + 40
-    adjacent = k0 + 90
-    streams = []
-    for antenna in range(4):
-        cells0 = [(nid2, cosited, 5000) for nid2 in range(3)]
-        cells1 = [(1, adjacent + antenna, 6000)] if antenna < 3 else []
-        streams.append(antenna_stream(count, cells0, cells1, seed=200 + antenna))
-
-    # Combined threshold halfway between the third and fourth co-sited sums
-    trial = Case("r1", stack(streams), make_config(sources, 4000, 0))
-    sums = [c["metric"] for c in trial.candidates(0)]
-    expect(sums[2] > 1.04 * sums[3], "co-sited sums too close to separate: %s" % sums[:4])
-    case = Case("r1", stack(streams), make_config(sources, 4000, (sums[2] + sums[3]) // 2))
-    found = [(c["offset"], c["reference"]) for c in case.candidates(0)]
-    expect(sorted(found) == [(40, 0), (40, 1), (40, 2)], "co-sited cells give %s" % found)
-    near = [c["offset"] for c in case.candidates(1)]
-    expect(len(near) >= 1 and near[0] in (90, 91, 92), "adjacent peaks give %s" % near)
+    found = [(c["offset"], c["reference"]) for c in case.candidates(0)
+             if c["sfn"] == 0 and abs(c["offset"] - relative) <= 3 and c["source"] == 0]
+    expect(sorted(found) == [(relative, r) for r in range(3)], "co-sited cells give %s" % found)
+    offsets = [c["offset"] for c in case.candidates(1) if c["source"] == 3]
+    expect(offsets and offsets[0] in (relative + 100, relative + 101, relative + 102),
+           "adjacent peaks give %s" % offsets)
+    expect(min(len(case.candidates(r)) for r in (0, 1)) >= 6, "workload finds few cells")
+    for raster in (0, 1):
+        searched = sum(w["antennas"][0]["searched"] for w in case.result["windows"] if w["raster"] == raster)
+        expect(searched >= WORKLOAD_OFFSETS, "raster %d searches only %d offsets" % (raster, searched))
     return case
 
 
@@ -293,15 +317,9 @@ def noise_maximum(streams, offsets, increment):
     return max(int(engine.metrics_of(frontend.frontend(s, increment), offsets).max()) for s in streams)
 
 
-def review_r2():
-    # Raster 0 holds a cell at 0.8 of a single-antenna threshold; raster 1 has no cell
-    single = 8000
-    level = 0.8 * single
-    sources = [top_model.source_config(1, raster, 1, 1, 2) for raster in (0, 1)]
-    count = length_after(3)
-    cell = tick_offset(1) + 50
-
-    # Scale the cell until the antennas average 0.8 of the single threshold
+def r2_streams(count, cell):
+    """A cell at 0.8 of a single-antenna threshold on raster 0, nothing on raster 1."""
+    level = 0.8 * R2_SINGLE
     amplitude = 800.0
     for _ in range(30):
         streams = [antenna_stream(count, [(2, cell, amplitude)], seed=300 + a) for a in range(4)]
@@ -309,14 +327,17 @@ def review_r2():
         if abs(np.mean(metrics) - level) < 0.03 * level:
             break
         amplitude *= np.sqrt(level / max(np.mean(metrics), 1.0))
+    expect(max(metrics) < R2_SINGLE, "a single antenna already passes (%s)" % metrics)
+    return streams
 
-    case = Case("r2", stack(streams), make_config(sources, 400, int(2.5 * single)))
-    expect(max(metrics) < single, "a single antenna already passes (%s)" % metrics)
-    expect([c["offset"] for c in case.candidates(0)][:1] == [50], "0.8 cell not found")
+
+def check_r2(case, streams, window_ticks, cell_offset):
+    expect([c["offset"] for c in case.candidates(0)][:1] == [cell_offset], "0.8 cell not found")
     expect(case.window_ends(1)[0]["reported"] == 0, "raster 1 reports a candidate")
 
     # Raster 1 must see noise peaks that pass the pre-threshold and nothing stronger
-    offsets = np.arange(tick_offset(1), tick_offset(3))
+    count = len(streams[0])
+    offsets = np.arange(tick_offset(window_ticks[0]), tick_offset(window_ticks[1]))
     plain = [antenna_stream(count, seed=300 + a) for a in range(4)]
     floor = noise_maximum(plain, offsets, RASTER1_INCREMENT)
     seen = noise_maximum(streams, offsets, RASTER1_INCREMENT)
@@ -324,51 +345,58 @@ def review_r2():
     noise_window = [w for w in case.result["windows"] if w["raster"] == 1][0]
     expect(all(len(w["peaks"]) > 0 for w in noise_window["antennas"]),
            "raster 1 has no slice peaks, so the combined threshold is not tested")
-    return case
 
 
-def tie_order():
-    # Antenna 1 repeats antenna 0 one decimated sample later, so their peaks tie
-    sources = [top_model.source_config(1, 0, 1, 1, 2)]
-    count = length_after(3)
-    k0 = tick_offset(1)
-    base = antenna_stream(count + 8, [(0, k0 + 102, 5000)], seed=400)
-    extra = antenna_stream(count + 8, noise=NOISE, seed=401)
-    streams = [base[4:count + 4],
-               base[2:count + 2],
-               np.clip(base[:count] + extra[:count], -32768, 32767),
-               antenna_stream(count, seed=402)]
-    case = Case("ties", stack(streams), make_config(sources, 3000, 20000, rasters=(1, 0)))
+def tie_offset():
+    """Offset near 100 whose next two offsets are searched in a source's first window."""
+    engines = package_engines()
+    offset = 100
+    while engines < top_model.PHASES and any((offset + n) % top_model.PHASES >= engines for n in range(3)):
+        offset -= 1
+    return offset
 
-    peaks = case.result["windows"][0]["antennas"]
+
+def tie_streams(count, k0):
+    """Antenna 1 repeats antenna 0 one decimated sample later, so their peaks tie."""
+    base = antenna_stream(count + 8, [(0, k0 + tie_offset() + 2, 5000)], seed=400)
+    extra = antenna_stream(count + 8, noise=NOISE / 2, seed=401)
+    return [base[4:count + 4],
+            base[2:count + 2],
+            np.clip(base[:count] + extra[:count], -32768, 32767),
+            antenna_stream(count, seed=402)]
+
+
+def check_ties(case, threshold):
+    window = [w for w in case.result["windows"] if w["raster"] == 0][0]
+    peaks = window["antennas"]
     best = [max(w["peaks"], key=lambda p: p[2]) if w["peaks"] else None for w in peaks]
-    expect(best[0][:2] == (100, 0) and best[1][:2] == (101, 0) and best[0][2] == best[1][2],
-           "antennas 0 and 1 do not tie at 100 and 101: %s" % best[:2])
-    expect(best[2][0] == 102 and best[2][2] < best[0][2], "antenna 2 is not lower at 102: %s" % (best[2],))
+    offset = tie_offset()
+    expect(best[0][:2] == (offset, 0) and best[1][:2] == (offset + 1, 0) and best[0][2] == best[1][2],
+           "antennas 0 and 1 do not tie at %d and %d: %s" % (offset, offset + 1, best[:2]))
+    expect(best[2][0] == offset + 2 and best[2][2] < best[0][2], "antenna 2 is not lower: %s" % (best[2],))
 
-    # Anchored on the later peak, the sum would reach antenna 2 at 102
-    right = top_model.combine([w["peaks"] for w in peaks], 20000)
+    # Anchored on the later peak, the sum would reach antenna 2
+    right = top_model.combine([w["peaks"] for w in peaks], threshold)
     nominal_key = top_model.peak_key
     top_model.peak_key = lambda peak: (-peak[0], -peak[1], peak[2], peak[3])
     try:
-        swapped = top_model.combine([w["peaks"] for w in peaks], 20000)
+        swapped = top_model.combine([w["peaks"] for w in peaks], threshold)
     finally:
         top_model.peak_key = nominal_key
     expect(right[0] != swapped[0], "tie order leaves the result unchanged")
-    return case
 
 
 def scheduler():
     # 16 sources with the same window in every frame. Frames of 2 and 9 ticks
     # alternate, so two windows run close together and the pair before them is
-    # reported a tick ahead of the next occasion. The run ends one tick after
-    # the sixteenth occasion, so the last windows stay open.
+    # reported a tick ahead of the next occasion. The run ends just after the
+    # sixteenth occasion, so the last windows stay open.
     occasions = 16
     frame_starts = [0]
     while len(frame_starts) < occasions:
         frame_starts.append(frame_starts[-1] + (2 if len(frame_starts) % 2 else 9))
     sources = [top_model.source_config(1, 0, 1, 1, 1) for _ in range(SOURCES)]
-    count = (frame_starts[-1] + 2) * TICK + MARGIN
+    count = (frame_starts[-1] + 1) * TICK + MARGIN
     pulses = [tick * TICK for tick in frame_starts[1:]]
     streams = []
     for antenna in range(4):
@@ -378,7 +406,7 @@ def scheduler():
                 late_ticks=1)
 
     order = [end["source"] for end in case.window_ends(0)]
-    expect(order == list(range(len(order))) and len(order) >= 14, "search order %s" % order)
+    expect(order == list(range(len(order))) and len(order) >= 13, "search order %s" % order)
     searched = [stats["searched"] for stats in case.result["stats"]]
     deferred = [stats["deferred"] for stats in case.result["stats"]]
     expect(searched == [1] * SOURCES, "windows searched %s" % searched)
@@ -387,43 +415,48 @@ def scheduler():
 
 
 def backpressure():
-    # Two windows on each raster, all of them reported while cand_ready is low
-    sources = [top_model.source_config(1, raster, 1, start, 2) for raster in (0, 1) for start in (1, 3)]
-    count = length_after(5)
+    # One window on each raster, with more reports than the output queue holds
+    sources = [top_model.source_config(1, raster, 1, 1, 1) for raster in (0, 1)]
+    count = length_after(2)
     rng = np.random.default_rng(61)
-    cells = [(int(rng.integers(3)), tick_offset(1) + int(rng.integers(0, 250)), 4000) for _ in range(12)]
-    streams = [antenna_stream(count, cells[:6], cells[6:], seed=600 + a) for a in range(4)]
+    cells = [(int(rng.integers(3)), tick_offset(1) + int(rng.integers(0, 64)), 4000) for _ in range(8)]
+    streams = [antenna_stream(count, cells[:4], cells[4:], seed=600 + a) for a in range(4)]
     case = Case("stall", stack(streams), make_config(sources, 1500, 0), event=0, release=count,
                 late_ticks=10000)
-    expect(len(case.reports()) > 24, "only %d reports, the queue never fills" % len(case.reports()))
+    expect(len(case.reports()) == 18, "%d reports, the queue does not fill" % len(case.reports()))
     return case
 
 
 def resets():
-    # Before the core reset: APB resets while both rasters search, raster 0
-    # reported, raster 1 reported but held. After it: a fresh run.
-    sources = [top_model.source_config(1, 0, 1, 1, 1), top_model.source_config(1, 1, 1, 1, 2)]
-    held = length_after(3) + 48
+    # Before the core reset: APB resets while raster 0 searches the tie case,
+    # then raster 1 reported and held. After it: the R2 case from the next sample.
+    first_sources = [top_model.source_config(1, 0, 1, 1, 2), top_model.source_config(1, 1, 1, 3, 1)]
+    first_config = make_config(first_sources, 3000, 20000)
+    held = length_after(4) + 48
     before = held + 8
-    after = length_after(3)
-    cells = [(0, tick_offset(1) + 30, 5000), (1, tick_offset(1) + 70, 5000)]
-    first = stack([antenna_stream(before, cells, cells[::-1], seed=700 + a) for a in range(4)])
-    second = stack([antenna_stream(after + 1, cells, cells, seed=710 + a) for a in range(4)])
-    samples = np.concatenate([first, second])
-    config = make_config(sources, 3000, 20000)
-
-    head = Case("resets", first[:held], config)
-    case = Case("resets", samples, config, event=held, release=before, apb_event=TICK + 72,
-                model_from=before + 1)
+    first = stack(tie_streams(before, tick_offset(1)))
+    head = Case("resets", first[:held], first_config)
+    check_ties(head, first_config["combined_threshold"])
     expect(len(head.reports(1)) > 0, "no raster 1 report is waiting at the core reset")
-    expect(all(len(case.window_ends(r)) == 1 for r in (0, 1)), "nothing reported after the core reset")
 
-    # Raster 0 reports of the first part go ahead of the second part's reports
+    after = length_after(2)
+    cell = tick_offset(1) + 50
+    streams = r2_streams(after, cell)
+    sources = [top_model.source_config(1, raster, 1, 1, 1) for raster in (0, 1)]
+
+    # The sample in the first cycle after the core reset is dropped, so it is a spare one
+    samples = np.concatenate([first, first[-1:], stack(streams)])
+    case = Case("resets", samples, make_config(sources, 400, int(2.5 * R2_SINGLE)), event=held,
+                release=before, apb_event=TICK + 72, model_from=before + 1)
+    check_r2(case, streams, (1, 2), 50)
+
+    # The first part's raster 0 reports and registers go ahead of the second's
     case.first_reports = head.reports(0)
+    case.first_config = registers(first_config)
     return case
 
 
-CASES = [workload, review_r1, review_r2, tie_order, scheduler, backpressure, resets]
+CASES = [workload, scheduler, backpressure, resets]
 
 
 def main():
