@@ -65,7 +65,7 @@ module sse_loop_tb;
   // ---------------------------------------------------------------------------
   // Case files
   // ---------------------------------------------------------------------------
-  // stim: header [43:24] first write word, [23:0] cycles, then [46] dispatch, [45:42] engine, [41:22] first word, [21] odd, [20] write, [19:0] word
+  // stim: header [23:0] cycles, then [46] dispatch, [45:42] engine, [41:22] first word, [21] odd, [20] write, [19:0] word
   // banks: 16 bits per bank, [15:14] kind, [13:10] engine, [8:0] word index
   // engines: [47:32] aborts, [31:16] grants, [15:0] requests
   logic [47:0]  stim [DEPTH];
@@ -188,7 +188,7 @@ module sse_loop_tb;
     $readmemh({prefix, ".banks.hex"}, banks);
     $readmemh({prefix, ".engines.hex"}, engines);
     cycles = int'(stim[0][23:0]);
-    if (stim[0][47:44] != 4'h0 || cycles >= DEPTH) begin
+    if (stim[0][47:24] != '0 || cycles >= DEPTH) begin
       $display("ERROR: case %s missing or too long", prefix);
       $display("BENCH FAIL");
       $finish;

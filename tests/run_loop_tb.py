@@ -47,9 +47,10 @@ def bank_field(text):
     return (2 << 14) | (int(found.group(1)) << 10) | int(found.group(2))
 
 
-def write_case(name, engines, corrupt=False):
+def write_case(name, engines, revision, corrupt=False):
     stimulus = loop.data_lines(CASES / f"{name}_stim.txt")
-    trace = loop.data_lines(CASES / f"{name}_trace.txt")
+    suffix = "" if revision == "A" else "_revb"
+    trace = loop.data_lines(CASES / f"{name}_trace{suffix}.txt")
     if len(stimulus) != len(trace):
         raise SystemExit(f"{name}: {len(stimulus)} stimulus lines, {len(trace)} trace lines")
 
@@ -64,11 +65,11 @@ def write_case(name, engines, corrupt=False):
                 break
 
     # Requests, grants and aborts per cycle come from the model itself
-    block = loop.LoopBlock(engines, "A", loop.first_write(stimulus))
+    block = loop.LoopBlock(engines, revision)
     prefix = WORK / name
     with open(f"{prefix}.stim.hex", "w") as stim, open(f"{prefix}.banks.hex", "w") as banks, \
             open(f"{prefix}.engines.hex", "w") as signals:
-        stim.write("%012x\n" % ((loop.first_write(stimulus) << 24) | len(stimulus)))
+        stim.write("%012x\n" % len(stimulus))
         for line, text in zip(stimulus, trace):
             dispatch, write = loop.parse_stimulus_line(line)
             value = 0
@@ -113,6 +114,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("cases", nargs="*", help="case names (default: every case)")
     parser.add_argument("--corrupt", action="store_true", help="corrupt one trace line; the run must fail")
+    parser.add_argument("--revision", choices=("A", "B"), default="A", help="arbiter revision of the traces")
     args = parser.parse_args()
 
     engines = engines_of_package()
@@ -124,7 +126,7 @@ def main():
 
     failures = 0
     for name in names:
-        prefix = write_case(name, engines, args.corrupt)
+        prefix = write_case(name, engines, args.revision, args.corrupt)
         passed, lines, seconds = run(binary, prefix)
         if args.corrupt:
             print("\n".join(lines[-4:]))
