@@ -262,8 +262,12 @@ module sse_top_tb;
     mask     = report_mask(expected);
     if ((value & mask) != (expected & mask))
       fail($sformatf("report %0d: got %s, expected %s", index, describe(value), describe(expected)));
-    if (value[63:62] == 2'b10 && int'(value[44:29]) > max_lag)
-      max_lag = int'(value[44:29]);
+    if (value[63:62] == 2'b10) begin
+      $display("window end r%0d id %0d after sample %0d, lag %0d", value[61], value[56:53], stream_next,
+               value[44:29]);
+      if (int'(value[44:29]) > max_lag)
+        max_lag = int'(value[44:29]);
+    end
   endfunction
 
   always @(posedge core_clk) begin

@@ -387,14 +387,15 @@ def check_ties(case, threshold):
 
 
 def scheduler():
-    # 16 sources with the same window in every frame. Frames of 2 and 9 ticks
+    # 16 sources with the same window in every frame. Frames of 2 and 8 ticks
     # alternate, so two windows run close together and the pair before them is
-    # reported a tick ahead of the next occasion. The run ends just after the
-    # sixteenth occasion, so the last windows stay open.
+    # reported within the ninth tick after its end, just ahead of the next
+    # occasion (about 15 samples after its last sample on the RTL). The run
+    # ends just after the sixteenth occasion, so the last windows stay open.
     occasions = 16
     frame_starts = [0]
     while len(frame_starts) < occasions:
-        frame_starts.append(frame_starts[-1] + (2 if len(frame_starts) % 2 else 9))
+        frame_starts.append(frame_starts[-1] + (2 if len(frame_starts) % 2 else 8))
     sources = [top_model.source_config(1, 0, 1, 1, 1) for _ in range(SOURCES)]
     count = (frame_starts[-1] + 1) * TICK + MARGIN
     pulses = [tick * TICK for tick in frame_starts[1:]]
@@ -403,7 +404,7 @@ def scheduler():
         cells = [(n % 3, tick_offset(tick + 1) + 10 + 3 * n, 5000) for n, tick in enumerate(frame_starts)]
         streams.append(antenna_stream(count, cells, seed=500 + antenna))
     case = Case("scheduler", stack(streams), make_config(sources, 4000, 30000, rasters=(1, 0)), pulses,
-                late_ticks=1)
+                late_ticks=0)
 
     order = [end["source"] for end in case.window_ends(0)]
     expect(order == list(range(len(order))) and len(order) >= 13, "search order %s" % order)
