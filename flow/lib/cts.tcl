@@ -35,7 +35,7 @@ proc nearest_leaf {inst} {
     set best ""
     set best_distance inf
     foreach register [all_registers -cells] {
-        set other [[ord::get_db_block] findInst [get_full_name $register]]
+        set other [sta::sta_to_db_inst $register]
         if {[[$other getMaster] isBlock]} continue
         lassign [$other getLocation] x y
         set distance [expr {abs($x - $px) + abs($y - $py)}]

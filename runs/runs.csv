@@ -1,0 +1,2 @@
+run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,utilization_pct,loop_wns_ps,record
+01,sse_slice rev A (three output blocks as placeholders),global placement,-2234.1,-8858931.4,-9.4,0.10,not routed,12331,76300,53.0,77.6,01_first_placement.rst
