@@ -44,13 +44,14 @@ module sse_peak_tracker
 );
 
   localparam int KEY_BITS     = METRIC_BITS + RELATIVE_BITS + 2;
+  localparam int TURN_BITS    = $clog2(DEPTH);
   localparam int PENDING_BITS = 8;
 
   // ---------------------------------------------------------------------------
   // Result register
   // ---------------------------------------------------------------------------
-  // A result stays here for three cycles while its references are handed to
-  // the insert stage one at a time. An aborted result leaves after one.
+  // in_ready comes from a flop alone, so a result leaves an idle cycle behind
+  // it and the queue compare stays off the normalizer's handshake.
   logic                        result_full;
   logic [1:0]                  result_step;
   logic                        result_done;
@@ -65,9 +66,10 @@ module sse_peak_tracker
   logic [LAG_BITS-1:0]         result_lag;
   logic [STAT_BITS-1:0]        result_grants;
   logic [STAT_BITS-1:0]        result_requests;
+  logic                        step_done;
 
-  assign result_done = result_full & (result_aborted | (result_step == 2'd2));
-  assign in_ready    = !result_full | result_done;
+  assign result_done = result_full & (result_aborted | ((result_step == 2'd2) & step_done));
+  assign in_ready    = !result_full;
   assign result_take = in_valid & in_ready;
 
   always_ff @(posedge clk) begin
@@ -82,7 +84,7 @@ module sse_peak_tracker
       end
       if (result_done) begin
         result_step <= 2'd0;
-      end else if (result_full) begin
+      end else if (result_full & step_done) begin
         result_step <= result_step + 2'd1;
       end
     end
@@ -108,18 +110,21 @@ module sse_peak_tracker
   end
 
   // ---------------------------------------------------------------------------
-  // Insert stage
+  // Candidate selection
   // ---------------------------------------------------------------------------
+  // A candidate that cannot beat the last entry of a full queue would be
+  // dropped by the pass, so it is skipped in one cycle instead of sixteen.
   logic [METRIC_BITS-1:0]      context_threshold [2];
+  logic                        tail_valid        [2];
+  logic [KEY_BITS-1:0]         tail_key          [2];
   logic [METRIC_BITS-1:0]      step_metric;
-  logic                        insert_active;
-  logic                        insert_candidate;
-  logic                        insert_final;
-  logic                        insert_slot;
-  logic [METRIC_BITS-1:0]      insert_metric;
-  logic [RELATIVE_BITS-1:0]    insert_relative;
-  logic [1:0]                  insert_reference;
-  logic [KEY_BITS-1:0]         insert_key;
+  logic [KEY_BITS-1:0]         step_key;
+  logic                        step_candidate;
+  logic                        passing;
+  logic                        pass_start;
+  logic                        pass_end;
+  logic                        pass_slot;
+  logic [TURN_BITS-1:0]       pass_count;
 
   always_comb begin
     case (result_step)
@@ -129,25 +134,68 @@ module sse_peak_tracker
     endcase
   end
 
+  // The larger key is the better candidate
+  assign step_key       = {step_metric, ~result_relative, ~result_step};
+  assign step_candidate = !result_aborted
+                        & (step_metric >= context_threshold[result_slot])
+                        & (!tail_valid[result_slot] | (step_key > tail_key[result_slot]));
+  assign pass_start     = result_full & !passing & step_candidate;
+  assign pass_end       = passing & (pass_count == TURN_BITS'(DEPTH - 1));
+  assign step_done      = passing ? pass_end : !step_candidate;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      insert_active <= 1'b0;
+      passing    <= 1'b0;
+      pass_count <= '0;
     end else begin
-      insert_active <= result_full;
+      if (pass_start) begin
+        passing <= 1'b1;
+      end else if (pass_end) begin
+        passing <= 1'b0;
+      end
+      if (pass_end) begin
+        pass_count <= '0;
+      end else if (passing) begin
+        pass_count <= pass_count + 1'b1;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    insert_candidate <= !result_aborted & (step_metric >= context_threshold[result_slot]);
-    insert_final     <= result_done;
-    insert_slot      <= result_slot;
-    insert_metric    <= step_metric;
-    insert_relative  <= result_relative;
-    insert_reference <= result_step;
-  end
+  // ---------------------------------------------------------------------------
+  // Insertion pass
+  // ---------------------------------------------------------------------------
+  // The queue turns once through the head while the carry register holds the
+  // weaker of the new candidate and the entries seen so far. The stronger of
+  // carry and head enters at the tail, so the queue comes round sorted and the
+  // weakest of the seventeen is left in the carry and dropped.
+  logic                        head_valid        [2];
+  logic [KEY_BITS-1:0]         head_key          [2];
+  logic                        carry_valid;
+  logic [KEY_BITS-1:0]         carry_key;
+  logic                        pass_head_valid;
+  logic [KEY_BITS-1:0]         pass_head_key;
+  logic                        carry_wins;
+  logic                        fill_valid;
+  logic [KEY_BITS-1:0]         fill_key;
 
-  // The larger key is the better candidate
-  assign insert_key = {insert_metric, ~insert_relative, ~insert_reference};
+  assign pass_head_valid = head_valid[pass_slot];
+  assign pass_head_key   = head_key[pass_slot];
+  assign carry_wins      = carry_valid & (!pass_head_valid | (carry_key > pass_head_key));
+  assign fill_valid      = carry_wins | pass_head_valid;
+  assign fill_key        = carry_wins ? carry_key : pass_head_key;
+
+  // Between passes the carry follows the step key, which keeps the candidate
+  // compare out of the carry's load path.
+  always_ff @(posedge clk) begin
+    if (!passing) begin
+      pass_slot   <= result_slot;
+      carry_valid <= 1'b1;
+      carry_key   <= step_key;
+    end else if (carry_wins) begin
+      carry_valid <= pass_head_valid;
+      carry_key   <= pass_head_key;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Sender
@@ -156,18 +204,19 @@ module sse_peak_tracker
   logic       send_slot;
   logic [1:0] busy;
   logic [1:0] closed;
-  logic [1:0] head_valid;
+  logic       send_head_valid;
   logic       record_take;
   logic [1:0] pop;
   logic [1:0] release_slot;
 
+  assign send_head_valid = head_valid[send_slot];
   assign record_valid    = send_active;
-  assign record_summary  = !head_valid[send_slot];
+  assign record_summary  = !send_head_valid;
   assign record_take     = record_valid & record_ready;
-  assign pop[0]          = record_take & !send_slot & head_valid[0];
-  assign pop[1]          = record_take & send_slot & head_valid[1];
-  assign release_slot[0] = record_take & !send_slot & !head_valid[0];
-  assign release_slot[1] = record_take & send_slot & !head_valid[1];
+  assign pop[0]          = record_take & !send_slot & send_head_valid;
+  assign pop[1]          = record_take & send_slot & send_head_valid;
+  assign release_slot[0] = record_take & !send_slot & !send_head_valid;
+  assign release_slot[1] = record_take & send_slot & !send_head_valid;
   assign slot_free       = ~busy;
 
   // Only two contexts exist, so a context that closes while the other is
@@ -195,21 +244,19 @@ module sse_peak_tracker
   logic [LAG_BITS-1:0]         context_lag      [2];
   logic [31:0]                 context_grants   [2];
   logic [31:0]                 context_requests [2];
-  logic [METRIC_BITS-1:0]      head_metric      [2];
-  logic [RELATIVE_BITS-1:0]    head_relative    [2];
-  logic [1:0]                  head_reference   [2];
 
   for (genvar c = 0; c < 2; c++) begin : g_context
     logic                      open;
     logic                      issue;
     logic                      last;
     logic                      complete;
-    logic                      update;
-    logic                      insert;
+    logic                      retire;
+    logic                      turn;
     logic                      last_seen;
     logic [PENDING_BITS-1:0]   pending;
     logic                      open_clk;
     logic                      summary_clk;
+    logic                      queue_clk;
     logic [WINDOW_BITS-1:0]    window_id;
     logic [METRIC_BITS-1:0]    window_threshold;
     logic                      overrun;
@@ -217,17 +264,18 @@ module sse_peak_tracker
     logic [LAG_BITS-1:0]       lag;
     logic [31:0]               grants;
     logic [31:0]               requests;
+    logic [DEPTH-1:0]          entry_valid;
+    logic [KEY_BITS-1:0]       entry_key [DEPTH];
 
     assign open     = window_open & (window_open_slot == 1'(c));
     assign issue    = window_issue & (window_issue_slot == 1'(c));
     assign last     = window_last & (window_last_slot == 1'(c));
-    assign complete = insert_active & insert_final & (insert_slot == 1'(c));
-    assign update   = result_done & (result_slot == 1'(c));
-    assign insert   = insert_active & insert_candidate & (insert_slot == 1'(c));
+    assign complete = result_done & (result_slot == 1'(c));
+    assign turn     = pop[c] | (passing & (pass_slot == 1'(c)));
 
     // Window state
-    // An offset stays pending until its result has left the insert stage, so
-    // a closed window has no candidate left on its way to the queue.
+    // An offset stays pending until a cycle after its result has finished its
+    // passes, so a closed window has no candidate left on its way to the queue.
     assign closed[c] = busy[c] & last_seen & (pending == '0);
 
     always_ff @(posedge clk) begin
@@ -235,7 +283,9 @@ module sse_peak_tracker
         busy[c]   <= 1'b0;
         last_seen <= 1'b0;
         pending   <= '0;
+        retire    <= 1'b0;
       end else begin
+        retire <= complete;
         if (open) begin
           busy[c] <= 1'b1;
         end else if (release_slot[c]) begin
@@ -249,7 +299,7 @@ module sse_peak_tracker
         if (open) begin
           pending <= PENDING_BITS'(issue);
         end else begin
-          pending <= pending + PENDING_BITS'(issue) - PENDING_BITS'(complete);
+          pending <= pending + PENDING_BITS'(issue) - PENDING_BITS'(retire);
         end
       end
     end
@@ -273,7 +323,7 @@ module sse_peak_tracker
     // Summary counts
     sse_clock_gate u_summary_gate (
       .clk     (clk),
-      .enable  (open | update),
+      .enable  (open | complete),
       .scan_en (scan_en),
       .gclk    (summary_clk)
     );
@@ -303,122 +353,47 @@ module sse_peak_tracker
     assign context_requests[c] = requests;
 
     // Candidate queue
-    // Entries are kept best first with the empty ones at the end. Every entry
-    // compares itself with the new key, and the entries from the insertion
-    // point on move down by one. A pop moves the whole queue up.
-    logic [DEPTH-1:0]         entry_valid;
-    logic [DEPTH-1:0]         better;
-    logic [METRIC_BITS-1:0]   entry_metric    [DEPTH];
-    logic [RELATIVE_BITS-1:0] entry_relative  [DEPTH];
-    logic [1:0]               entry_reference [DEPTH];
-
-    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-      logic                     entry_clk;
-      logic [KEY_BITS-1:0]      entry_key;
-      logic                     shift_in;
-      logic                     take;
-      logic                     load;
-      logic                     above_valid;
-      logic [METRIC_BITS-1:0]   above_metric;
-      logic [RELATIVE_BITS-1:0] above_relative;
-      logic [1:0]               above_reference;
-      logic                     below_valid;
-      logic [METRIC_BITS-1:0]   metric;
-      logic [RELATIVE_BITS-1:0] relative;
-      logic [1:0]               reference;
-
-      assign entry_key = {metric, ~relative, ~reference};
-      assign better[i] = !entry_valid[i] | (insert_key > entry_key);
-      assign take      = insert & better[i];
-
-      // Neighbours
-      if (i == 0) begin : g_head
-        assign shift_in        = 1'b0;
-        assign above_valid     = 1'b1;
-        assign above_metric    = insert_metric;
-        assign above_relative  = insert_relative;
-        assign above_reference = insert_reference;
-      end else begin : g_above
-        assign shift_in        = better[i-1];
-        assign above_valid     = entry_valid[i-1];
-        assign above_metric    = entry_metric[i-1];
-        assign above_relative  = entry_relative[i-1];
-        assign above_reference = entry_reference[i-1];
+    // Entries move one place towards the head on every turn, during a pass
+    // and on a pop. A pop enters an empty entry at the tail.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_valid <= '0;
+      end else if (turn) begin
+        entry_valid <= {fill_valid & !pop[c], entry_valid[DEPTH-1:1]};
       end
-
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          entry_valid[i] <= 1'b0;
-        end else if (pop[c]) begin
-          entry_valid[i] <= below_valid;
-        end else if (take) begin
-          entry_valid[i] <= shift_in ? above_valid : 1'b1;
-        end
-      end
-
-      sse_clock_gate u_entry_gate (
-        .clk     (clk),
-        .enable  (load),
-        .scan_en (scan_en),
-        .gclk    (entry_clk)
-      );
-
-      // The last entry only empties on a pop, so its data is never loaded then.
-      if (i == DEPTH - 1) begin : g_tail
-        assign load        = take;
-        assign below_valid = 1'b0;
-
-        always_ff @(posedge entry_clk) begin
-          if (shift_in) begin
-            metric    <= above_metric;
-            relative  <= above_relative;
-            reference <= above_reference;
-          end else begin
-            metric    <= insert_metric;
-            relative  <= insert_relative;
-            reference <= insert_reference;
-          end
-        end
-      end else begin : g_body
-        assign load        = pop[c] | take;
-        assign below_valid = entry_valid[i+1];
-
-        always_ff @(posedge entry_clk) begin
-          if (pop[c]) begin
-            metric    <= entry_metric[i+1];
-            relative  <= entry_relative[i+1];
-            reference <= entry_reference[i+1];
-          end else if (shift_in) begin
-            metric    <= above_metric;
-            relative  <= above_relative;
-            reference <= above_reference;
-          end else begin
-            metric    <= insert_metric;
-            relative  <= insert_relative;
-            reference <= insert_reference;
-          end
-        end
-      end
-
-      assign entry_metric[i]    = metric;
-      assign entry_relative[i]  = relative;
-      assign entry_reference[i] = reference;
     end
 
-    assign head_valid[c]     = entry_valid[0];
-    assign head_metric[c]    = entry_metric[0];
-    assign head_relative[c]  = entry_relative[0];
-    assign head_reference[c] = entry_reference[0];
+    sse_clock_gate u_queue_gate (
+      .clk     (clk),
+      .enable  (turn),
+      .scan_en (scan_en),
+      .gclk    (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      for (int i = 0; i < DEPTH - 1; i++) begin
+        entry_key[i] <= entry_key[i+1];
+      end
+      entry_key[DEPTH-1] <= fill_key;
+    end
+
+    assign head_valid[c] = entry_valid[0];
+    assign head_key[c]   = entry_key[0];
+    assign tail_valid[c] = entry_valid[DEPTH-1];
+    assign tail_key[c]   = entry_key[DEPTH-1];
   end
 
   // ---------------------------------------------------------------------------
   // Record fields
   // ---------------------------------------------------------------------------
+  logic [KEY_BITS-1:0] send_key;
+
+  assign send_key         = head_key[send_slot];
   assign record_window    = context_id[send_slot];
-  assign record_reference = head_reference[send_slot];
+  assign record_reference = ~send_key[1:0];
   assign record_overrun   = context_overrun[send_slot];
-  assign record_count     = record_summary ? context_searched[send_slot] : head_relative[send_slot];
-  assign record_value     = record_summary ? context_lag[send_slot] : head_metric[send_slot];
+  assign record_count     = record_summary ? context_searched[send_slot] : ~send_key[RELATIVE_BITS+1:2];
+  assign record_value     = record_summary ? context_lag[send_slot] : send_key[KEY_BITS-1:RELATIVE_BITS+2];
   assign record_grants    = context_grants[send_slot];
   assign record_requests  = context_requests[send_slot];
 
