@@ -29,9 +29,9 @@ module sse_peak_output
   // Beat handshake
   // ---------------------------------------------------------------------------
   // peak_ready comes from the slice input register, one cycle after the pin,
-  // so a beat shown in one cycle is known to be taken only in the next. The
-  // beat is withdrawn in that cycle and the following one is shown a cycle
-  // later. A refused beat stays on the pins and no beat is ever repeated.
+  // so a beat is known to be taken only in the cycle after it was shown.
+  // peak_valid is low in that cycle and the next beat is shown in the one
+  // after. A refused beat stays on the pins and no beat is ever repeated.
   logic        beat_full;
   logic        shown;
   logic        taken;
