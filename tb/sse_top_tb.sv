@@ -439,8 +439,8 @@ module sse_top_tb;
       apb_expect(checks[n][75:64], checks[n][63:32], checks[n][31:0]);
   endtask
 
-  task automatic set_deadline(input int extra_samples);
-    deadline = $realtime + (real'(sample_count + extra_samples) * SAMPLE_SPACING + 8.0 * DRAIN_CYCLES)
+  task automatic set_deadline();
+    deadline = $realtime + (real'(sample_count) * SAMPLE_SPACING + 8.0 * DRAIN_CYCLES + REPORT_TIMEOUT)
                * core_period_ns * 1.5 + 200000.0;
   endtask
 
@@ -452,7 +452,7 @@ module sse_top_tb;
   // Plain case: configure, stream, compare, read back
   task automatic run_case(input string name);
     load_case(name);
-    set_deadline(0);
+    set_deadline();
     reset_both();
     start_monitor();
     configure();
@@ -486,7 +486,7 @@ module sse_top_tb;
 
   task automatic run_backpressure();
     load_case("stall");
-    set_deadline(0);
+    set_deadline();
     reset_both();
     start_monitor();
     configure();
@@ -619,7 +619,7 @@ module sse_top_tb;
     realtime delays [4] = '{0.4, 3.1, 12.4, 17.7};
 
     load_case("resets");
-    set_deadline(0);
+    set_deadline();
     reset_both();
     check_registers();
     arm_reports(0, first_reports);
