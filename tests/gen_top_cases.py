@@ -267,9 +267,12 @@ def workload():
             for _ in range(3):
                 plan.append((raster, int(rng.integers(3)), base + int(rng.integers(20, 620)),
                              int(rng.integers(2500, 7000)), rng.integers(-1, 2, 4), rng.uniform(0.6, 1.0, 4)))
+
     # The three co-sited cells are levelled, because their mutual leakage differs
     levels = [5000.0] * 3
-    for _ in range(4):
+    for step in range(4):
+        if step:
+            levels = [level * np.sqrt(np.mean(peaks) / peak) for level, peak in zip(levels, peaks)]
         streams = []
         for antenna in range(4):
             cells = ([(nid2, cosited, levels[nid2]) for nid2 in range(3)], [])
@@ -279,7 +282,6 @@ def workload():
                 cells[raster].append((nid2, t0 + int(shift[antenna]), amplitude * gain[antenna]))
             streams.append(antenna_stream(count, cells[0], cells[1], seed=100 + antenna))
         peaks = np.mean([[peak_metric(s, cosited, nid2) for nid2 in range(3)] for s in streams], axis=0)
-        levels = [level * np.sqrt(np.mean(peaks) / peak) for level, peak in zip(levels, peaks)]
     samples = stack(streams)
 
     # Combined threshold between the third and fourth sums around the co-sited cells
