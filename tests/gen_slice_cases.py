@@ -92,6 +92,15 @@ def phase_mask(occasion):
     return sum(1 << ((first + n) % 8) for n in range(ENGINES))
 
 
+def mask_covering(*relatives):
+    """The first scheduler mask that searches every given relative offset."""
+    for occasion in range(8):
+        mask = phase_mask(occasion)
+        if all((mask >> (relative % 8)) & 1 for relative in relatives):
+            return mask
+    raise ValueError("no mask covers the offsets")
+
+
 def pack_pair(sample):
     return ((int(sample[0]) & 0xFFFF) << 16) | (int(sample[1]) & 0xFFFF)
 
@@ -213,7 +222,7 @@ def window_checks(window):
     grants = window["grants"]
     checks.append((CHECK_EXACT, False, head))
     checks.append((CHECK_EXACT, False, searched & 0xFFFF))
-    if searched == 0 and not window["overrun"]:
+    if searched == 0:
         checks.append((CHECK_EXACT, False, 0))
     else:
         checks.append((CHECK_LAG, False, 0))
@@ -394,6 +403,11 @@ def burst():
     loud = np.round(5000 * rng.standard_normal((320, 2))).astype(np.int64)
     samples[2200:2520] = np.clip(samples[2200:2520] + loud, -32768, 32767)
 
+    # Full-scale steps that saturate the mixer and the halfband
+    for start in range(2560, 2624, 16):
+        samples[start:start + 8] = -32768
+        samples[start + 8:start + 16] = 32767
+
     segment = case.segment(samples, {"increment": INC_B, "raster": 0, "enable": 1, "pre_threshold": 0})
     segment.gap(0, FAST_GAP)
     segment.ready(0, READY_RANDOM)
@@ -415,16 +429,16 @@ def odd_ends():
 
     # Offsets 127 and 128 need the same last word, as do 831 and 832
     segment.gap(0, FAST_GAP)
-    segment.mark(128, "start", 5, mask=phase_mask(0))
+    segment.mark(128, "start", 5, mask=mask_covering(63))
     segment.mark(256, "end", 5)
-    segment.mark(256, "start", 6, mask=phase_mask(1))
+    segment.mark(256, "start", 6, mask=mask_covering(0, 64))
     segment.mark(385, "end", 6)
     segment.gap(1100, NOMINAL_GAP)
     segment.sync(1420, 2)
 
     segment.gap(1420, FAST_GAP)
-    segment.mark(1537, "start", 7, mask=phase_mask(2))
-    segment.mark(1664, "start", 8, mask=phase_mask(3))
+    segment.mark(1537, "start", 7, mask=mask_covering(0, 62))
+    segment.mark(1664, "start", 8, mask=mask_covering(0, 64))
     segment.mark(1793, "end", 8)
     segment.gap(2500, NOMINAL_GAP)
     return case
@@ -532,14 +546,15 @@ def configuration():
     segment.ready(0, READY_RANDOM)
 
     # Window 3 with marks of the other raster inside, and reserved writes
-    segment.mark(128, "start", 3, mask=0x0F if ENGINES >= 8 else phase_mask(0))
+    segment.mark(128, "start", 3, mask=0x0F if ENGINES >= 8 else 0xA5)
     segment.mark(160, "start", 9, raster=0)
     segment.mark(200, "end", 9, raster=0)
     for addr in range(4, 8):
         segment.raw_write(206 + addr, addr, 0xFFFF)
     segment.mark(256, "end", 3)
 
-    # Marks while disabled, then disabled across the end of window 5
+    # A stray end mark, marks while disabled, then disabled across the end of window 5
+    segment.mark(290, "end", 3)
     segment.write(300, enable=0)
     segment.window(384, 448, 12)
     segment.write(500, enable=1)
@@ -569,25 +584,29 @@ def configuration():
 def ties():
     """Equal metrics: zero power, saturated peaks, and the queue order."""
     case = Case("ties")
-    count = 4400
+    count = samples_needed(2150)
     samples = np.zeros((count, 2), dtype=np.int64)
     rng = np.random.default_rng(81)
     samples[1120:2200] = rng.integers(100, 156, (1080, 2))
     place_perfect(samples, 1110, 1)
     place_perfect(samples, 1625, 0)
+    place_perfect(samples, 2140, 2)
 
     segment = case.segment(samples, {"increment": 0, "raster": 0, "enable": 1, "pre_threshold": 0})
     segment.gap(0, FAST_GAP)
     segment.ready(0, READY_RANDOM)
     segment.window(20, 80, 0, mask=phase_mask(0))
     segment.window(1131, 1171, 1, mask=phase_mask(1))
-    segment.window(2200, 3280, 2, mask=phase_mask(2))
+    segment.window(2200, 3280, 2, mask=mask_covering(10, 525))
+
+    # Only saturated metrics reach the highest pre-threshold, written while window 2 is in flight
+    segment.write(4260, pre_threshold=0xFFFF)
+    segment.window(4260, 4302, 3, mask=mask_covering(10))
 
     # Zero power in window 1 although its correlations are not zero
     decimated = slice_model.frontend(samples, 0)
     _, _, power = engine.correlate_many(decimated, np.arange(566, 586))
     assert not power.any()
-    assert samples_needed(1639) <= count
     return case
 
 
