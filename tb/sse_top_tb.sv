@@ -23,6 +23,7 @@ module sse_top_tb;
   localparam int          CHECK_DEPTH      = 256;
   localparam int          CONFIG_DEPTH     = 256;
   localparam int          SAMPLE_SPACING   = 32;
+  localparam int          EARLY_GAP        = 9;
   localparam int          APB_TIMEOUT      = 400;
   localparam int          CONFIG_SETTLE    = 400;
   localparam int          DRAIN_CYCLES     = 2048;
@@ -184,6 +185,8 @@ module sse_top_tb;
   int jump_target   = 0;
   int jump_count    = 0;
   int jump_done     = 0;
+  int early_count   = 0;
+  int early_done    = 0;
 
   always @(posedge core_clk) begin
     fe_valid    <= 1'b0;
@@ -200,6 +203,10 @@ module sse_top_tb;
         stream_gap  <= 0;
       end else if (stream_gap == SAMPLE_SPACING / 2 - 1 && samples[stream_next][128]) begin
         frame_pulse <= 1'b1;
+      end else if (stream_gap == EARLY_GAP && early_done != early_count) begin
+        fe_valid   <= 1'b1;
+        fe_data    <= {4{32'h7FFF_8000}};
+        early_done <= early_done + 1;
       end
     end
   end
@@ -434,9 +441,15 @@ module sse_top_tb;
     repeat (CONFIG_SETTLE) @(posedge core_clk);
   endtask
 
+  // Early beats are counted in the upper half of STATUS
   task automatic run_checks();
-    for (int n = 0; n < check_count; n++)
-      apb_expect(checks[n][75:64], checks[n][63:32], checks[n][31:0]);
+    logic [31:0] expected;
+    for (int n = 0; n < check_count; n++) begin
+      expected = checks[n][63:32];
+      if (checks[n][75:64] == STATUS_ADDR)
+        expected[31:16] = 16'(early_done);
+      apb_expect(checks[n][75:64], expected, checks[n][31:0]);
+    end
   endtask
 
   task automatic set_deadline();
@@ -491,9 +504,16 @@ module sse_top_tb;
     start_monitor();
     configure();
 
-    // Hold cand_ready low over the reports of every window
+    // Hold cand_ready low over the reports of every window. Three beats come
+    // too early on the way and must be ignored.
     fork
       stream_to(sample_count);
+      begin
+        for (int n = 1; n <= 3; n++) begin
+          wait (stream_next >= n * sample_count / 4);
+          early_count++;
+        end
+      end
       begin
         wait (stream_next >= event_sample);
         ready_hold = 1'b1;
