@@ -15,6 +15,8 @@ KIT      := $(FLOW_HOME)/platforms/asap7
 flow_rtl    = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_DESIGN))
 flow_common = flow/lib/asap7.tcl flow/lib/open.tcl flow/$(FLOW_BLOCK)/setup.tcl
 flow_sdc    = $(wildcard constraints/$(FLOW_BLOCK).*.sdc)
+flow_lefs   = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(KIT)/lef/fakeram_256x64.lef
 
 # ------------------------------------------------------------- stage inputs
 # A stage reruns when the content of its own inputs changes or when the stage
@@ -25,6 +27,9 @@ inputs_floorplan = flow/lib/floorplan.tcl flow/$(FLOW_BLOCK)/floorplan.tcl $(flo
 inputs_pdn       = flow/lib/pdn.tcl flow/$(FLOW_BLOCK)/pdn.tcl $(flow_common)
 inputs_global    = flow/lib/global.tcl flow/lib/scan_stitch.tcl $(flow_common) $(flow_sdc)
 inputs_place     = flow/lib/place.tcl $(flow_common) $(flow_sdc)
+inputs_cts       = flow/lib/cts.tcl flow/$(FLOW_BLOCK)/clock.tcl $(flow_common) $(flow_sdc)
+inputs_route     = flow/lib/route.tcl $(flow_common) $(flow_sdc)
+inputs_finish    = flow/lib/finish.tcl flow/lib/gds.py $(flow_common) $(flow_sdc)
 
 $(B)/%.sha: FORCE
 	@mkdir -p $(@D)/reports $(@D)/logs
@@ -62,6 +67,38 @@ $(B)/3_place.odb: $(B)/3_1_global.odb $(B)/place.sha
 	$(call check_log,place)
 	@grep -E '^3_place' $(B)/logs/place.log
 
+$(B)/4_cts.odb: $(B)/3_place.odb $(B)/cts.sha
+	$(OPENROAD) flow/lib/cts.tcl > $(B)/logs/cts.log 2>&1 || (tail -20 $(B)/logs/cts.log; false)
+	$(call check_log,cts)
+	@grep -E '^4_cts' $(B)/logs/cts.log
+
+$(B)/5_route.odb: $(B)/4_cts.odb $(B)/route.sha
+	$(OPENROAD) flow/lib/route.tcl > $(B)/logs/route.log 2>&1 || (tail -20 $(B)/logs/route.log; false)
+	$(call check_log,route)
+	@grep -E '^5_|overflow' $(B)/logs/route.log | tail -4
+
+$(B)/6_final.odb: $(B)/5_route.odb $(B)/finish.sha
+	$(OPENROAD) flow/lib/finish.tcl > $(B)/logs/finish.log 2>&1 || (tail -20 $(B)/logs/finish.log; false)
+	$(call check_log,finish)
+	@grep -E '^6_final' $(B)/logs/finish.log
+
+# The kit has no GDS for fakeram, so its cell stays an empty abstract
+$(B)/6_final.gds: $(B)/6_final.odb
+	klayout -zz -r flow/lib/gds.py -rd def=$(B)/6_final.def -rd map=$(KIT)/KLayout/asap7.lyt -rd out=$@ -rd top=$(FLOW_BLOCK) \
+	    -rd lefs="$(flow_lefs)" -rd gds_files="$(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	    > $(B)/logs/gds.log 2>&1 || (tail -20 $(B)/logs/gds.log; false)
+
+# ---------------------------------------------------------------------- views
+# Abstract and Liberty of each corner, each corner in a session of its own.
+# VIEW_STAGE=2_floorplan gives the early abstract before placement.
+VIEW_STAGE ?= 6_final
+views: $(B)/$(VIEW_STAGE).odb
+	for corner in SS TT FF; do \
+	    FLOW_CORNER=$$corner FLOW_VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) flow/lib/abstract.tcl \
+	        > $(B)/logs/views_$$corner.log 2>&1 || { tail -20 $(B)/logs/views_$$corner.log; exit 1; }; \
+	    grep '^views:' $(B)/logs/views_$$corner.log; \
+	done
+
 # ------------------------------------------------------------------- targets
 synth:     $(B)/1_synth.v
 scan:      $(B)/1_scan.odb
@@ -69,6 +106,9 @@ floorplan: $(B)/2_1_floorplan.odb
 pdn:       $(B)/2_floorplan.odb
 global:    $(B)/3_1_global.odb
 place:     $(B)/3_place.odb
+cts:       $(B)/4_cts.odb
+route:     $(B)/5_route.odb
+finish:    $(B)/6_final.odb $(B)/6_final.gds
 
 # CI runs the slice through global placement
 flow-ci: global
@@ -78,9 +118,8 @@ STAGE ?= 3_place
 picture: $(B)/$(STAGE).odb
 	echo 'read_db $(B)/$(STAGE).odb; write_def $(B)/$(STAGE).def' > $(B)/def.tcl
 	$(OPENROAD) $(B)/def.tcl > $(B)/logs/def.log 2>&1
-	klayout -zz -r flow/lib/picture.py -rd def=$(B)/$(STAGE).def -rd png=$(abspath $(B))/images/$(STAGE).png \
-	    -rd lefs="$(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/fakeram_256x64.lef"
+	klayout -zz -r flow/lib/picture.py -rd def=$(B)/$(STAGE).def -rd png=$(abspath $(B))/images/$(STAGE).png -rd lefs="$(flow_lefs)"
 
 FORCE:
 
-.PHONY: synth scan floorplan pdn global place flow-ci picture FORCE
+.PHONY: synth scan floorplan pdn global place cts route finish views flow-ci picture FORCE

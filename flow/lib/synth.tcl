@@ -27,11 +27,20 @@ foreach name $macro_names { read_liberty -lib [macro_lib $name] }
 read_slang --ignore-assertions --keep-hierarchy --top $design {*}$::env(FLOW_RTL)
 hierarchy -check -top $design
 
-# Elaboration gives every instance a module of its own, so match by prefix
-setattr -mod -set keep_hierarchy 1 {*}[lmap name $keep_modules { string cat $name * }]
+# Elaboration gives every instance a module of its own, so match by prefix.
+# Without a selection setattr would mark every module.
+if {[llength $keep_modules]} {
+    setattr -mod -set keep_hierarchy 1 {*}[lmap name $keep_modules { string cat $name * }]
+}
 
 # ---------------------------------------------------------------- generic map
+# Carry chains are mapped as Kogge-Stone prefix adders ahead of the stock
+# techmap, whose Brent-Kung tree is about twice as deep.
 synth -top $design -flatten -run :fine
+opt -fast -full
+memory_map
+opt -full
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
 synth -top $design -run fine:check
 opt -purge
 

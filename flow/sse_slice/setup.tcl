@@ -15,7 +15,9 @@ set loop_module sse_loop_block
 # placement region, the engines because their adders map faster apart.
 set keep_modules {sse_loop_block sse_engine}
 set synth_vts    {L}
-set synth_period 1017
+# ABC sees no wires, clock-to-output, setup, uncertainty or derate, so it
+# maps against about four fifths of the 1017 ps period.
+set synth_period 800
 
 # ----------------------------------------------------------------------- scan
 set scan_chains 4
