@@ -418,15 +418,27 @@ def scheduler():
 
 
 def backpressure():
-    # One window on each raster, with more reports than the output queue holds
-    sources = [top_model.source_config(1, raster, 1, 1, 1) for raster in (0, 1)]
-    count = length_after(2)
+    # Two windows on each raster, all reported while cand_ready is low. A frame
+    # pulse ahead of the second occasions moves SFN to 1: source 0 (10 ms) wins
+    # again with its next phases, source 1 (20 ms) has no occasion in an odd
+    # frame, and source 2 (40 ms, START 2401) has its only one there.
+    frame = 3 * TICK
+    sources = [top_model.source_config(1, 0, 1, 1, 1),
+               top_model.source_config(1, 1, 2, 1, 1),
+               top_model.source_config(1, 1, 3, top_model.FRAME_UNITS + 1, 1)]
+    count = length_after(5)
     rng = np.random.default_rng(61)
-    cells = [(int(rng.integers(3)), tick_offset(1) + int(rng.integers(0, 64)), 4000) for _ in range(8)]
-    streams = [antenna_stream(count, cells[:4], cells[4:], seed=600 + a) for a in range(4)]
-    case = Case("stall", stack(streams), make_config(sources, 1500, 0), event=0, release=count,
-                late_ticks=10000)
-    expect(len(case.reports()) == 18, "%d reports, the queue does not fill" % len(case.reports()))
+    cells = [(int(rng.integers(3)), tick_offset(tick) + int(rng.integers(0, 64)), 4000)
+             for tick in (1, 4) for _ in range(8)]
+    streams = [antenna_stream(count, cells[0:4] + cells[8:12], cells[4:8] + cells[12:16], seed=600 + a)
+               for a in range(4)]
+    case = Case("stall", stack(streams), make_config(sources, 1500, 0), pulses=[frame], event=0,
+                release=count, late_ticks=10000)
+    expect(len(case.reports()) == 36, "%d reports, the queue does not fill" % len(case.reports()))
+    order = [(end["raster"], end["source"], end["sfn"]) for r in (0, 1) for end in case.window_ends(r)]
+    expect(order == [(0, 0, 0), (0, 0, 1), (1, 1, 0), (1, 2, 1)], "stall windows %s" % order)
+    masks = [w["mask"] for w in case.result["windows"] if w["source"] == 0]
+    expect(len(set(masks)) == 2 or package_engines() >= top_model.PHASES, "phases do not move on: %s" % masks)
     return case
 
 
