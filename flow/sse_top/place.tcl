@@ -1,0 +1,57 @@
+# =============================================================================
+# place.tcl : sse_top placement, chains and timing repair
+# =============================================================================
+
+source flow/lib/open.tcl
+read_slice_views
+load_stage 2_floorplan
+read_constraints
+set_layer_parasitics
+set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+set_dont_use $dont_use
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------- global placement
+# The free area is a net of 12 um channels between large fixed slices. With
+# the default bin grid (1.2 x 0.7 um bins) the placer diverged every time,
+# so the bins are made about as coarse as a channel is narrow.
+global_placement -timing_driven -density $place_density -bin_grid_count $place_bins -pad_left 1 -pad_right 1
+source flow/sse_top/scan_stitch.tcl
+estimate_parasitics -placement
+
+check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -multiple_clock -loops > $out/reports/check_setup.rpt
+set fh [open $out/reports/check_setup.rpt]
+set findings [string trim [read $fh]]
+close $fh
+if {$findings ne ""} { puts "WARNING: check_setup: [lindex [split $findings \n] 0]" }
+
+report_stage 3_1_global
+save_stage 3_1_global
+
+# --------------------------------------------------------------------- repair
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10000
+
+# --------------------------------------------------------- detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# ------------------------------------------------------------- keep-out check
+set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
+set pll_x0 [expr {round(($die_width - $pll_size) / 2.0 * $dbu)}]
+set pll_x1 [expr {round(($die_width + $pll_size) / 2.0 * $dbu)}]
+set pll_y1 [expr {round($pll_size * $dbu)}]
+set inside {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] > $pll_x0 && [$box xMin] < $pll_x1 && [$box yMin] < $pll_y1} { lappend inside [$inst getName] }
+}
+puts "place: [llength $inside] instances inside the PLL keep-out"
+if {[llength $inside]} { error "instances inside the PLL keep-out: [lrange $inside 0 9]" }
+
+report_stage 3_place
+save_stage 3_place

@@ -1,0 +1,76 @@
+# =============================================================================
+# setup.tcl : sse_top block settings
+# =============================================================================
+
+# --------------------------------------------------------------------- design
+set design      sse_top
+set clock_port  core_clk
+set apb_port    apb_clk
+set sdc_func    constraints/sse_top.func.sdc
+set sdc_scan    constraints/sse_top.scan.sdc
+set macro_names {}
+
+# ----------------------------------------------------------- hardened slices
+# The slice comes in as its abstract and per-corner Liberty. The views are
+# written by the slice flow, and the make file can point elsewhere.
+set slice_master sse_slice
+set slice_views  [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "build/sse_slice/views"}]
+set slice_lef    $slice_views/sse_slice.lef
+set slice_lib(ss) $slice_views/sse_slice_SS.lib
+set slice_lib(ff) $slice_views/sse_slice_FF.lib
+
+# ------------------------------------------------------------------ synthesis
+set keep_modules {sse_reset_sync}
+set synth_vts    {L}
+set synth_period 1017
+
+# ----------------------------------------------------------------------- scan
+# Chains 32 to 34 take the core_clk flops, chain 35 the apb_clk flops.
+set scan_chains_core {32 33 34}
+set scan_chain_apb   35
+set scan_skip        {}
+
+# ------------------------------------------------------------------ floorplan
+set channel_width  12.0
+set spine_height   12.0
+set pll_size       45.0
+set pll_margin      6.0
+set edge_margin     4.32
+set slice_halo      0.54
+set tap_distance   25
+
+# ---------------------------------------------------------------------- power
+set strap_m7_pitch 10.0
+set strap_m8_pitch 20.0
+set strap_m9_pitch 10.0
+set strap_m7_width  0.544
+set strap_m8_width  1.6
+set strap_m9_width  1.6
+set bump_pitch     50.0
+set bump_size      16.0
+
+# ---------------------------------------------------------------------- place
+set vts           {L R}
+set place_density 0.55
+set place_bins    64
+set setup_margin  0
+set hold_margin   5
+
+# ---------------------------------------------------------------------- route
+set min_layer       M2
+set max_layer       M7
+set min_clock_layer M4
+
+# The slice views are read after the kit's libraries and before any netlist
+# or database, in every OpenROAD session of the top.
+proc read_slice_views {} {
+    if {![file exists $::slice_lef]} { error "no slice abstract at $::slice_lef" }
+    read_lef $::slice_lef
+    foreach corner {ss ff} {
+        if {[file exists $::slice_lib($corner)]} {
+            read_liberty -corner $corner $::slice_lib($corner)
+        } else {
+            puts "WARNING: no slice timing view at $::slice_lib($corner), paths to the slices are untimed"
+        }
+    }
+}
