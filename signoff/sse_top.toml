@@ -28,6 +28,29 @@ sdc  = ["constraints/sse_top.func.sdc"]
 name = "scan"
 sdc  = ["constraints/sse_top.scan.sdc"]
 
+# Functional ports in mode scan, at the figures of mode func
+[[timing.port]]
+name = "fe_*"
+modes = ["scan"]
+input_ns = [0.0, 0.460]
+
+[[timing.port]]
+name = "frame_pulse"
+modes = ["scan"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "cand_*"
+modes = ["scan"]
+input_ns = [0.0, 0.410]
+output_ns = [0.0, 0.410]
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["scan"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
 # Asynchronous inputs
 [[crossing]]
 scheme = "reset"
