@@ -107,6 +107,7 @@ module sse_slice_tb;
   logic [35:0] stim [STIM_DEPTH];
   logic [23:0] expected [EXPECT_DEPTH];
   string       test_name;
+  string       case_folder;
   int          expected_count = 0;
   int          flags = 0;
   int          budget = DEFAULT_BUDGET;
@@ -138,10 +139,13 @@ module sse_slice_tb;
       $display("BENCH FAIL");
       $finish;
     end
+    if (!$value$plusargs("cases=%s", case_folder)) begin
+      case_folder = "tests/cases/slice";
+    end
     stim[0] = '1;
     expected[0] = '1;
-    $readmemh({"tests/cases/slice/", test_name, ".stim.hex"}, stim);
-    $readmemh({"tests/cases/slice/", test_name, ".expect.hex"}, expected);
+    $readmemh({case_folder, "/", test_name, ".stim.hex"}, stim);
+    $readmemh({case_folder, "/", test_name, ".expect.hex"}, expected);
     expected_count = int'(expected[0]);
     if (stim[0][35:32] != OP_ENGINES || expected_count >= EXPECT_DEPTH) begin
       $display("ERROR: case files of %s missing or unreadable", test_name);

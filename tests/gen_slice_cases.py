@@ -9,6 +9,7 @@ sse_slice_tb executes in order. The expect file gives the number of record
 beats, then one 24-bit line per beat: check code in bits 23:20, peak_last in
 bit 16 and the beat in bits 15:0.
 """
+import argparse
 import re
 import sys
 from collections import defaultdict
@@ -250,10 +251,16 @@ class Case:
         while the records of window `during_window` (run ordinal) are going out."""
         self.resets.append((cycles, half_pair, during_window))
 
-    def build(self):
+    def build(self, corrupt=False):
         windows = []
         for segment in self.segments:
             windows += segment.run_model()
+
+        # The last peak of the last window with peaks is made one higher
+        if corrupt:
+            window = [w for w in windows if w["peaks"]][-1]
+            relative, reference, metric = window["peaks"][-1]
+            window["peaks"][-1] = (relative, reference, (metric + 1) & 0xFFFF)
 
         checks = []
         ends = []
@@ -614,9 +621,18 @@ CASES = [workload, burst, odd_ends, overrun, stall, reset, configuration, ties]
 
 
 def main():
+    global OUTPUT
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--corrupt", metavar="FOLDER",
+                        help="write the cases to FOLDER with one metric changed in every run, "
+                             "for a bench run with +cases=FOLDER that must fail")
+    args = parser.parse_args()
+    if args.corrupt:
+        OUTPUT = Path(args.corrupt)
+
     for make in CASES:
         case = make()
-        windows, checks = case.build()
+        windows, checks = case.build(corrupt=bool(args.corrupt))
         peaks = sum(len(w["peaks"]) for w in windows)
         print(f"{case.name:10s} windows {len(windows):3d}  peaks {peaks:4d}  beats {len(checks):5d}")
 
