@@ -1,0 +1,390 @@
+==========================================
+Guanaco-SSE specification
+==========================================
+
+1. Design
+=========
+
+Guanaco-SSE searches for the NR primary synchronization signal (PSS) of
+neighbour cells inside SMTC windows, so that a small cell can take its timing
+over the air. It listens on four receive antennas and on two frequency rasters
+(the sync raster and one configured non-cell-defining offset). The top
+``sse_top`` holds eight identical hardened slices ``sse_slice``, one per
+antenna and raster, instantiated as ``u_slice_a{a}_r{r}`` with slice index
+s = 4r + a.
+
+A slice mixes its antenna's 30.72 Msps samples to baseband, decimates them to
+15.36 Msps, stores them in eight SRAM banks and correlates every timing offset
+of a window against the three 512-tap PSS references (N_ID2 0 to 2, 2-bit
+quantized). The top distributes the samples, keeps time against the 10 ms
+frame pulse, schedules the windows of up to 16 sources onto the two rasters,
+combines the four antennas' peaks non-coherently and reports the eight best
+candidates of each window to the DSP subsystem.
+
+The kit is ASAP7. Sign-off timing is taken at SS (0.63 V, 100 C) for setup and
+at SS and FF for hold, with 5% OCV. The SRAM macro ``fakeram_256x64`` has a
+typical view only. Its timing carries a 10% derate, and every figure that
+rests on it is an estimate.
+
+The datapath is bit-exact to the Python reference model in ``model/``, and the
+grant sequence of the loop block is cycle-exact to ``model/loop.py``. Where
+this document gives an arithmetic rule in words, the model is normative.
+
+2. Slice
+========
+
+2.1 Data flow
+-------------
+
+The slice's units are listed below in data-flow order with their rates at
+E engines.
+
+==========================  =====================================================  ==========================================
+Unit                        Function                                               Rate
+==========================  =====================================================  ==========================================
+Input registers             Register every pin of the slice                        one beat per cycle
+Front end                   24-bit NCO, complex mixer, 11-tap halfband, 2:1        one input every 32 cycles, one output
+                            decimation, 16-bit I/Q                                 every 64
+Sample writer               Pairs two decimated samples into a 64-bit word and     one write every 128 cycles
+                            announces its bank one cycle ahead
+Dispatcher                  Opens windows from the marks, hands ready offsets to   at most one dispatch per cycle
+                            engines in turn
+Loop block                  E address generators and eight bank arbiters           one access per bank per cycle
+Bank read registers         Register each macro's read data with its tag           one beat per bank per cycle
+Return path                 Selects for each engine the beat whose tag names it    one beat per engine per cycle
+Correlator engines          Accumulate x times conj(ref) for three references      256 words per even offset, 257 per odd
+                            and the power of the same samples
+Normalizer                  Metric = 4096 E_r / P, saturated to 16 bits            round robin over the engines
+Peak tracker                Two window contexts, 16 strongest candidates each      one offset every 64 cycles at E = 8
+Peak output                 Peak and summary records in 16-bit beats               at most one beat every two cycles
+==========================  =====================================================  ==========================================
+
+Word w holds decimated samples 2w and 2w+1 and is written to bank w mod 8,
+row (w div 8) mod 256. The buffer holds the newest 2,048 words, which are
+4,096 decimated samples or 266.7 us. Offset t needs words t div 2 to
+(t+511) div 2, which is 256 words for even t and 257 for odd t, and it is
+ready once its last word has been announced.
+
+2.2 Request-grant-advance loop
+------------------------------
+
+In each cycle every busy engine requests the bank of its current word. At each
+bank the arbiter grants the first requester in the order ptr[b], ptr[b]+1, ...
+(mod E) and then sets ptr[b] to the winner plus one. No read is granted at the
+bank that the writer has announced for this cycle. A granted engine advances
+to its next word in the same cycle, so that it requests the next bank in the
+next cycle, and a refused engine requests the same word again. This loop
+closes in one cycle, and only registered signals leave the loop block.
+
+An offset is aborted for overrun in two cases. In a cycle with a write
+announce for word W, a busy engine whose current word is W - 2048 or older
+stops. At dispatch, an offset whose first word is 2,049 or more words behind
+the next write word, or exactly 2,048 behind with a write announced in the
+dispatch cycle, is aborted at once and never requests. The second rule was
+found by the model check (section 6). Without it an offset dispatched late
+reads a word that has already been overwritten and completes with no abort.
+
+2.3 Read pipeline
+-----------------
+
+The read latency is the same for every bank. The table below gives the
+register that holds a read granted in cycle n at the end of each cycle.
+
+=======  ==========================================================================
+Cycle    Register at the end of the cycle
+=======  ==========================================================================
+n        bank pin registers (ce, we, addr) and tag register, in the loop block
+n+1      SRAM clocked, read data at the macro output
+n+2      bank read register beside the bank, with the tag
+n+3      engine input register (data and tag)
+=======  ==========================================================================
+
+A write announced in cycle n uses the same pin registers at the end of n and
+reaches the macro at the same edge as reads granted in n, so a bank never sees
+a read and a write on one edge. If placement needs a repeater, it is added on
+every bank's return path, which gives n+4 and stays within the five cycles
+allowed. An engine therefore receives at most one beat per cycle, and the
+beats of one offset arrive in word order.
+
+The tag is 16 bits: gen (1), engine (4), word index j (9), first (1) and
+last (1). The loop block toggles an engine's gen at every dispatch. An engine
+takes a beat only when the tag names it, the gen matches its open offset and
+the offset is open, so reads still in flight after an abort are dropped
+without a tracking table.
+
+2.4 Engines
+-----------
+
+An engine accumulates, per used tap, re_r += a xI + b xQ and
+im_r += a xQ - b xI for the three references in 27-bit accumulators, and
+P += (xI >>> 8)^2 + (xQ >>> 8)^2. For odd t the low sample of word index 0 and
+the high sample of word index 256 are not used. The normalizer computes
+E_r = (re_r >>> 11)^2 + (im_r >>> 11)^2 and
+metric_r = min(65535, floor(4096 E_r / P)), with metric 0 for P = 0.
+
+An engine may be given its next offset only when a finished offset will have
+a place to go. The engine built holds a finished offset in its accumulators
+until the normalizer takes it and keeps ``ready`` low from a start until then.
+
+2.5 Windows and records
+-----------------------
+
+A start mark before input sample i opens a window whose first offset is
+k0 = ceil(i/2), and an end mark before input sample j makes the last offset
+k1 = ceil(j/2) - 1. Offsets are taken in increasing t, and at E < 8 an offset
+is searched only when (t - k0) mod 8 is set in the window's phase mask. The
+tracker keeps two window contexts. A window closes when its last offset has
+been issued and every issued offset has completed, aborted or not. Its peak
+records (strongest first, at most 16) and then its summary are sent, and
+windows are sent in the order in which they close.
+
+2.6 Engine count
+----------------
+
+The engine count E sets the slice size. It was planned at 8 and may be set
+from 6 to 10 after trial synthesis, to the value whose slice comes nearest
+27,000 cells. The first synthesis at E = 8 gave 64,535 cells, with about
+4,500 cells per engine, so E is set to 6, the smallest value allowed. At
+E = 6 the slice synthesizes to 57,282 cells, and to 59,570 cells with the
+Kogge-Stone carry mapping that the engine accumulators need for timing. Both
+figures are above the cell ceiling of 54,000, and the slice stays the largest
+miss of the size plan.
+
+At E = 6 a slice searches six of the eight phases of a window at each
+occasion, and the scheduler moves the phases on at the source's next
+occasion, so a source's full offset range is covered over four occasions.
+
+3. Top
+======
+
+The top contains the sample input registers at the west end, the time base,
+the SMTC window scheduler, the APB register file with its crossing into the
+core domain, the peak combiner with its top-8 sort, and the candidate output
+queue at the east end.
+
+The time base counts input samples s from 0 to 307,199 and the frame number
+SFN, and a frame pulse sets s = 0 for the next sample. A tick is a sample with
+s mod 128 = 0. At each tick a source has an occasion when it is enabled and
+its position in its period equals its START. Competing occasions on one raster
+go to the source searched least recently, with ties to the lower source
+number, and the losers are deferred. A raster with an open window, or with
+two windows not yet fully reported, refuses every occasion.
+
+The combiner groups peaks by raster, window and reference. It takes the
+strongest remaining peak as anchor and adds, for every other antenna, the
+largest metric of that antenna's remaining peaks of the same reference within
+one sample of the anchor. A combined metric below COMBINED_THRESHOLD is
+dropped, and the eight best of the window are reported, followed by a
+window-end report.
+
+4. Floorplan
+============
+
+4.1 Slice
+---------
+
+The slice is a portrait rectangle of aspect 1:1.2 at 52% utilization, with
+every pin on its spine edge (south in R0). The planned core follows from the
+estimated cell area and the eight macros:
+
+    A = (3,800 + 8 x 702) um2 / 0.52 = 18,100 um2,
+    w = sqrt(A / 1.2) = 123 um, h = 1.2 w = 148 um.
+
+Synthesis gave 8,654 um2 of cells instead of 3,800. The floorplan sizes the
+core for the synthesized area grown by 10% for repair and clock buffers:
+
+    A = (1.1 x 8,654 + 5,616) um2 / 0.52 = 29,100 um2,
+    w = 156 um, h = 187 um (core 155.95 x 187.11 um).
+
+The eight banks stand in two rows of four in the north, mirrored in pairs so
+that the pin edges of each pair face a shared vertical bank street that holds
+the read registers. The loop block is placed in a fence at the centre, just
+south of the bank rows, at lower density so that the revision B change finds
+room. The engines fill the band between the loop block and the spine edge,
+with the front end and writer at the ``smp_*`` pins, the normalizer and
+tracker at the ``peak_*`` pins, and the clock pin at the middle of the edge.
+Signals route on M1 to M6, and the M5 and M6 straps are the slice's power
+pins.
+
+4.2 Top
+-------
+
+Raster 0 forms the upper row (R0) and raster 1 the lower row (MX), each
+ordered antenna 0 to 3 from west to east, so every slice faces the spine. The
+lower row is split by the 45 x 45 um PLL keep-out on the south edge, which
+blocks placement and routing on M1 to M7. Slices are placed on a 0.432 um
+raster, so the channels come out below their 12 um limit. The die size
+follows from the slice size (w, h) as listed below.
+
+==========================  ==================================  ==================  ==================
+Dimension                   Rule                                Plan (123 x 148)    Floorplan (156 x 187)
+==========================  ==================================  ==================  ==================
+Channel                     at most 12 um                       12 um               11.66 um
+Spine                       at most 12 um                       12 um               11.88 um
+Lower-row middle gap        45 um + 6 um each side              57 um               57.9 um
+Die width                   4w + 2 channels + middle gap        about 577 um        about 716 um
+Die height                  2h + spine + edge margins           about 312 um        about 395 um
+==========================  ==================================  ==================  ==================
+
+Horizontal routing between the west and east ends is possible only in the
+spine, because the top routes only M7 (vertical) over the slices. The spine
+carries the four antenna streams eastward (4 x 18 wires), the peak records of
+each half toward the centre (4 x 19 wires), and the configuration bus outward
+from the centre (19 shared wires and a write strobe per slice), which is at
+most about 175 signals at any point. A 12 um spine offers 250 tracks on M4
+(48 nm pitch) and 187 on M6 (64 nm pitch), so about 430 in all.
+
+The central block (scheduler, time base, APB register file and crossings,
+combiner and sort, reset synchronizers, clock root) fills the lower row's
+middle gap above the keep-out. APB, frame pulse, resets and scan come down the
+upper row's middle channel.
+
+5. Clocking, resets and modes
+=============================
+
+5.1 Clocks
+----------
+
+The clocks are listed below. The uncertainty is 30 ps for setup and 8 ps for
+hold on every clock in both modes.
+
+==============  ===========================  ==========  ================================
+Clock           Frequency                    Period      Source
+==============  ===========================  ==========  ================================
+``core_clk``    983.04 MHz (8 x 122.88)      1.01725 ns  PLL, south edge east of keep-out
+``apb_clk``     100 MHz, asynchronous        10 ns       north edge
+scan shift      100 MHz on both clock ports  10 ns       mode ``scan``
+==============  ===========================  ==========  ================================
+
+The clock trunk runs north between the keep-out and slice a2_r1 to the central
+block, and then along the spine to the eight slice clock pins and the top's
+registers, balanced against the slices' own insertion delay. The slice ports
+are all on ``core_clk``.
+
+5.2 Timing budget across the slice boundary
+-------------------------------------------
+
+Every slice input and output is registered inside the slice, so a path across
+the boundary runs from a register on one side to a register on the other. The
+cycle is split as follows.
+
+====================================  ===========
+Share of the core period              Budget
+====================================  ===========
+Top side (register, spine wire)       600 ps
+Setup uncertainty                     30 ps
+Slice side (pin to port register)     387 ps
+Total                                 1,017 ps
+====================================  ===========
+
+In mode ``scan`` the top side gets 6 ns of the 10 ns shift period.
+
+5.3 Resets
+----------
+
+Each reset pin passes the reset synchronizer ``sse_reset_sync``: two flops
+with asynchronous clear, then two plain flops whose output is the domain's
+synchronous reset. Assertion and release are both aligned to the clock, and
+``scan_mode`` = 1 holds the output inactive. These four flops per domain are
+the only flops with an asynchronous clear, and they are outside the scan
+chains. Every other flop resets synchronously. The slice receives
+``core_rst_n`` already synchronized by the top. What a reset of one domain
+alone does at the ports is given in the interface specification.
+
+5.4 Modes
+---------
+
+The design has two modes. In mode ``func`` the test controls are 0. In mode
+``scan`` (shift) ``scan_mode`` = 1 and ``scan_en`` = 1 by case analysis. Scan
+uses muxed scan flops (SDFH) in 36 top-level chains. Chain 4s+k is chain k of
+slice s, and chains 32 to 34 are the top's own on ``core_clk`` and chain 35
+on ``apb_clk``. Clock gates are ``ICGx1`` cells behind ``sse_clock_gate``,
+with SE tied to ``scan_en``.
+
+6. Model check of the bank protocol
+===================================
+
+6.1 Models
+----------
+
+The bank protocol was model-checked in Murphi before its RTL was written.
+``make model`` runs the models with rumur and fails when a run does not give
+the expected result. The table below lists the runs and their sizes. Every
+model holds two banks of two rows, a buffer of four words, offsets of two and
+three words, and a writer that announces at most every second cycle.
+
+=====================  ==============================================================  ==========  =========
+Run                    Scope                                                           States      Result
+=====================  ==============================================================  ==========  =========
+messages               3 engines, requests, grants, refusals, write priority, tagged   7.2 M       pass
+                       returns, aborts, revision A
+messages-revb          as above with the revision B priority                           11.0 M      pass
+loop                   2 engines, every register of loop, banks and return path        1.8 M       pass
+engine                 1 engine with rival refusals and normalizer stalls              63 k        pass
+engine-repeater        as above with a repeater stage (n+4)                            126 k       pass
+=====================  ==============================================================  ==========  =========
+
+Each model checks ownership (a beat reaches only the engine that its tag
+names, with a ghost offset number beside the gen bit), data (every accepted
+beat holds the word that was requested, written and not yet overwritten),
+order (word indices 0, 1, 2, ... and the last flag on the final word),
+completion (exactly one per offset) and bounded waiting. A message that an
+engine does not expect in its state is an error.
+
+The pipeline model at three engines ran past five minutes, so it was cut to
+two engines. Three-way conflicts and the pointer order are covered by the
+messages model, which has no pipeline registers. The engine model replaces
+the other engines by refusals at any free bank, so it cannot check the
+waiting bound. The models leave out the datapath values, the window
+bookkeeping, and word counters beyond twice the buffer depth.
+
+6.2 Findings
+------------
+
+The models found the rules below. Each is part of this specification, and
+each has a run that fails when the rule is undone.
+
+* An offset is aborted at dispatch when its first word is no longer fresh
+  (section 2.2). Run ``fail-dispatch`` shows the stale read.
+* An engine may take a start only if a finished offset will have a place to
+  go. With one result register this means no start while an offset is still
+  receiving beats and the result register is full. Run ``fail-ready`` shows
+  a lost completion.
+* The return latency must be the same on every bank. With per-bank latency,
+  word j+1 can arrive before word j (run ``fail-latency``).
+* One gen bit is sufficient only because the return latency is fixed. With
+  unbounded latency, a beat from two offsets earlier is accepted. At n+3 and
+  n+4 no such case exists.
+* An engine with no open offset drops every beat. A beat with the current gen
+  after the offset's last beat is an error.
+* In revision A an engine is refused at most E - 1 times in a row at a bank
+  that is not being written. In revision B an urgent grant moves the pointer
+  past an older waiter, and the bound at three engines rises from 2 to 3 (run
+  ``fail-revb-patience``). No engine waits forever in either revision.
+* Revision B needs two bits of refusal history per engine (refused in n-1 and
+  in n-2). The single new flop per engine is enough only because the
+  registered request and grant copies of the loop block supply the n-1 bit.
+
+7. Revision B
+=============
+
+Revision B changes the arbiter after netlist freeze. An engine that requested
+and was refused in both n-2 and n-1 takes priority over the rotating pointer
+in cycle n. Among several such engines at one bank the pointer order decides,
+and the pointer moves past the winner as usual. The floorplan, macros, pins
+and clock tree stay frozen, and at most 2% of the slice cells may be added or
+moved. The loop keeps slack for two more gate levels, and the loop fence has
+room for about 150 new cells. Both revisions are delivered and signed off.
+
+8. Power
+========
+
+The static IR drop limit of 2.5% per rail is shared between the levels
+because their drops add. The slice gets 0.4% and the top 2.1%. The top carries
+almost all of the drop, because the 64 macros alone draw 192 mW at 3 mW each,
+which is 1.07 W/mm2 over the planned 0.180 mm2 die and about 2.2 W/mm2 over the bank
+rows, and the logic adds to that. Each slice is fed over all its M6 straps, so
+its own drop is expected near 0.2%. The top grid is on M8 (horizontal) and M9
+(vertical), fed at flip-chip bumps that are modelled as 16 um pad footprints
+on the M9 straps on a 50 um pitch per rail, closed to 35 um over the bank rows
+if the drop needs it.
