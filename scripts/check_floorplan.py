@@ -576,27 +576,37 @@ def next_links(net):
     return found
 
 
+SOURCES = {}
+
+
 def source_port(iterm):
     # Walk back through repeaters and clock gates to the driving port
     net = iterm.getNet()
-    for _ in range(64):
-        if net is None:
-            return None
+    path = []
+    found = None
+    while net is not None and net.getId() not in path:
+        if net.getId() in SOURCES:
+            found = SOURCES[net.getId()]
+            break
+        path.append(net.getId())
         if net.getBTerms():
-            return net.getBTerms()[0].getName()
+            found = net.getBTerms()[0].getName()
+            break
         drivers = [item for item in net.getITerms() if item.isOutputSignal()]
         if len(drivers) != 1:
-            return None
+            break
         inst = drivers[0].getInst()
         name = inst.getMaster().getName()
         if name.startswith("ICG"):
             net = inst.findITerm("CLK").getNet()
         elif FLOP.match(name) or inst.getMaster().isBlock():
-            return None
+            break
         else:
             single = input_iterm(inst)
             net = single.getNet() if single is not None else None
-    return None
+    for net_id in path:
+        SOURCES[net_id] = found
+    return found
 
 
 def trace_chain(layout, index):
@@ -703,8 +713,10 @@ def check_scan(layout, block_name, targets, setup_text, report):
     figure = f"{len(lengths)} chains, {sum(lengths.values())} flops"
     detail = " ".join(str(lengths[index]) for index in sorted(lengths) if lengths[index]) or "no chain traced"
     report.item("scan", not problems, figure, f"lengths {detail}; {exempt} reset synchronizer flops left out")
-    for line in problems[:12]:
+    for line in problems[:40]:
         report.note(line)
+    if len(problems) > 40:
+        report.note(f"and {len(problems) - 40} more")
 
 
 # -----------------------------------------------------------------------------
@@ -805,15 +817,17 @@ def damage_chain(block):
 
 
 def damage_layer(block):
+    # One layer above the level's limit, reached by a via from the top layer
     tech = block.getDataBase().getTech()
+    level = int(TARGETS[block.getName()]["max_layer"][1:])
     net = next(net for net in block.getNets() if not net.isSpecial() and net.getSigType() == "SIGNAL" and net.getITerms())
     wire = net.getWire() or odb.dbWire.create(net)
     encoder = odb.dbWireEncoder()
     encoder.begin(wire)
-    encoder.newPath(tech.findLayer("M6"), "ROUTED")
+    encoder.newPath(tech.findLayer(f"M{level}"), "ROUTED")
     die = block.getDieArea()
     encoder.addPoint(die.xMin() + 2000, die.yMin() + 2000)
-    encoder.addTechVia(tech.findVia("VIA67"))
+    encoder.addTechVia(tech.findVia(f"VIA{level}{level + 1}"))
     encoder.addPoint(die.xMin() + 2000, die.yMin() + 9000)
     encoder.end()
 
@@ -824,6 +838,20 @@ def damage_keep_out(block):
                 inst.getMaster().getName().startswith("INV"))
     cell.setPlacementStatus("PLACED")
     cell.setLocation((die.xMin() + die.xMax()) // 2, die.yMin() + 10 * block.getDbUnitsPerMicron())
+
+
+def damage_keep_out_wire(block):
+    tech = block.getDataBase().getTech()
+    net = next(net for net in block.getNets() if not net.isSpecial() and net.getSigType() == "SIGNAL" and net.getITerms())
+    wire = net.getWire() or odb.dbWire.create(net)
+    die = block.getDieArea()
+    x = (die.xMin() + die.xMax()) // 2
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    encoder.newPath(tech.findLayer("M3"), "ROUTED")
+    encoder.addPoint(x, die.yMin() + 5000)
+    encoder.addPoint(x, die.yMin() + 30000)
+    encoder.end()
 
 
 def run_tests(block_name, database, setup_path, limits_path):
@@ -846,7 +874,9 @@ def run_tests(block_name, database, setup_path, limits_path):
              ("wire_on_m7", "layers", damage_layer)]
     if block_name == "sse_top":
         cases = [("slice_moved", "channels", damage_slice), ("pin_moved", "pins", damage_pin),
-                 ("cell_in_keep_out", "keep-out", damage_keep_out), ("chain_cut", "scan", damage_chain)]
+                 ("cell_in_keep_out", "keep-out", damage_keep_out),
+                 ("wire_in_keep_out", "keep-out", damage_keep_out_wire), ("chain_cut", "scan", damage_chain),
+                 ("wire_on_m8", "layers", damage_layer)]
 
     print()
     print(f"{'case':<20} {'item':<12} {'clean':<6} {'damaged':<8} verdict")

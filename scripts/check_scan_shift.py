@@ -298,10 +298,13 @@ def simulate(netlist, blocks, work):
     try:
         files = [netlist_of(netlist)] + [netlist_of(block) for block in blocks]
         modules = read_netlists(files)
-        top_name = next(iter(read_netlists(files[:1])))
-        top = modules[top_name]
+        children = {master for module in modules.values() for master, *_ in module.cells}
+        roots = [name for name in modules if name not in children]
+        if len(roots) != 1:
+            raise ValueError(f"the netlists hold {len(roots)} top modules")
+        top = modules[roots[0]]
         if "scan_in" not in top.ports:
-            raise ValueError(f"{top_name} has no scan_in port")
+            raise ValueError(f"{top.name} has no scan_in port")
         count = top.ports["scan_in"][1]
         chains = [trace(modules, top, chain) for chain in range(count)]
         if any(length == 0 for length, _ in chains):

@@ -6,15 +6,17 @@
 source flow/lib/asap7.tcl
 suppress_msg 1111 1140 1212
 
-set corner    $::env(FLAT_CORNER)
-set slice_out $::env(FLAT_SLICE)
-set top_out   $::env(FLAT_TOP)
-set sdc       [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/sse_top.func.sdc"}]
-set reports   build/checks/flat
-file mkdir $reports
+# The SDC is read in this same scope and sets names of its own, so every
+# name of this script carries the flat_ prefix.
+set flat_corner    $::env(FLAT_CORNER)
+set flat_slice_out $::env(FLAT_SLICE)
+set flat_top_out   $::env(FLAT_TOP)
+set flat_sdc       [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/sse_top.func.sdc"}]
+set flat_reports   build/checks/flat
+file mkdir $flat_reports
 
 proc fail {message} {
-    puts "flat_timing $::corner: FAIL, $message"
+    puts "flat_timing $::flat_corner: FAIL, $message"
     exit 1
 }
 
@@ -27,57 +29,57 @@ proc captured {script} {
 }
 
 # ------------------------------------------------------------------- inputs
-if {$corner ni {SS FF}} { fail "corner $corner is neither SS nor FF" }
-set inputs [list $slice_out/layout/final.v $top_out/layout/final.v \
-    $slice_out/parasitics/$corner.spef $top_out/parasitics/$corner.spef $sdc]
-foreach path $inputs {
+if {$flat_corner ni {SS FF}} { fail "corner $flat_corner is neither SS nor FF" }
+set flat_inputs [list $flat_slice_out/layout/final.v $flat_top_out/layout/final.v \
+    $flat_slice_out/parasitics/$flat_corner.spef $flat_top_out/parasitics/$flat_corner.spef $flat_sdc]
+foreach path $flat_inputs {
     if {![file isfile $path]} { fail "no file $path" }
 }
 
 # --------------------------------------------------------------- libraries
-foreach lib [cell_libs $corner {L R SL}] { read_liberty $lib }
+foreach lib [cell_libs $flat_corner {L R SL}] { read_liberty $lib }
 read_liberty [macro_lib fakeram_256x64]
 
 # ---------------------------------------------------------------- netlists
 # A slice left without its netlist must stop the run, never become a black
 # box whose paths drop out of the report.
 if {[catch {
-    read_verilog $slice_out/layout/final.v
-    read_verilog $top_out/layout/final.v
+    read_verilog $flat_slice_out/layout/final.v
+    read_verilog $flat_top_out/layout/final.v
     link_design -no_black_boxes sse_top
 } message]} {
     fail "link: $message"
 }
-set slices [get_cells u_slice_a*_r*]
-if {[llength $slices] != 8} { fail "[llength $slices] slice instances, expected 8" }
+set flat_slices [get_cells u_slice_a*_r*]
+if {[llength $flat_slices] != 8} { fail "[llength $flat_slices] slice instances, expected 8" }
 
 # -------------------------------------------------------------- parasitics
-read_spef $top_out/parasitics/$corner.spef
-foreach slice $slices {
-    read_spef -path [get_full_name $slice] $slice_out/parasitics/$corner.spef
+read_spef $flat_top_out/parasitics/$flat_corner.spef
+foreach slice $flat_slices {
+    read_spef -path [get_full_name $slice] $flat_slice_out/parasitics/$flat_corner.spef
 }
-set annotation [captured { report_parasitic_annotation }]
-set unannotated 0
-foreach {- count} [regexp -all -inline {Found (\d+) (?:partially )?unannotated drivers} $annotation] {
-    incr unannotated $count
+set flat_annotation [captured { report_parasitic_annotation }]
+set flat_unannotated 0
+foreach {- count} [regexp -all -inline {Found (\d+) (?:partially )?unannotated drivers} $flat_annotation] {
+    incr flat_unannotated $count
 }
 
 # ------------------------------------------------------------- constraints
 set clock_tree_built 1
-read_sdc $sdc
+read_sdc $flat_sdc
 
 # ------------------------------------------------------------------ slack
-set setup_wns [sta::time_sta_ui [sta::worst_slack -max]]
-set setup_tns [sta::time_sta_ui [sta::total_negative_slack -max]]
-set hold_wns  [sta::time_sta_ui [sta::worst_slack -min]]
-set hold_tns  [sta::time_sta_ui [sta::total_negative_slack -min]]
+set flat_setup_wns [sta::worst_slack -max]
+set flat_setup_tns [sta::total_negative_slack -max]
+set flat_hold_wns  [sta::worst_slack -min]
+set flat_hold_tns  [sta::total_negative_slack -min]
 
-set file [open $reports/$corner.rpt w]
+set file [open $flat_reports/$flat_corner.rpt w]
 puts $file [captured { report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 }]
 puts $file [captured { report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 }]
 puts $file [captured { report_clock_skew -setup -digits 1 }]
 puts $file [captured { report_clock_skew -hold -digits 1 }]
-puts $file $annotation
+puts $file $flat_annotation
 close $file
 
 # ------------------------------------------------------ insertion by level
@@ -89,8 +91,8 @@ foreach clock {core_clk apb_clk} {
     set high {}
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
         set level [expr {[string match u_slice_* [get_full_name $pin]] ? "slices" : "top"}]
-        dict lappend low  $level [sta::time_sta_ui [get_property $pin arrival_min_rise]]
-        dict lappend high $level [sta::time_sta_ui [get_property $pin arrival_max_rise]]
+        dict lappend low  $level [get_property $pin arrival_min_rise]
+        dict lappend high $level [get_property $pin arrival_max_rise]
     }
     set all_low  {}
     set all_high {}
@@ -108,11 +110,11 @@ foreach clock {core_clk apb_clk} {
 }
 
 # ----------------------------------------------------------------- verdict
-set problems {}
-if {$setup_wns < 0} { lappend problems "setup" }
-if {$hold_wns < 0}  { lappend problems "hold" }
-if {$unannotated}   { lappend problems "$unannotated unannotated drivers" }
-set verdict [expr {[llength $problems] ? "FAIL [join $problems {, }]" : "PASS"}]
+set flat_problems {}
+if {$flat_setup_wns < 0} { lappend flat_problems "setup" }
+if {$flat_hold_wns < 0}  { lappend flat_problems "hold" }
+if {$flat_unannotated}   { lappend flat_problems "$flat_unannotated unannotated drivers" }
+set flat_verdict [expr {[llength $flat_problems] ? "FAIL [join $flat_problems {, }]" : "PASS"}]
 puts [format "flat_timing %s: %s  setup wns %.1f tns %.1f  hold wns %.1f tns %.1f ps  (%s)" \
-    $corner $verdict $setup_wns $setup_tns $hold_wns $hold_tns $reports/$corner.rpt]
-exit [expr {[llength $problems] ? 1 : 0}]
+    $flat_corner $flat_verdict $flat_setup_wns $flat_setup_tns $flat_hold_wns $flat_hold_tns $flat_reports/$flat_corner.rpt]
+exit [expr {[llength $flat_problems] ? 1 : 0}]
