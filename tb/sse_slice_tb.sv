@@ -123,6 +123,7 @@ module sse_slice_tb;
     end
   endtask
 
+  // The caller stops here, so nothing runs on in the last time step
   task automatic finish_run();
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -131,6 +132,7 @@ module sse_slice_tb;
       $display("BENCH FAIL");
     end
     $finish;
+    forever @(posedge core_clk);
   endtask
 
   initial begin
