@@ -17,6 +17,11 @@ module sse_top_tb;
   localparam logic [11:0] GRANT_ADDR       = 12'h020;
   localparam logic [11:0] REQUEST_ADDR     = 12'h024;
   localparam logic [31:0] ID_VALUE         = 32'h5353_4501;
+  localparam int          SOURCE_COUNT     = 16;
+
+  // Shadow registers below the sources, with their field widths
+  localparam logic [11:0] SHADOW_ADDR  [5] = '{12'h004, 12'h010, 12'h014, 12'h018, 12'h01C};
+  localparam logic [31:0] SHADOW_WIDTH [5] = '{32'h3, 32'hFF_FFFF, 32'hFF_FFFF, 32'hFFFF, 32'h3_FFFF};
 
   localparam int          SAMPLE_DEPTH     = 16384;
   localparam int          REPORT_DEPTH     = 1024;
@@ -487,10 +492,11 @@ module sse_top_tb;
     logic [31:0] requests;
     real         percent;
 
+    // Engines wait for data in real time, so nearly every request is granted
     run_case("workload");
     read_counters(grants, requests);
-    if (requests < grants || requests == 0)
-      fail($sformatf("REQUEST_COUNT %0d below GRANT_COUNT %0d", requests, grants));
+    if (requests < grants || requests - grants > grants / 8 || requests == 0)
+      fail($sformatf("REQUEST_COUNT %0d against GRANT_COUNT %0d", requests, grants));
     percent = requests == 0 ? 0.0 : 100.0 * real'(grants) / real'(requests);
     $display("grants %0d, requests %0d", grants, requests);
     $display("FIGURE max_lag_samples %0d", max_lag);
@@ -668,14 +674,29 @@ module sse_top_tb;
     run_checks();
   endtask
 
-  // Register file: identity, byte strobes, unmapped addresses
+  // Register file: identity, every shadow bit both ways, byte strobes, unmapped addresses
   task automatic check_registers();
     logic [31:0] data;
     bit          error;
+    logic [11:0] address;
+    logic [31:0] width;
 
     apb_expect(ID_ADDR, ID_VALUE, '1);
-    apb_write(THRESHOLD_ADDR, 32'hA5A5_1234);
-    apb_expect(THRESHOLD_ADDR, 32'h0000_1234, 32'h0000_FFFF);
+    for (int n = 0; n < 5 + 3 * SOURCE_COUNT; n++) begin
+      if (n < 5) begin
+        address = SHADOW_ADDR[n];
+        width   = SHADOW_WIDTH[n];
+      end else begin
+        address = 12'h100 + 12'(16 * ((n - 5) / 3) + 4 * ((n - 5) % 3));
+        width   = (n - 5) % 3 == 0 ? 32'h1F : 32'hFFFF;
+      end
+      apb_write(address, 32'h5555_5555);
+      apb_expect(address, 32'h5555_5555, width);
+      apb_write(address, 32'hAAAA_AAAA);
+      apb_expect(address, 32'hAAAA_AAAA, width);
+    end
+
+    apb_write(THRESHOLD_ADDR, 32'h0000_1234);
     apb_access(1'b1, THRESHOLD_ADDR, 32'h0000_56FF, 4'b0010, data, error);
     apb_expect(THRESHOLD_ADDR, 32'h0000_5634, 32'h0000_FFFF);
     apb_write(12'h7F0, 32'hFFFF_FFFF);
