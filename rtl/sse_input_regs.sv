@@ -41,20 +41,13 @@ module sse_input_regs
   logic [2:0]  write_addr;
   logic [15:0] write_data;
 
+  // Pin registers take no reset. They align with the registered reset, which
+  // holds every stage behind them while the slice is in reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_valid   <= 1'b0;
-      write_strobe <= 1'b0;
-      peak_ready_q <= 1'b0;
-    end else begin
-      beat_valid   <= smp_valid;
-      write_strobe <= cfg_we;
-      peak_ready_q <= peak_ready;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    beat_ctrl  <= smp_ctrl;
+    beat_valid   <= smp_valid;
+    write_strobe <= cfg_we;
+    peak_ready_q <= peak_ready;
+    beat_ctrl    <= smp_ctrl;
     beat_data  <= smp_data;
     write_addr <= cfg_addr;
     write_data <= cfg_wdata;

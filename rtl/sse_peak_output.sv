@@ -84,9 +84,16 @@ module sse_peak_output
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      peak_last <= 1'b0;
+    end else if (load) begin
+      peak_last <= final_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (load) begin
       peak_data <= beat;
-      peak_last <= final_beat;
     end
   end
 

@@ -32,8 +32,17 @@ module sse_slice
   logic clk;
   logic rst_n;
 
-  assign clk   = core_clk;
-  assign rst_n = core_rst_n;
+  assign clk = core_clk;
+
+  // ---------------------------------------------------------------------------
+  // Reset register
+  // ---------------------------------------------------------------------------
+  // The reset pin is registered like every other input. The pin registers in
+  // sse_input_regs carry no reset, so an input sampled with the first high
+  // reset still meets the released logic one cycle later.
+  always_ff @(posedge clk) begin
+    rst_n <= core_rst_n;
+  end
 
   // Chains are stitched after synthesis.
   assign scan_out = 4'b0000;
