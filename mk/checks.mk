@@ -51,14 +51,29 @@ flat-timing:
 checks: check-floorplan-slice check-floorplan-top check-cells check-slvt check-scan-shift check-reset flat-timing
 
 # Each check run on damaged copies and missing inputs, which it must fail
-checks-test:
+checks-test: check-floorplan-test check-cells-test check-slvt-test check-scan-shift-test check-reset-test \
+             flat-timing-test
+
+check-floorplan-test:
 	$(ODB_PYTHON) scripts/check_floorplan.py sse_slice $(CHECK_SLICE)/$(CHECK_STAGE).odb --test
+
+check-cells-test:
 	python3 scripts/check_cells.py $(CHECK_SLICE)/1_synth.v --test
+
+check-slvt-test:
 	python3 scripts/check_slvt.py $(CHECK_SLICE)/1_synth.v --test
+
+check-scan-shift-test:
 	python3 scripts/check_scan_shift.py $(CHECK_SLICE)/$(CHECK_STAGE).odb --test
+
+check-reset-test:
 	python3 scripts/check_reset.py sse_top --test
 	python3 scripts/check_reset.py sse_slice --test
-	! FLAT_CORNER=SS FLAT_SLICE=build/checks/absent FLAT_TOP=$(FLAT_OUT_TOP) sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+flat-timing-test:
+	! FLAT_CORNER=SS FLAT_SLICE=build/checks/absent FLAT_TOP=$(FLAT_OUT_TOP) \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-cells check-slvt check-scan-shift \
-        check-reset flat-timing checks checks-test
+        check-reset flat-timing checks checks-test check-floorplan-test check-cells-test check-slvt-test \
+        check-scan-shift-test check-reset-test flat-timing-test

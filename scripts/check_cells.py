@@ -91,9 +91,11 @@ def run_tests(path, top):
     cases = [("clean", path, 0), ("engine_removed", work / "engine_removed.v", 1),
              ("absent", work / "absent.v", 1), ("unmapped", work / "unmapped.v", 1)]
     failures = 0
+    clean = None
     for case, case_path, expected in cases:
         code = check(case_path, top if case in ("clean", "engine_removed") else None)
-        shown = code == expected
+        clean = code if clean is None else clean
+        shown = code == expected and (case != "engine_removed" or clean == 0)
         failures += not shown
         print(f"  {case:<14} exit {code}, expected {expected}: {'ok' if shown else 'NOT SHOWN'}")
     print(f"check_cells test: {'PASS' if not failures else 'FAIL'}")

@@ -18,11 +18,11 @@ ROOT = Path(__file__).resolve().parents[1]
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
-# The slice core is sized for 52% with its standard cells grown 10% for
-# repair and the clock tree. Standard cells are about 45% of the used area,
-# so the band of 47% to 57% holds from placement to the routed database for a
-# cell area between 87% and 133% of the floorplan's figure. A figure outside
-# it means the core was sized from the wrong netlist.
+# The slice core is sized for 52% with the synthesized cells grown 10% for
+# repair and the clock tree. The band of 47% to 57% holds from placement to
+# the routed database while the placed cell area stays within about 15% of
+# that growth. A figure outside it means that the core was sized from another
+# netlist or that repair has run away.
 TARGETS = {
     "sse_slice": {
         "utilization": (47.0, 57.0),
@@ -864,9 +864,8 @@ def run_tests(block_name, database, setup_path, limits_path):
                                 capture_output=True, text=True)
         lines = [line for line in result.stdout.splitlines() if line.startswith(item + " ")]
         status = lines[0].split()[1] if lines else "MISSING"
-        log = work / f"{case}.log"
-        log.write_text(result.stdout + result.stderr)
-        return result.returncode, status, lines
+        (work / f"{case}.log").write_text(result.stdout + result.stderr)
+        return result.returncode, status
 
     clean = run_check(block_name, database, setup_path, limits_path)
     cases = [("bank_flipped", "macros", damage_bank), ("pin_moved", "pins", damage_pin),
@@ -882,14 +881,12 @@ def run_tests(block_name, database, setup_path, limits_path):
     print(f"{'case':<20} {'item':<12} {'clean':<6} {'damaged':<8} verdict")
     failures = 0
     for case, item, damage in cases:
-        if item == "utilization" and TARGETS[block_name]["utilization"] is None:
-            continue
         db = odb.dbDatabase.create()
         odb.read_db(db, str(database))
         damage(db.getChip().getBlock())
         copy = work / f"{case}.odb"
         odb.write_db(db, str(copy))
-        code, status, _ = run(case, copy, setup_path, limits_path, item)
+        code, status = run(case, copy, setup_path, limits_path, item)
         before = "PASS" if clean.results.get(item) else "FAIL"
         shown = before == "PASS" and status == "FAIL" and code != 0
         failures += not shown
@@ -904,7 +901,7 @@ def run_tests(block_name, database, setup_path, limits_path):
                ("no_max_layer", database, setup_copy, limits_path, "layers"),
                ("no_routing_limits", database, setup_path, limits_copy, "layers")]
     for case, db_path, setup, limits, item in missing:
-        code, status, _ = run(case, db_path, setup, limits, item)
+        code, status = run(case, db_path, setup, limits, item)
         shown = status == "FAIL" and code != 0
         failures += not shown
         print(f"{case:<20} {item:<12} {'-':<6} {status:<8} {'caught' if shown else 'NOT SHOWN'}")
