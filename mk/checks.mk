@@ -56,6 +56,7 @@ checks-test: check-floorplan-test check-cells-test check-slvt-test check-scan-sh
 
 check-floorplan-test:
 	$(ODB_PYTHON) scripts/check_floorplan.py sse_slice $(CHECK_SLICE)/$(CHECK_STAGE).odb --test
+	$(ODB_PYTHON) scripts/check_floorplan.py sse_top $(CHECK_TOP)/$(CHECK_STAGE).odb --test
 
 check-cells-test:
 	python3 scripts/check_cells.py $(CHECK_SLICE)/1_synth.v --test
