@@ -27,6 +27,7 @@ OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 SCAN_FLOP = re.compile(r"^SDF")
 REPEATER = re.compile(r"^(BUF|HB\d|INV|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+PIN = re.compile(r"\.(\\\S+|\w+)\s*\(")
 
 
 # -----------------------------------------------------------------------------
@@ -56,7 +57,7 @@ def connections(body):
     pins = {}
     index = 0
     while True:
-        match = re.compile(r"\.(\\\S+|\w+)\s*\(").search(body, index)
+        match = PIN.search(body, index)
         if not match:
             return pins
         value, index = argument(body, match.end())
