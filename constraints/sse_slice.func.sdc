@@ -30,6 +30,11 @@ set_timing_derate -late  -cell_check 1.10 [get_lib_cells */fakeram_256x64]
 if {![info exists ::flow_test_free]} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports scan_mode]
+} else {
+    # The enable only ever switches in shift, whose cycle is ten core periods,
+    # so the flow times its tree against that cycle.
+    set_multicycle_path 10 -setup -from [get_ports scan_en]
+    set_multicycle_path 9  -hold  -from [get_ports scan_en]
 }
 
 # ------------------------------------------------------------ port electrical

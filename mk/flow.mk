@@ -21,7 +21,7 @@ flow_lefs   = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef
 # ------------------------------------------------------------- stage inputs
 # A stage reruns when the content of its own inputs changes or when the stage
 # before it has been redone. The .sha files are rewritten only on a change.
-inputs_synth     = flow/lib/synth.tcl $(flow_common) $(FLOW_DESIGN) $(flow_rtl)
+inputs_synth     = flow/lib/synth.tcl flow/lib/asap7.tcl flow/$(FLOW_BLOCK)/setup.tcl $(FLOW_DESIGN) $(flow_rtl)
 inputs_scan      = flow/lib/scan.tcl $(flow_common)
 inputs_floorplan = flow/lib/floorplan.tcl flow/$(FLOW_BLOCK)/floorplan.tcl $(flow_common) $(flow_sdc)
 inputs_pdn       = flow/lib/pdn.tcl flow/$(FLOW_BLOCK)/pdn.tcl $(flow_common)

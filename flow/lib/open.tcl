@@ -67,9 +67,12 @@ proc report_stage {name} {
     report_checks -path_delay min -group_path_count 5 -corner ff -digits 1 >> $file
     report_tns -digits 1 >> $file
     report_design_area >> $file
-    set summary [format "%-10s wns %8.1f  tns %10.1f  hold %8.1f  cells %6d  util %5.1f" $name \
+    set registers [all_registers]
+    set paths [find_timing_paths -from $registers -to $registers -path_delay max -group_path_count 1]
+    set core [expr {[llength $paths] ? [sta::time_sta_ui [[lindex $paths 0] slack]] : "inf"}]
+    set summary [format "%-10s wns %8.1f  tns %10.1f  hold %8.1f  cells %6d  util %5.1f  reg2reg %8.1f" $name \
         [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] \
-        [llength [[ord::get_db_block] getInsts]] [utilization]]
+        [llength [[ord::get_db_block] getInsts]] [utilization] $core]
     puts $summary
     set fh [open $::out/reports/summary.txt a]
     puts $fh $summary

@@ -14,6 +14,7 @@ estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10000
+repair_timing -hold -hold_margin $hold_margin
 adopt_into_regions
 
 # --------------------------------------------------------- detailed placement

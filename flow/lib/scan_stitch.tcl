@@ -6,8 +6,10 @@ set block [ord::get_db_block]
 
 # ---------------------------------------------------------------- chain order
 # The core is cut into one vertical strip per chain with equal flop counts.
-# Each strip is walked in bands of 10 um from south to north, alternating
-# direction, so that every SI connection stays short.
+# The chain climbs the west half of its strip and comes down the east half,
+# each in bands of 10 um that alternate direction, so that every SI link
+# stays short and both ends of the chain lie at the south pins. The last flop
+# drives scan_out in functional mode too, so it must sit near its pin.
 set flops {}
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
@@ -22,14 +24,20 @@ set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set first [expr {$chain * $count / $scan_chains}]
     set last  [expr {($chain + 1) * $count / $scan_chains - 1}]
-    set keyed {}
-    foreach flop [lrange $flops $first $last] {
-        lassign $flop x y inst
-        set row [expr {int($y / $band)}]
-        set along [expr {$row % 2 ? -$x : $x}]
-        lappend keyed [list $row $along $inst]
+    set strip [lrange $flops $first $last]
+    set half [expr {[llength $strip] / 2}]
+    set order {}
+    foreach part [list [lrange $strip 0 [expr {$half - 1}]] [lrange $strip $half end]] climb {1 0} {
+        set keyed {}
+        foreach flop $part {
+            lassign $flop x y inst
+            set row [expr {int($y / $band)}]
+            set along [expr {$row % 2 ? -$x : $x}]
+            lappend keyed [list [expr {$climb ? $row : -$row}] $along $inst]
+        }
+        lappend order {*}[lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $item 2 }]
     }
-    lappend chains [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $item 2 }]
+    lappend chains $order
 }
 
 # -------------------------------------------------------------------- stitch
