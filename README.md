@@ -1,0 +1,75 @@
+# Guanaco-SSE
+
+Guanaco-SSE is the dual-raster SSB search engine of a small-cell
+synchronization chip. It searches for the NR primary synchronization signal of
+neighbour cells inside SMTC windows, on four receive antennas and on two
+frequency rasters, so that the small cell can take its timing over the air.
+The top `sse_top` holds eight hardened slices `sse_slice` (one per antenna and
+raster, each with eight 256 x 64 SRAM banks and six correlator engines), the
+SMTC window scheduler for 16 sources, the four-antenna peak combiner with its
+top-8 sort and the APB register file. The kit is ASAP7 and the core clock is
+983.04 MHz.
+
+![Slice after placement (run 03)](runs/03_placement.png)
+
+The design is not signed off. Both levels are at the trial-netlist stage: the
+slice is placed with timing repair, and the top is placed on early slice
+views. Routing, GDS and the full sign-off runs are open (see below).
+
+## Targets and results
+
+The table gives each target of the specification against the latest
+measured figure and the run that made it. Runs are recorded in `runs/`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock | 983.04 MHz (1.01725 ns) | slice WNS -18.9 ps at placement, SS, 5% OCV, 30 ps uncertainty | runs/03_first_repair.rst |
+| Request-grant-advance loop | one cycle, room for two more gate levels | +90.6 ps at placement | runs/03_first_repair.rst |
+| Hold (slice, placement) | >= 0 at SS and FF | +5.0 ps | runs/03_first_repair.rst |
+| Throughput, `bench_max_lag_samples` | <= 16 | 5 (slice and top workload) | `signoff --only bench` on both levels |
+| `bench_grant_pct` | recorded | 99.68 | same |
+| Slice cells | planned 27,000, ceiling 54,000 | 59,570 at E = 6 (over the ceiling) | runs/02_synthesis_six_engines.rst |
+| Top own cells | planned 17,000, ceiling 34,000 | about 23,500 | top synthesis |
+| Slice utilization | 52% | 50.2% at placement | runs/03_first_repair.rst |
+| Slice outline | portrait 1:1.2 | 156.38 x 187.11 um die | runs/02_synthesis_six_engines.rst |
+| Static IR drop | slice 0.4%, top 2.1% | not yet run | |
+| SLVT share | <= 28% of cells | 0% after synthesis | `make check-slvt` |
+| Sign-off | SIGNOFF PASS at both levels | not yet run in full | |
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off,
+and Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus Verilog,
+KLayout and Python 3.11 with NumPy, with the ASAP7 platform under
+`$FLOW_HOME/platforms/asap7`. `make model` also needs the Debian package
+`rumur`.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | The landing checks (the test command): model self-tests, loop traces, benches and mutants of both levels, reset simulation, the slice through global placement with its floorplan and scan targets, and early sign-off of both levels |
+| `make model` | Murphi model check of the bank protocol (outside CI) |
+| `make place` | Slice through synthesis, scan, floorplan, power grid and placement |
+| `make top-place` | Top through the same stages on the slice views |
+| `make checks` | The project's own checks on the built databases |
+| `signoff run signoff/sse_slice.toml` | Sign-off of the slice (and `sse_top.toml` for the top) |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | Specification, interface, design review, integration notes |
+| `rtl/` | SystemVerilog, one module per file |
+| `model/` | Python reference model and case generators |
+| `tb/`, `tests/` | Testbenches, loop unit bench, generated cases in `tests/cases/` |
+| `murphi/` | Bank protocol models |
+| `constraints/` | SDC by level and mode |
+| `flow/` | Tcl flow library and per-block setup, floorplan, clock and ECO files |
+| `scripts/` | Own checks and CI |
+| `signoff/` | Sign-off configurations, locked limits and open items |
+| `runs/` | Run table and run records |
+
+## Open items
+
+Every miss of a sign-off check stands in `signoff/pending` with its figure.
