@@ -16,7 +16,7 @@ module sse_address_gen
   input  logic                  dispatch_stale,
   input  logic                  write_valid,
   input  logic [COUNT_BITS-1:0] write_word,
-  input  logic                  granted,
+  input  logic [BANKS-1:0]      grants,
 
   output logic                  busy,
   output logic [BANKS-1:0]      request,
@@ -29,62 +29,109 @@ module sse_address_gen
 );
 
   // ---------------------------------------------------------------------------
-  // Offset state
+  // Current word
   // ---------------------------------------------------------------------------
-  // The bank is kept one-hot beside the binary word, so the request needs no
-  // decode. at_first and at_last are flags for the current word index.
-  logic [COUNT_BITS-1:0] word;
-  logic [BANKS-1:0]      bank;
-  logic [INDEX_BITS-1:0] index;
+  // The word, its index and its flags are held beside those of the word after
+  // it, and the registered grant (advanced) selects between them. The wide
+  // registers thus take the advance one cycle late, and the grant itself
+  // drives only a few flops.
+  logic                  advanced;
+  logic [COUNT_BITS-1:0] word_held;
+  logic [COUNT_BITS-1:0] word_ahead;
+  logic [INDEX_BITS-1:0] index_held;
+  logic [INDEX_BITS-1:0] index_ahead;
+  logic                  first_held;
+  logic                  last_held;
+  logic                  last_ahead;
   logic                  odd;
+
+  logic [COUNT_BITS-1:0] word;
+  logic [INDEX_BITS-1:0] index;
   logic                  at_first;
   logic                  at_last;
+
+  assign word     = advanced ? word_ahead : word_held;
+  assign index    = advanced ? index_ahead : index_held;
+  assign at_first = first_held & !advanced;
+  assign at_last  = advanced ? last_ahead : last_held;
+
+  always_ff @(posedge clk) begin
+    if (dispatch) begin
+      word_held   <= dispatch_word;
+      word_ahead  <= dispatch_word + 1'b1;
+      index_held  <= '0;
+      index_ahead <= INDEX_BITS'(1);
+      first_held  <= 1'b1;
+      last_held   <= 1'b0;
+      last_ahead  <= 1'b0;
+      odd         <= dispatch_odd;
+    end else begin
+      word_held   <= word;
+      word_ahead  <= word + 1'b1;
+      index_held  <= index;
+      index_ahead <= index + 1'b1;
+      first_held  <= at_first;
+      last_held   <= at_last;
+      last_ahead  <= (index == INDEX_BITS'(254) + INDEX_BITS'(odd));
+    end
+  end
+
+  assign row = word[BANK_BITS +: ROW_BITS];
+  assign tag = {gen, 4'(ENGINE), index, at_first, at_last};
+
+  // ---------------------------------------------------------------------------
+  // Overrun
+  // ---------------------------------------------------------------------------
+  // The word being written replaces the word 2048 behind it, and any older
+  // word is gone already. The test is made against the held word, so no
+  // select stands ahead of the subtraction. A word one ahead of the held word
+  // is lost only if the held word is lost and is not the one being replaced.
+  logic [COUNT_BITS-1:0] replaced;
   logic [COUNT_BITS-1:0] behind;
   logic                  overrun;
-  logic                  abort_now;
-  logic                  finish;
 
-  // The word being written replaces the word 2048 behind it, and any older
-  // word is gone already.
-  assign behind    = write_word - word - COUNT_BITS'(BUFFER_WORDS);
-  assign overrun   = busy & write_valid & !behind[COUNT_BITS-1];
-  assign abort_now = overrun | (dispatch & dispatch_stale);
-  assign finish    = granted & at_last;
+  assign replaced = write_word - COUNT_BITS'(BUFFER_WORDS);
+  assign behind   = replaced - word_held;
+  assign overrun  = busy & write_valid & !behind[COUNT_BITS-1] & !(advanced & (word_held == replaced));
+
+  // ---------------------------------------------------------------------------
+  // Request and busy
+  // ---------------------------------------------------------------------------
+  // The request is the one-hot bank with busy folded in, so each bit goes to
+  // one arbiter only. A bank's grant clears its own request bit and sets the
+  // next bank's, so the advance needs no OR over the banks.
+  logic             granted;
+  logic [BANKS-1:0] request_next;
+
+  assign granted = grants != '0;
+
+  always_comb begin
+    if (dispatch) begin
+      request_next = dispatch_stale ? '0 : BANKS'(1) << dispatch_word[BANK_BITS-1:0];
+    end else if (overrun) begin
+      request_next = '0;
+    end else begin
+      request_next = (request & ~grants) | ({grants[BANKS-2:0], grants[BANKS-1]} & {BANKS{!at_last}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy <= 1'b0;
-      gen  <= 1'b0;
+      request  <= '0;
+      busy     <= 1'b0;
+      advanced <= 1'b0;
+      gen      <= 1'b0;
     end else begin
+      request  <= request_next;
+      advanced <= granted & !dispatch;
       if (dispatch) begin
         busy <= !dispatch_stale;
         gen  <= !gen;
-      end else if (abort_now | finish) begin
+      end else if (overrun | (granted & at_last)) begin
         busy <= 1'b0;
       end
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (dispatch) begin
-      word     <= dispatch_word;
-      bank     <= BANKS'(1) << dispatch_word[BANK_BITS-1:0];
-      index    <= '0;
-      odd      <= dispatch_odd;
-      at_first <= 1'b1;
-      at_last  <= 1'b0;
-    end else if (granted) begin
-      word     <= word + 1'b1;
-      bank     <= {bank[BANKS-2:0], bank[BANKS-1]};
-      index    <= index + 1'b1;
-      at_first <= 1'b0;
-      at_last  <= (index == INDEX_BITS'(254) + INDEX_BITS'(odd));
-    end
-  end
-
-  assign request = busy ? bank : '0;
-  assign row     = word[BANK_BITS +: ROW_BITS];
-  assign tag     = {gen, 4'(ENGINE), index, at_first, at_last};
 
   // ---------------------------------------------------------------------------
   // Status registers
@@ -95,7 +142,7 @@ module sse_address_gen
       stat_request <= 1'b0;
       stat_grant   <= 1'b0;
     end else begin
-      abort        <= abort_now;
+      abort        <= overrun | (dispatch & dispatch_stale);
       stat_request <= busy;
       stat_grant   <= granted;
     end

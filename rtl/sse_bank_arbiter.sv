@@ -27,46 +27,57 @@ module sse_bank_arbiter
   // ---------------------------------------------------------------------------
   // Rotating priority
   // ---------------------------------------------------------------------------
-  // Engines from the pointer upward come first, then the rest from engine 0.
-  logic [ENGINE_BITS-1:0] pointer;
-  logic                   blocked;
-  logic [ENGINES-1:0]     upper;
-  logic [ENGINES-1:0]     pick;
+  // The pointer is held as a thermometer mask of the engines at or above it.
+  // An empty mask stands for pointer 0, which is also what the grant of the
+  // last engine leaves behind.
+  logic               blocked;
+  logic [ENGINES-1:0] mask;
+  logic [ENGINES-1:0] upper;
+  logic [ENGINES-1:0] upper_below;
+  logic [ENGINES-1:0] request_below;
 
   assign blocked = write_valid & (write_word[BANK_BITS-1:0] == BANK_BITS'(BANK));
+  assign upper   = request & mask;
 
   always_comb begin
+    logic upper_seen;
+    logic request_seen;
+    upper_seen   = 1'b0;
+    request_seen = 1'b0;
     for (int e = 0; e < ENGINES; e++) begin
-      upper[e] = request[e] & (ENGINE_BITS'(e) >= pointer);
+      upper_below[e]   = upper_seen;
+      request_below[e] = request_seen;
+      upper_seen       = upper_seen | upper[e];
+      request_seen     = request_seen | request[e];
     end
   end
 
-  assign pick = (upper != '0) ? upper : request;
-
+  // An engine below the pointer wins only when no engine at or above it asks
   always_comb begin
-    logic taken;
-    taken = blocked;
     for (int e = 0; e < ENGINES; e++) begin
-      grant[e] = pick[e] & !taken;
-      taken    = taken | pick[e];
+      if (mask[e]) begin
+        grant[e] = !blocked & request[e] & !upper_below[e];
+      end else begin
+        grant[e] = !blocked & request[e] & !request_below[e] & (upper == '0);
+      end
     end
   end
 
+  // The next mask marks the engines above the winner. It comes from the same
+  // prefixes as the grant, not from the grant itself.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pointer <= '0;
-    end else begin
-      for (int e = 0; e < ENGINES; e++) begin
-        if (grant[e]) begin
-          pointer <= (e == ENGINES - 1) ? '0 : ENGINE_BITS'(e + 1);
-        end
-      end
+      mask <= '0;
+    end else if (!blocked && request != '0) begin
+      mask <= (upper != '0) ? upper_below : request_below;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Bank pin registers
   // ---------------------------------------------------------------------------
+  // Row and tag load in every cycle, zero when nothing is granted. The macro
+  // ignores the row when disabled, and the tag is taken only after a read.
   logic [ROW_BITS-1:0] grant_row;
   logic [TAG_BITS-1:0] grant_tag;
 
@@ -90,12 +101,8 @@ module sse_bank_arbiter
   end
 
   always_ff @(posedge clk) begin
-    if (blocked) begin
-      bank_addr <= write_word[BANK_BITS +: ROW_BITS];
-    end else if (request != '0) begin
-      bank_addr <= grant_row;
-      bank_tag  <= grant_tag;
-    end
+    bank_addr <= blocked ? write_word[BANK_BITS +: ROW_BITS] : grant_row;
+    bank_tag  <= grant_tag;
   end
 
   // ---------------------------------------------------------------------------

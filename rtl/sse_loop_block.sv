@@ -56,9 +56,9 @@ module sse_loop_block
   // Address generators
   // ---------------------------------------------------------------------------
   logic [BANKS-1:0]                 request [ENGINES];
+  logic [BANKS-1:0]                 grants [ENGINES];
   logic [ENGINES-1:0][ROW_BITS-1:0] row;
   logic [ENGINES-1:0][TAG_BITS-1:0] tag;
-  logic [ENGINES-1:0]               granted;
   logic [ENGINES-1:0]               grant [BANKS];
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
@@ -73,7 +73,7 @@ module sse_loop_block
       .dispatch_stale (dispatch_stale),
       .write_valid    (write_valid),
       .write_word     (write_word),
-      .granted        (granted[e]),
+      .grants         (grants[e]),
       .busy           (engine_busy[e]),
       .request        (request[e]),
       .row            (row[e]),
@@ -85,12 +85,9 @@ module sse_loop_block
     );
 
     always_comb begin
-      logic any;
-      any = 1'b0;
       for (int b = 0; b < BANKS; b++) begin
-        any = any | grant[b][e];
+        grants[e][b] = grant[b][e];
       end
-      granted[e] = any;
     end
   end
 
