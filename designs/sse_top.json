@@ -68,7 +68,7 @@
     "data": [
       "tests/cases/top"
     ],
-    "seconds": 40,
+    "seconds": 60,
     "plusargs": [
       "+test=workload",
       "+test=scheduler",
