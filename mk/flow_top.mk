@@ -40,17 +40,41 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb flow/sse_top/place.tcl fl
 	$(TOP_OPENROAD) flow/sse_top/place.tcl > $(TOP_BUILD)/place.log 2>&1
 	@grep -E '^(3_1_global|3_place|scan:|place:)' $(TOP_BUILD)/place.log
 
+# ------------------------------------------------------------ clock and route
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/sse_top/clock.tcl
+	$(TOP_OPENROAD) flow/sse_top/clock.tcl > $(TOP_BUILD)/cts.log 2>&1
+	@grep -E '^4_cts' $(TOP_BUILD)/cts.log
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/4_cts.odb flow/sse_top/route.tcl
+	$(TOP_OPENROAD) flow/sse_top/route.tcl > $(TOP_BUILD)/route.log 2>&1
+	@grep -E '^(5_1_grt|6_final)' $(TOP_BUILD)/route.log
+
+TOP_KIT  = $(FLOW_HOME)/platforms/asap7
+TOP_LEFS = $(TOP_KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(TOP_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+           $(SLICE_VIEWS)/sse_slice.lef
+TOP_GDS  = $(foreach vt,L R SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) build/sse_slice/6_final.gds
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb build/sse_slice/6_final.gds
+	klayout -zz -r flow/lib/gds.py -rd def=$(TOP_BUILD)/6_final.def -rd map=$(TOP_KIT)/KLayout/asap7.lyt -rd out=$@ \
+	    -rd top=sse_top -rd lefs="$(TOP_LEFS)" -rd gds_files="$(TOP_GDS)" > $(TOP_BUILD)/gds.log 2>&1
+
 # --------------------------------------------------------------------- checks
 top-early: $(TOP_BUILD)/1_synth.v
 	signoff run signoff/sse_top.toml -j $(TOP_THREADS) --early $< --out build/flowTop/early
 
+# Layout picture of a stage: make top-image-3_place
 top-image-%: $(TOP_BUILD)/%.odb
-	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=$* IMAGE_LAYERS="M1 M2 M5 M6 M7 M8 M9" \
-	    $(TOP_ENV) openroad -no_init -gui flow/sse_top/image.tcl > $(TOP_BUILD)/image_$*.log 2>&1
+	echo 'read_db $<; write_def $(TOP_BUILD)/$*.def' > $(TOP_BUILD)/def.tcl
+	openroad -no_init -exit $(TOP_BUILD)/def.tcl > $(TOP_BUILD)/def.log 2>&1
+	klayout -zz -r flow/lib/picture.py -rd def=$(TOP_BUILD)/$*.def -rd lefs="$(TOP_LEFS)" \
+	    -rd png=$(abspath $(TOP_BUILD))/images/$*.png -rd width=1400 -rd height=780
 
 top-synth:     $(TOP_BUILD)/1_synth.v
 top-scan:      $(TOP_BUILD)/1_scan.odb
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-place:     $(TOP_BUILD)/3_place.odb
+top-cts:       $(TOP_BUILD)/4_cts.odb
+top-route:     $(TOP_BUILD)/6_final.odb
+top-gds:       $(TOP_BUILD)/6_final.gds
 
-.PHONY: top-synth top-scan top-floorplan top-place top-early
+.PHONY: top-synth top-scan top-floorplan top-place top-cts top-route top-gds top-early

@@ -16,7 +16,14 @@ set dbu   [$block getDbUnitsPerMicron]
 # The free area is a net of 12 um channels between large fixed slices. With
 # the default bin grid (1.2 x 0.7 um bins) the placer diverged every time,
 # so the bins are made about as coarse as a channel is narrow.
+#
+# The placer's own rebuffering stops on the two synchronized reset nets
+# (RSZ-2008, no wire step options), so they are held untouched through
+# global placement and buffered by repair_design afterwards.
+set reset_nets [get_nets {core_reset_n apb_reset_n}]
+set_dont_touch $reset_nets
 global_placement -timing_driven -density $place_density -bin_grid_count $place_bins -pad_left 1 -pad_right 1
+unset_dont_touch $reset_nets
 source flow/sse_top/scan_stitch.tcl
 estimate_parasitics -placement
 
@@ -35,7 +42,9 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10000
 
 # --------------------------------------------------------- detailed placement
-detailed_placement
+# Repair puts some long-wire buffers over the slices. The legalizer may move
+# a cell half a slice width to reach the nearest channel.
+detailed_placement -max_displacement $legal_displacement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
