@@ -21,7 +21,7 @@ set_timing_derate -late  -net_delay  1.05
 # The SRAM model is typical only, so its delays and checks carry 10%
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
-set_timing_derate -early -cell_check 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late  -cell_check 1.10 [get_lib_cells */fakeram_256x64]
 
 # --------------------------------------------------------------- test control

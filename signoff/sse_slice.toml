@@ -14,6 +14,25 @@ gds   = "build/sse_slice/6_final.gds"
 [[macro]]
 name = "fakeram_256x64"
 
+# Port budgets at the slice boundary: the top's side takes 600 ps of each
+# functional cycle and 6 ns of the shift cycle, and every slice port is
+# registered on both sides.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["scan"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/sse_slice.func.sdc"]
