@@ -53,7 +53,8 @@
       "+test=stall",
       "+test=reset",
       "+test=config",
-      "+test=ties"
+      "+test=ties",
+      "+test=stale"
     ],
     "timescale": "1ns/1ps"
   },

@@ -32,6 +32,7 @@ module sse_slice_tb;
   localparam logic [3:0] CHECK_GRANTS_LOW    = 4'd3;
   localparam logic [3:0] CHECK_REQUESTS_HIGH = 4'd4;
   localparam logic [3:0] CHECK_REQUESTS_LOW  = 4'd5;
+  localparam logic [3:0] CHECK_AT_MOST       = 4'd6;
 
   localparam int READY_HIGH   = 0;
   localparam int READY_LOW    = 1;
@@ -48,6 +49,7 @@ module sse_slice_tb;
   localparam int LAG_LIMIT      = 16;
   localparam int MAX_ERRORS     = 10;
   localparam int DEFAULT_BUDGET = 2000000;
+  localparam int EVEN_WORDS     = 256;
 
   // ---------------------------------------------------------------------------
   // Design under test
@@ -168,6 +170,8 @@ module sse_slice_tb;
   logic [31:0] grants_floor = '0;
   logic [31:0] requests = '0;
   logic [15:0] lag = '0;
+  logic [16:0] searched = '0;
+  int          summary_beat = 0;
   logic        overrun = 1'b0;
   longint      total_grants = 0;
   longint      total_requests = 0;
@@ -229,6 +233,20 @@ module sse_slice_tb;
       fail($sformatf("beat %0d: peak_last %0b, expected %0b", position, peak_last, last));
     end
 
+    // Beat number within a summary record, 0 in a peak record
+    if (position == 0 || expected[position][16]) begin
+      summary_beat = (data[15:14] == 2'b10) ? 1 : 0;
+    end
+    else if (summary_beat != 0) begin
+      summary_beat++;
+    end
+    if (summary_beat == 1) begin
+      searched[16] = peak_data[0];
+    end
+    if (summary_beat == 2) begin
+      searched[15:0] = peak_data;
+    end
+
     case (code)
       CHECK_EXACT: begin
         if (peak_data != data) begin
@@ -236,6 +254,11 @@ module sse_slice_tb;
         end
         if (data[15:14] == 2'b10) begin
           overrun = data[9];
+        end
+      end
+      CHECK_AT_MOST: begin
+        if (peak_data > data) begin
+          fail($sformatf("beat %0d: %0d, more than %0d", position, peak_data, data));
         end
       end
       CHECK_LAG: begin
@@ -274,6 +297,9 @@ module sse_slice_tb;
     end
     if (requests < grants) begin
       fail($sformatf("window %0d: %0d requests, fewer than %0d grants", windows_seen, requests, grants));
+    end
+    if (grants < EVEN_WORDS * searched) begin
+      fail($sformatf("window %0d: %0d grants for %0d offsets searched", windows_seen, grants, searched));
     end
     if ((flags & FLAG_LAG_LIMIT) != 0 && int'(lag) > LAG_LIMIT) begin
       fail($sformatf("window %0d: lag %0d samples over %0d", windows_seen, lag, LAG_LIMIT));

@@ -62,9 +62,11 @@ CHECK_GRANTS_HIGH = 2
 CHECK_GRANTS_LOW = 3
 CHECK_REQUESTS_HIGH = 4
 CHECK_REQUESTS_LOW = 5
+CHECK_AT_MOST = 6
 
 NOMINAL_GAP = 32
 FAST_GAP = 8
+BUFFER_WORDS = 2048
 CFG_SETTLE = 12
 RECORD_DRAIN = 3000
 
@@ -222,8 +224,11 @@ def window_checks(window):
     head = (2 << 14) | (window["id"] << 10) | (int(window["overrun"]) << 9) | ((searched >> 16) & 1)
     grants = window["grants"]
     checks.append((CHECK_EXACT, False, head))
-    checks.append((CHECK_EXACT, False, searched & 0xFFFF))
-    if searched == 0:
+    if window.get("searched_at_most"):
+        checks.append((CHECK_AT_MOST, False, searched & 0xFFFF))
+    else:
+        checks.append((CHECK_EXACT, False, searched & 0xFFFF))
+    if searched == 0 and not window.get("searched_at_most"):
         checks.append((CHECK_EXACT, False, 0))
     else:
         checks.append((CHECK_LAG, False, 0))
@@ -617,7 +622,49 @@ def ties():
     return case
 
 
-CASES = [workload, burst, odd_ends, overrun, stall, reset, configuration, ties]
+def stale():
+    """A long window released after its first words are overwritten, so that
+    its offsets are dispatched at the overwrite edge while the writer keeps
+    ahead of the engines."""
+    case = Case("stale")
+    loud = 8400
+    release = 8800
+    last = 2999
+    late = 14800
+    cells = [(0, late // 2 + 20, 8000), (2, late // 2 + 41, 7000)]
+    samples = waveform.compose(samples_needed(late // 2 + 63), cells, noise=3000, increment=INC_C, seed=91)
+
+    # Silence under every word that window 3 reads, so a completed offset that
+    # took a word of the loud part shows up as a peak.
+    samples[:loud] = 0
+    assert 2 * (last + 1 + 511) + 16 < loud
+
+    segment = case.segment(samples, {"increment": INC_C, "raster": 1, "enable": 1, "pre_threshold": 1})
+    segment.gap(0, FAST_GAP)
+    segment.ready(0, READY_LOW)
+    segment.window(128, 256, 1, mask=phase_mask(0))
+    segment.window(256, 384, 2, mask=phase_mask(1))
+    segment.window(384, 2 * (last + 1), 3, mask=phase_mask(2))
+    segment.ready(release, READY_RANDOM)
+
+    # The pair spacing keeps changing, so that a write announce now and then
+    # falls in the cycle after a dispatch at the edge, on every engine in turn.
+    # Each of these spacings still outruns the engines.
+    spacings = [9, 10, 13]
+    for n, before in enumerate(range(release, late - 400, 100)):
+        segment.gap(before, spacings[n % len(spacings)])
+    segment.gap(late - 400, FAST_GAP)
+    segment.window(late, late + 128, 4, mask=phase_mask(3))
+
+    # Which offsets of window 3 are aborted depends on timing, so only an
+    # upper bound on searched is known. None of them may give a peak.
+    segment.override(2, overrun=True, peaks=[], grants=0, searched_at_most=True)
+    assert release // 4 - BUFFER_WORDS > 192 // 2 + 32
+    assert 4 * (last // 2 + BUFFER_WORDS) + 256 < late
+    return case
+
+
+CASES = [workload, burst, odd_ends, overrun, stall, reset, configuration, ties, stale]
 
 
 def main():
