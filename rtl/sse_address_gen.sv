@@ -32,9 +32,9 @@ module sse_address_gen
   // Current word
   // ---------------------------------------------------------------------------
   // The word, its index and its flags are held beside those of the word after
-  // it, and the registered grant (advanced) selects between them. The wide
-  // registers thus take the advance one cycle late, and the grant itself
-  // drives only a few flops.
+  // it, and the registered grant (advanced) selects between them. The pair
+  // moves on by one word in the cycle after a grant, so the wide registers
+  // never see the grant of the loop cycle, and each adder starts at a flop.
   logic                  advanced;
   logic [COUNT_BITS-1:0] word_held;
   logic [COUNT_BITS-1:0] word_ahead;
@@ -45,12 +45,10 @@ module sse_address_gen
   logic                  last_ahead;
   logic                  odd;
 
-  logic [COUNT_BITS-1:0] word;
   logic [INDEX_BITS-1:0] index;
   logic                  at_first;
   logic                  at_last;
 
-  assign word     = advanced ? word_ahead : word_held;
   assign index    = advanced ? index_ahead : index_held;
   assign at_first = first_held & !advanced;
   assign at_last  = advanced ? last_ahead : last_held;
@@ -65,18 +63,18 @@ module sse_address_gen
       last_held   <= 1'b0;
       last_ahead  <= 1'b0;
       odd         <= dispatch_odd;
-    end else begin
-      word_held   <= word;
-      word_ahead  <= word + 1'b1;
-      index_held  <= index;
-      index_ahead <= index + 1'b1;
-      first_held  <= at_first;
-      last_held   <= at_last;
-      last_ahead  <= (index == INDEX_BITS'(254) + INDEX_BITS'(odd));
+    end else if (advanced) begin
+      word_held   <= word_ahead;
+      word_ahead  <= word_ahead + 1'b1;
+      index_held  <= index_ahead;
+      index_ahead <= index_ahead + 1'b1;
+      first_held  <= 1'b0;
+      last_held   <= last_ahead;
+      last_ahead  <= (index_ahead == INDEX_BITS'(254) + INDEX_BITS'(odd));
     end
   end
 
-  assign row = word[BANK_BITS +: ROW_BITS];
+  assign row = advanced ? word_ahead[BANK_BITS +: ROW_BITS] : word_held[BANK_BITS +: ROW_BITS];
   assign tag = {gen, 4'(ENGINE), index, at_first, at_last};
 
   // ---------------------------------------------------------------------------
