@@ -161,6 +161,12 @@ module sse_slice_tb;
   // ---------------------------------------------------------------------------
   // Record checker
   // ---------------------------------------------------------------------------
+  // Requests and lag are held to bounds only. The grant order at a bank and
+  // the order in which the normalizer serves the engines decide them, and
+  // neither order is fixed at the slice ports, so a wrong order shows only as
+  // other timing here. The loop bench compares the grant order with the model.
+  // An inverted clock at a tracker clock gate moves the update of its
+  // registers half a cycle early, which no output sees without delays.
   int          position = 0;
   int          windows_seen = 0;
   int          resume_requests = 0;

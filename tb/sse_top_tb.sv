@@ -487,6 +487,10 @@ module sse_top_tb;
   // ===========================================================================
   // Runs
   // ===========================================================================
+  // No run makes a stale dispatch. At the sample rate of the top, a slice
+  // falls 2,048 words behind only when a window waits for a context, and the
+  // scheduler never gives a raster a third window while two are unreported.
+  // The freshness rule is therefore tested in the slice bench.
   task automatic run_workload();
     logic [31:0] grants;
     logic [31:0] requests;

@@ -21,7 +21,7 @@ sys.path.insert(0, str(ROOT / "model"))
 import loop  # noqa: E402
 
 CASES = ROOT / "tests" / "cases" / "loop"
-WORK = ROOT / "build" / "sliceBench" / "loop"
+WORK = ROOT / "build" / "loop_bench"
 KIND = {"--": 0, "WR": 1}
 
 
