@@ -28,7 +28,8 @@ inputs_pdn       = flow/lib/pdn.tcl flow/$(FLOW_BLOCK)/pdn.tcl $(flow_common)
 inputs_global    = flow/lib/global.tcl flow/lib/scan_stitch.tcl $(flow_common) $(flow_sdc)
 inputs_place     = flow/lib/place.tcl $(flow_common) $(flow_sdc)
 inputs_cts       = flow/lib/cts.tcl flow/$(FLOW_BLOCK)/clock.tcl $(flow_common) $(flow_sdc)
-inputs_route     = flow/lib/route.tcl $(flow_common) $(flow_sdc)
+inputs_grt       = flow/lib/global_route.tcl $(flow_common) $(flow_sdc)
+inputs_route     = flow/lib/route.tcl $(flow_common)
 inputs_finish    = flow/lib/finish.tcl flow/lib/gds.py $(flow_common) $(flow_sdc)
 
 $(B)/%.sha: FORCE
@@ -72,10 +73,14 @@ $(B)/4_cts.odb: $(B)/3_place.odb $(B)/cts.sha
 	$(call check_log,cts)
 	@grep -E '^4_cts' $(B)/logs/cts.log
 
-$(B)/5_route.odb: $(B)/4_cts.odb $(B)/route.sha
+$(B)/5_1_grt.odb: $(B)/4_cts.odb $(B)/grt.sha
+	$(OPENROAD) flow/lib/global_route.tcl > $(B)/logs/grt.log 2>&1 || (tail -20 $(B)/logs/grt.log; false)
+	$(call check_log,grt)
+	@grep -E '^5_1|Total overflow' $(B)/logs/grt.log
+
+$(B)/5_route.odb: $(B)/5_1_grt.odb $(B)/route.sha
 	$(OPENROAD) flow/lib/route.tcl > $(B)/logs/route.log 2>&1 || (tail -20 $(B)/logs/route.log; false)
-	$(call check_log,route)
-	@grep -E '^5_|overflow' $(B)/logs/route.log | tail -4
+	@grep -E 'Number of violations' $(B)/logs/route.log | tail -1
 
 $(B)/6_final.odb: $(B)/5_route.odb $(B)/finish.sha
 	$(OPENROAD) flow/lib/finish.tcl > $(B)/logs/finish.log 2>&1 || (tail -20 $(B)/logs/finish.log; false)
@@ -107,6 +112,7 @@ pdn:       $(B)/2_floorplan.odb
 global:    $(B)/3_1_global.odb
 place:     $(B)/3_place.odb
 cts:       $(B)/4_cts.odb
+grt:       $(B)/5_1_grt.odb
 route:     $(B)/5_route.odb
 finish:    $(B)/6_final.odb $(B)/6_final.gds
 
@@ -122,4 +128,4 @@ picture: $(B)/$(STAGE).odb
 
 FORCE:
 
-.PHONY: synth scan floorplan pdn global place cts route finish views flow-ci picture FORCE
+.PHONY: synth scan floorplan pdn global place cts grt route finish views flow-ci picture FORCE

@@ -2,3 +2,5 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,utilization_p
 01,sse_slice rev A (three output blocks as placeholders),global placement,-2234.1,-8858931.4,-9.4,0.10,not routed,12331,76300,53.0,77.6,01_first_placement.rst
 02,sse_slice rev A E=6,global placement,-333.4,-441158.9,-9.2,0.10,not routed,14331,62852,50.2,114.4,02_synthesis_six_engines.rst
 03,sse_slice rev A E=6 (reset pin unregistered),placement,-18.9,-230.6,5.0,,not routed,14305,62650,50.2,90.6,03_first_repair.rst
+04,sse_slice rev A E=6,placement,-0.1,-0.1,4.8,,not routed,14455,63353,50.7,108.8,04_registered_reset.rst
+05,sse_slice rev A E=6,clock tree,0.5,0.0,4.9,,not routed,14906,67388,52.3,97.5,05_clock_tree.rst

@@ -12,12 +12,23 @@ source flow/$::env(FLOW_BLOCK)/clock.tcl
 set block [ord::get_db_block]
 
 # --------------------------------------------------------- detach SRAM clocks
-set macro_clocks {}
+# Each bank later joins the leaf of the nearest register that shares its
+# clock net now. Registers behind a clock gate are never candidates, since a
+# gated leaf would stop the bank with them.
+set macro_peers {}
 if {$detach_macro_clocks} {
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set iterm [$inst findITerm clk]
-        dict set macro_clocks [$inst getName] [$iterm getNet]
+        set peers {}
+        foreach other [[$iterm getNet] getITerms] {
+            set peer [$other getInst]
+            if {[[$peer getMaster] isBlock] || [[$other getMTerm] getName] ne "CLK"} continue
+            if {[string match ICG* [[$peer getMaster] getName]]} continue
+            lappend peers $peer
+        }
+        if {![llength $peers]} { error "no register shares the clock of [$inst getName]" }
+        dict set macro_peers [$inst getName] $peers
         $iterm disconnect
     }
 }
@@ -28,29 +39,31 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root \
     -repair_clock_nets
 
 # ------------------------------------------------------- rejoin SRAM clocks
-proc nearest_leaf {inst} {
-    set box [$inst getBBox]
-    set px [expr {([$box xMin] + [$box xMax]) / 2}]
-    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set report [open $out/reports/4_cts.macro_clocks.rpt w]
+dict for {name peers} $macro_peers {
+    set clock_pin [[$block findInst $name] findITerm clk]
+    lassign [pin_centre $clock_pin] px py
     set best ""
     set best_distance inf
-    foreach register [all_registers -cells] {
-        set other [sta::sta_to_db_inst $register]
-        if {[[$other getMaster] isBlock]} continue
-        lassign [$other getLocation] x y
+    foreach peer $peers {
+        lassign [pin_centre [$peer findITerm CLK]] x y
         set distance [expr {abs($x - $px) + abs($y - $py)}]
         if {$distance < $best_distance} {
             set best_distance $distance
-            set best $other
+            set best $peer
         }
     }
-    return [[$best findITerm CLK] getNet]
+    set leaf [[$best findITerm CLK] getNet]
+    $clock_pin connect $leaf
+    puts $report [format "%-40s %-24s via %s, %.1f um" $name [$leaf getName] [$best getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
-
-dict for {name net} $macro_clocks {
-    set inst [$block findInst $name]
-    [$inst findITerm clk] connect [nearest_leaf $inst]
-}
+close $report
 
 # ----------------------------------------------------------- post-tree repair
 # The SDC is read again with the tree in place, so that port delays count from

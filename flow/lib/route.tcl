@@ -1,33 +1,17 @@
 # =============================================================================
-# route.tcl : global and detailed routing
+# route.tcl : detailed routing and fill
 # =============================================================================
 
 source flow/lib/open.tcl
-load_stage 4_cts
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-set_layer_parasitics
-set_dont_use $dont_use
-
-# ------------------------------------------------------------- global route
+load_stage 5_1_grt
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
-global_route -congestion_report_file $out/reports/5_congestion.rpt -verbose
+set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
 
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-adopt_into_regions
-detailed_placement
-global_route -start_incremental
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_stage 5_1_grt
+# The guides are not stored in the database, so the global route is run
+# again on the repaired placement before the detailed router takes it.
+global_route -verbose
 
 # ----------------------------------------------------------- detailed route
-set_thread_count $::env(FLOW_THREADS)
 detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
     -output_drc $out/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 

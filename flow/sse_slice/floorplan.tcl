@@ -29,6 +29,10 @@ if {[llength $banks] != 8} { error "expected 8 SRAM banks, found [llength $banks
 set core_area   [expr {($cell_area * $cell_growth + $macro_area) / $target_utilization}]
 set core_width  [snap [expr {sqrt($core_area / $aspect_ratio)}] 0.432]
 set core_height [snap [expr {$core_width * $aspect_ratio}] 0.270]
+if {[info exists core_size]} {
+    puts [format "floorplan: netlist asks for %.2f x %.2f um, core held at %s" $core_width $core_height $core_size]
+    lassign $core_size core_width core_height
+}
 set margin_x    1.080
 set margin_y    1.080
 set die_width   [expr {$core_width + 2 * $margin_x}]

@@ -25,6 +25,10 @@ set scan_skip   {}
 
 # ------------------------------------------------------------------ floorplan
 set target_utilization 0.52
+# The core is held at the size that the six-engine netlist gave (8,348 um2
+# of cells grown by 10%, plus the banks, at 52%), so that the abstract and
+# the top floorplan stay put while the RTL settles.
+set core_size          {154.224 184.950}
 set aspect_ratio       1.2
 set cell_growth        1.10
 set street_width       14.0
@@ -39,6 +43,7 @@ set setup_margin  0
 set hold_margin   5
 
 # ---------------------------------------------------------------------- route
-set min_layer M2
-set max_layer M6
-set min_clock_layer M4
+set min_layer        M2
+set max_layer        M6
+set min_clock_layer  M4
+set layer_adjustment 0.25
