@@ -42,7 +42,7 @@ module sse_slice_tb;
   localparam int FLAG_LAG_LIMIT = 1;
   localparam int FLAG_FIGURES   = 2;
 
-  localparam int STIM_DEPTH     = 16384;
+  localparam int STIM_DEPTH     = 32768;
   localparam int EXPECT_DEPTH   = 2048;
   localparam int RESET_CYCLES   = 8;
   localparam int DRAIN_CYCLES   = 3000;
