@@ -76,7 +76,7 @@ $(B)/4_cts.odb: $(B)/3_place.odb $(B)/cts.sha
 $(B)/5_1_grt.odb: $(B)/4_cts.odb $(B)/grt.sha
 	$(OPENROAD) flow/lib/global_route.tcl > $(B)/logs/grt.log 2>&1 || (tail -20 $(B)/logs/grt.log; false)
 	$(call check_log,grt)
-	@grep -E '^5_1|Total overflow' $(B)/logs/grt.log
+	@grep -E '^5_1|^Total ' $(B)/logs/grt.log
 
 $(B)/5_route.odb: $(B)/5_1_grt.odb $(B)/route.sha
 	$(OPENROAD) flow/lib/route.tcl > $(B)/logs/route.log 2>&1 || (tail -20 $(B)/logs/route.log; false)

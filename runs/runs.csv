@@ -4,3 +4,4 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,utilization_p
 03,sse_slice rev A E=6 (reset pin unregistered),placement,-18.9,-230.6,5.0,,not routed,14305,62650,50.2,90.6,03_first_repair.rst
 04,sse_slice rev A E=6,placement,-0.1,-0.1,4.8,,not routed,14455,63353,50.7,108.8,04_registered_reset.rst
 05,sse_slice rev A E=6,clock tree,0.5,0.0,4.9,,not routed,14906,67388,52.3,97.5,05_clock_tree.rst
+06,sse_slice rev A E=6,global route,-0.0,-0.0,5.0,0,not routed,14922,67575,52.3,73.0,06_global_route.rst
