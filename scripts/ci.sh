@@ -29,6 +29,23 @@ step() {
 # ------------------------------------------------------------------ tools
 step tools           bash scripts/install_tools.sh
 
+# The flow runs beside the benches, since each takes about a quarter of an hour
+(
+    passed=0
+    failed=0
+
+    # ------------------------------------------------- slice through placement
+    step slice_flow      make -s flow-ci
+    step slice_targets   make -s check-floorplan-slice
+    step slice_early     signoff run signoff/sse_slice.toml --early build/sse_slice/3_1_global.odb --out $LOG/slice_early
+
+    # ---------------------------------------------------- top constraints
+    step top_synth       make -s top-synth
+    step top_early       signoff run signoff/sse_top.toml --early build/sse_top/1_synth.v --out $LOG/top_early
+    echo "$passed $failed" > $LOG/flow.count
+) > $LOG/flow.out 2>&1 &
+flow=$!
+
 # ------------------------------------------------------------------ model
 step model           python3 model/test_model.py
 step loop_traces     python3 tests/run_loop_tb.py
@@ -39,14 +56,16 @@ step slice_bench     signoff run signoff/sse_slice.toml --only lock,design,bench
 step top_bench       signoff run signoff/sse_top.toml --only lock,design,bench,mutants --out $LOG/top_bench
 step reset_xstate    make -s check-reset
 
-# ----------------------------------------------------- slice through placement
-step slice_flow      make -s flow-ci
-step slice_targets   make -s check-floorplan-slice
-step slice_early     signoff run signoff/sse_slice.toml --early build/sse_slice/3_1_global.odb --out $LOG/slice_early
-
-# -------------------------------------------------------- top constraints
-step top_synth       make -s top-synth
-step top_early       signoff run signoff/sse_top.toml --early build/sse_top/1_synth.v --out $LOG/top_early
+wait $flow
+cat $LOG/flow.out
+if [ -f $LOG/flow.count ]; then
+    read flow_passed flow_failed < $LOG/flow.count
+    passed=$((passed + flow_passed))
+    failed=$((failed + flow_failed))
+else
+    failed=$((failed + 1))
+    echo "FAIL  flow group ended early"
+fi
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
