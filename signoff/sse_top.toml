@@ -51,6 +51,13 @@ modes = ["scan"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
+# Scan outputs in mode func: each chain ends on a register, so the figure of the
+# candidate outputs is taken
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.410]
+
 # Asynchronous inputs
 [[crossing]]
 scheme = "reset"
