@@ -150,7 +150,7 @@ proc edge_span {side names from to} {
 }
 
 set clock_x [expr {[snap_down [expr {$pll_x1 + $pll_margin / 2.0}] 0.048] + 0.012}]
-place_pin -pin_name $clock_port -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.192}
+place_pin -pin_name $clock_port -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.192} -force_to_die_boundary
 
 set sample_span [expr {$slice_height * 0.6}]
 edge_span left  {fe_valid fe_data*} \
