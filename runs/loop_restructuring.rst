@@ -228,8 +228,10 @@ test agrees with the model where the old one did not.
 Both runs stop after detailed placement, with ideal clocks and placement
 parasitics, so every figure is an estimate. No clock tree, routing or hold
 after the tree was looked at for the new block. The SRAM has a typical view
-only. Gate-level simulation and equivalence were not run on the new block.
-The mutation check passes, and its one survivor in the block (the mask
+only. The slice bench passes on L1's synthesized netlist in all eight runs,
+from three random starts and from all ones. No final netlist exists yet, so
+its simulation and the equivalence check were not run. The mutation check
+passes, and its one survivor in the block (the mask
 select inverted at bank 0) changes only the grant order, which the loop
 bench detects and the slice bench does not observe. The revision B figure
 comes from a trial netlist, not from the ECO on the frozen database, where
