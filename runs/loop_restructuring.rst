@@ -213,9 +213,13 @@ Every version was checked against the model before it was placed. The loop
 bench (``python3 tests/run_loop_tb.py``) passes all six cases, and its
 ``--corrupt`` run fails as it must. Random model stimulus at E = 6, 8 and 10
 (four seeds of 4,000 cycles each, with stale dispatches and overruns) gives
-the model's trace at every cycle. The slice bench
-(``signoff run signoff/sse_slice.toml --only design,bench``) passes with a
-largest lag of 5 samples and 99.68% of request cycles granted.
+the model's trace at every cycle. The slice bench (``signoff run
+signoff/sse_slice.toml --only design,bench``) passes with a largest lag of 5
+samples and 99.68% of request cycles granted. It also passes on L1's
+synthesized netlist in all eight runs, from three random starts and from all
+ones. The mutation check passes, and its one survivor in the block (the mask
+select inverted at bank 0) changes only the grant order, which the loop bench
+detects and the slice bench does not observe.
 
 The overrun test on the held word differs from the first version in one
 case only, an engine exactly 2^19 + 2048 words behind the writer. The 20-bit
@@ -228,11 +232,7 @@ test agrees with the model where the old one did not.
 Both runs stop after detailed placement, with ideal clocks and placement
 parasitics, so every figure is an estimate. No clock tree, routing or hold
 after the tree was looked at for the new block. The SRAM has a typical view
-only. The slice bench passes on L1's synthesized netlist in all eight runs,
-from three random starts and from all ones. No final netlist exists yet, so
-its simulation and the equivalence check were not run. The mutation check
-passes, and its one survivor in the block (the mask
-select inverted at bank 0) changes only the grant order, which the loop
-bench detects and the slice bench does not observe. The revision B figure
-comes from a trial netlist, not from the ECO on the frozen database, where
-the new cells must fit the existing placement.
+only. No final netlist exists yet, so its simulation and the equivalence check
+were not run. The revision B figure comes from a trial netlist, not from the
+ECO on the frozen database, where the new cells must fit the existing
+placement.
