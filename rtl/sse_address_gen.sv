@@ -33,7 +33,7 @@ module sse_address_gen
   // ---------------------------------------------------------------------------
   // The word, its index and its flags are held beside those of the word after
   // it, and the registered grant (advanced) selects between them. The pair
-  // moves on by one word in the cycle after a grant, so the wide registers
+  // moves on by one word in the cycle after a grant. The wide registers thus
   // never see the grant of the loop cycle, and each adder starts at a flop.
   logic                  advanced;
   logic [COUNT_BITS-1:0] word_held;
@@ -81,9 +81,9 @@ module sse_address_gen
   // Overrun
   // ---------------------------------------------------------------------------
   // The word being written replaces the word 2048 behind it, and any older
-  // word is gone already. The test is made against the held word, so no
-  // select stands ahead of the subtraction. A word one ahead of the held word
-  // is lost only if the held word is lost and is not the one being replaced.
+  // word is gone already. The test is made against the held word to keep the
+  // select out of the subtraction. A word one ahead of the held word is lost
+  // only if the held word is lost and is not the one being replaced.
   logic [COUNT_BITS-1:0] replaced;
   logic [COUNT_BITS-1:0] behind;
   logic                  overrun;
@@ -95,9 +95,9 @@ module sse_address_gen
   // ---------------------------------------------------------------------------
   // Request and busy
   // ---------------------------------------------------------------------------
-  // The request is the one-hot bank with busy folded in, so each bit goes to
+  // The request is the one-hot bank with busy folded in, and each bit goes to
   // one arbiter only. A bank's grant clears its own request bit and sets the
-  // next bank's, so the advance needs no OR over the banks.
+  // next bank's, which needs no OR over the banks.
   logic             granted;
   logic [BANKS-1:0] request_next;
 
