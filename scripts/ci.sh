@@ -52,8 +52,8 @@ step loop_traces     python3 tests/run_loop_tb.py
 step loop_corrupted  python3 tests/run_loop_tb.py --corrupt
 
 # ------------------------------------------------------------ RTL benches
-step slice_bench     signoff run signoff/sse_slice.toml --only lock,design,bench,mutants --out $LOG/slice_bench
-step top_bench       signoff run signoff/sse_top.toml --only lock,design,bench,mutants --out $LOG/top_bench
+step slice_bench     signoff run signoff/sse_slice.toml --only lock,design,bench,coverage,mutants --out $LOG/slice_bench
+step top_bench       signoff run signoff/sse_top.toml --only lock,design,bench,coverage,mutants --out $LOG/top_bench
 step reset_xstate    make -s check-reset
 
 wait $flow
