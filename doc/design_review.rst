@@ -75,7 +75,7 @@ ID    Severity  Failing case                                     Fix            
 ====  ========  ===============================================  =============================================  ==========================================
 D1    high      An offset dispatched with its first word 2,049   Abort at dispatch when the first word is not   Murphi ``loop`` and ``fail-dispatch``,
                 behind the writer reads a lost word and moves    fresh, also at 2,048 with a write announce     loop unit case ``wrap``, slice bench
-                past the overrun test, so its result is wrong    in the same cycle                              ``+test=overrun``
+                past the overrun test, so its result is wrong    in the same cycle                              ``+test=overrun`` and ``+test=stale``
 D2    high      An engine given a start during the last beats    No start while an offset still receives        Murphi ``engine`` and ``fail-ready``
                 of an offset while its result waits loses a      beats and its result cannot be handed over
                 completion
