@@ -190,11 +190,15 @@ estimated cell area and the eight macros:
     A = (3,800 + 8 x 702) um2 / 0.52 = 18,100 um2,
     w = sqrt(A / 1.2) = 123 um, h = 1.2 w = 148 um.
 
-Synthesis gave 8,654 um2 of cells instead of 3,800. The floorplan sizes the
-core for the synthesized area grown by 10% for repair and clock buffers:
+Synthesis at E = 6 gave 8,348 um2 of cells after the scan swap instead of
+3,800. The floorplan sizes the core for the synthesized area grown by 10% for
+repair and clock buffers:
 
-    A = (1.1 x 8,654 + 5,616) um2 / 0.52 = 29,100 um2,
-    w = 156 um, h = 187 um (core 155.95 x 187.11 um).
+    A = (1.1 x 8,348 + 5,616) um2 / 0.52 = 28,460 um2,
+    w = 154 um, h = 185 um (core 154.22 x 184.95 um, die 156.38 x 187.11 um).
+
+The core is then held at that size, so that the slice abstract does not move
+with each synthesis.
 
 The eight banks stand in two rows of four in the north, mirrored in pairs so
 that the pin edges of each pair face a shared vertical bank street that holds
