@@ -1,6 +1,6 @@
-==========================================
+==================================
 Top 01: first placement of the top
-==========================================
+==================================
 
 1. Run
 ======

@@ -1,6 +1,6 @@
-==========================================
+=================================================
 Top 02: clock tree on the slice's floorplan views
-==========================================
+=================================================
 
 1. Run
 ======

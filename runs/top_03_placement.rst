@@ -1,6 +1,6 @@
-==========================================
+=============================================
 Top 03: placement on the slice's placed views
-==========================================
+=============================================
 
 1. Run
 ======

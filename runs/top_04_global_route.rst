@@ -1,6 +1,6 @@
-==========================================
+========================================
 Top 04: global routing of the placed top
-==========================================
+========================================
 
 1. Run
 ======
