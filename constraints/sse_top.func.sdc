@@ -102,9 +102,19 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $apb_he
 set_false_path -hold -from [get_clocks core_clk] -to $apb_held
 
 # ================================================================ scan ports
-# Every scan input is held low outside shift, like scan_en. The scan outputs
-# then carry no data, and their shift timing is checked in mode scan.
+# Every scan input is held low outside shift, like scan_en. Each chain ends on
+# a register, so its output takes the candidate outputs' budget against the
+# clock of that chain.
 if {![info exists ::flow_test_free]} {
     set_case_analysis 0 [get_ports {scan_in[*]}]
 }
-set_false_path -to [get_ports {scan_out[*]}]
+set chain_names {}
+for {set chain 0} {$chain < 35} {incr chain} {
+    lappend chain_names "scan_out\[$chain\]"
+}
+set core_chains [get_ports $chain_names]
+set apb_chain   [get_ports {scan_out[35]}]
+set_output_delay {*}$core_outside -max 410 $core_chains
+set_output_delay {*}$core_outside -min 0   $core_chains
+set_output_delay {*}$apb_outside  -max 410 $apb_chain
+set_output_delay {*}$apb_outside  -min 0   $apb_chain
