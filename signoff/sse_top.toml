@@ -2,7 +2,7 @@
 # sse_top.toml : sign-off configuration of the top level
 # =============================================================================
 
-include = "signoff/sse_top.limits.toml"
+include = ["signoff/sse_top.limits.toml", "signoff/sse_top_bumps.toml"]
 design = "designs/sse_top.json"
 patience = 6
 
