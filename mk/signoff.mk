@@ -28,3 +28,12 @@ signoff: signoff-checks
 	    $(SIGNOFF_OUT)/sse_slice/report.json $(SIGNOFF_OUT)/sse_top/report.json
 
 .PHONY: signoff signoff-slice signoff-top signoff-checks
+
+# Bump sites of the top for static IR, from the built grid
+signoff/sse_top_bumps.toml: build/sse_top/2_floorplan.odb
+	{ sed -n 1,6p $@; echo; echo "[power]"; cat build/sse_top/power_sources.toml; } > $@.new
+	mv $@.new $@
+
+top-bumps: signoff/sse_top_bumps.toml
+
+.PHONY: top-bumps
