@@ -162,7 +162,41 @@ block. The block costs 179 registers and 595 cells more, mostly the second
 copy of each word and index. At this flow commit the core still followed the
 cell area, so L1's core is 0.4 um wider and 0.5 um taller than run 04's.
 
-6. Room for revision B
+6. Clock tree and global route
+==============================
+
+The restructured block was also taken through the clock tree and global
+route (``make grt``) with the flow at commit ``57babc7`` (run L2), which holds
+the core at 154.224 x 184.950 um. Runs 04 to 06 took the first design through
+the same stages. The table below gives the block figure of the flow at each
+stage, and the loop slack where it was measured. Slacks are in ps at SS.
+
+==============================  =================  =================
+Stage                           first design       restructured
+==============================  =================  =================
+placement, block                +108.8             +272.1
+placement, loop                 +108.8             +375.0
+clock tree, block               +97.5              +241.9
+global route, block             +73.0              +197.9
+global route, loop              +73.0              +282.0
+==============================  =================  =================
+
+With the clock tree and routed estimates the block's worst path is the
+overrun test into a request bit. It starts at the registered grant of engine
+5, which selects about 35 word and index bits and drives 22 loads::
+
+    535.4 v u_loop_block/g_engine[5].u_address_gen.advanced$_SDFF_PN0_/QN (SDFHx2_ASAP7_75t_R)
+    681.9 ^ u_loop_block/_4379_/Y (INVx1_ASAP7_75t_L)
+    761.8 ^ u_loop_block/_5771_/Y (AND5x1_ASAP7_75t_L)
+    ...
+   1105.3 ^ u_loop_block/_6264_/Y (OA21x2_ASAP7_75t_L)
+                             197.9   slack (MET)
+
+This path does not pass the grant, so revision B leaves it as it is. The
+slice meets setup at global route (-0.0 ps) with hold at +5.0 ps and no
+overflow.
+
+7. Room for revision B
 ======================
 
 Revision B puts an engine refused in the two previous cycles ahead of the
@@ -199,14 +233,14 @@ starts at the new urgent flop of engine 2, which feeds all eight arbiters::
 
 The flop and its buffer take 237 ps where a request bit takes 95 ps, so about
 140 ps of the loss is the fanout of one flop per engine across the block. The
-ECO on the frozen database should upsize that flop and its first buffer. In
-runs 05 and 06 the first design lost 36 ps of loop slack from placement to
-global route, so the trial would keep about 155 ps there. The trial block has
-364 placed cells more than L1, against the room for about 150 new cells that
-the specification gives in section 7. A resynthesis spreads the change over
-the whole block, while the ECO adds only its own gates and flops.
+ECO on the frozen database should upsize that flop and its first buffer. In L2
+the restructured loop lost 93 ps from placement to global route, so the trial
+would keep about 100 ps there. The trial block has 364 placed cells more than
+L1, against the room for about 150 new cells that the specification gives in
+section 7. A resynthesis spreads the change over the whole block, while the
+ECO adds only its own gates and flops.
 
-7. Verification
+8. Verification
 ===============
 
 Every version was checked against the model before it was placed. The loop
@@ -226,13 +260,13 @@ case only, an engine exactly 2^19 + 2048 words behind the writer. The 20-bit
 counters are defined only for distances below 2^19, and in that case the new
 test agrees with the model where the old one did not.
 
-8. Not checked
+9. Not checked
 ==============
 
-Both runs stop after detailed placement, with ideal clocks and placement
-parasitics, so every figure is an estimate. No clock tree, routing or hold
-after the tree was looked at for the new block. The SRAM has a typical view
-only. No final netlist exists yet, so its simulation and the equivalence check
+Runs 04 and L1 stop after detailed placement, with ideal clocks and
+placement parasitics, and L2 stops at global route, so every figure is an
+estimate. Detailed routing of the new block was not run. The SRAM has a
+typical view only. No final netlist exists yet, so its simulation and the equivalence check
 were not run. The revision B figure comes from a trial netlist, not from the
 ECO on the frozen database, where the new cells must fit the existing
 placement.

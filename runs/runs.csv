@@ -6,3 +6,4 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,utilization_p
 05,sse_slice rev A E=6,clock tree,0.5,0.0,4.9,,not routed,14906,67388,52.3,97.5,05_clock_tree.rst
 06,sse_slice rev A E=6,global route,-0.0,-0.0,5.0,0,not routed,14922,67575,52.3,73.0,06_global_route.rst
 L1,sse_slice rev A E=6 (loop block restructured),placement,-1.1,-1.1,4.9,,not routed,14559,63935,50.8,318.4,loop_restructuring.rst
+L2,sse_slice rev A E=6 (loop block restructured),global route,-0.0,-0.0,5.0,0,not routed,15038,68282,52.7,197.9,loop_restructuring.rst
