@@ -23,15 +23,18 @@ measured figure and the run that made it. Runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 983.04 MHz (1.01725 ns) | slice WNS -18.9 ps at placement, SS, 5% OCV, 30 ps uncertainty | runs/03_first_repair.rst |
-| Request-grant-advance loop | one cycle, room for two more gate levels | +90.6 ps at placement | runs/03_first_repair.rst |
-| Hold (slice, placement) | >= 0 at SS and FF | +5.0 ps | runs/03_first_repair.rst |
+| Core clock | 983.04 MHz (1.01725 ns) | slice WNS -0.0 ps after global route with repair, SS, 5% OCV, 30 ps uncertainty; top -36.6 ps at placement | runs/06_global_route.rst, runs/top_03_placement.rst |
+| Request-grant-advance loop | one cycle, room for two more gate levels | +108.8 ps before and +363.2 ps after restructuring, at placement; revision B trial +192.6 ps | runs/loop_restructuring.rst |
+| Hold (slice) | >= 0 at SS and FF | +5.0 ps after global route | runs/06_global_route.rst |
 | Throughput, `bench_max_lag_samples` | <= 16 | 5 (slice and top workload) | `signoff --only bench` on both levels |
 | `bench_grant_pct` | recorded | 99.68 | same |
+| Mutants caught | 26 of 30, and 14 of 20 in control | slice 27 and 19, top 28 and 18 | `signoff --only mutants` on both levels |
+| Coverage | 90% of lines and branches | passes at both levels | `signoff --only coverage` on both levels |
 | Slice cells | planned 27,000, ceiling 54,000 | 59,570 at E = 6 (over the ceiling) | runs/02_synthesis_six_engines.rst |
-| Top own cells | planned 17,000, ceiling 34,000 | about 23,500 | top synthesis |
-| Slice utilization | 52% | 50.2% at placement | runs/03_first_repair.rst |
-| Slice outline | portrait 1:1.2 | 156.38 x 187.11 um die | runs/02_synthesis_six_engines.rst |
+| Top own cells | planned 17,000, ceiling 34,000 | 26,053 | `make check-cells` on the top's synthesis |
+| Slice utilization | 52% | 52.3% after the clock tree | runs/05_clock_tree.rst |
+| Slice outline | portrait 1:1.2 | die 156.38 x 187.11 um, core 154.22 x 184.95 um | runs/02_synthesis_six_engines.rst |
+| Top outline | two rows of four slices, 12 um channels, 45 x 45 um PLL keep-out | die 715.4 x 394.7 um, channels 11.66 um, spine 11.88 um, keep-out clear | runs/top_03_placement.rst |
 | Static IR drop | slice 0.4%, top 2.1% | not yet run | |
 | SLVT share | <= 28% of cells | 0% after synthesis | `make check-slvt` |
 | Sign-off | SIGNOFF PASS at both levels | not yet run in full | |
