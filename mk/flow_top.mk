@@ -45,9 +45,13 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/sse_top/clock.tcl
 	$(TOP_OPENROAD) flow/sse_top/clock.tcl > $(TOP_BUILD)/cts.log 2>&1
 	@grep -E '^4_cts' $(TOP_BUILD)/cts.log
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/4_cts.odb flow/sse_top/route.tcl
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/sse_top/global_route.tcl
+	$(TOP_OPENROAD) flow/sse_top/global_route.tcl > $(TOP_BUILD)/grt.log 2>&1
+	@grep -E '^(5_1_grt|Total)' $(TOP_BUILD)/grt.log
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_1_grt.odb flow/sse_top/route.tcl
 	$(TOP_OPENROAD) flow/sse_top/route.tcl > $(TOP_BUILD)/route.log 2>&1
-	@grep -E '^(5_1_grt|6_final)' $(TOP_BUILD)/route.log
+	@grep -E '^6_final' $(TOP_BUILD)/route.log
 
 TOP_KIT  = $(FLOW_HOME)/platforms/asap7
 TOP_LEFS = $(TOP_KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(TOP_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -74,7 +78,8 @@ top-scan:      $(TOP_BUILD)/1_scan.odb
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-place:     $(TOP_BUILD)/3_place.odb
 top-cts:       $(TOP_BUILD)/4_cts.odb
+top-grt:       $(TOP_BUILD)/5_1_grt.odb
 top-route:     $(TOP_BUILD)/6_final.odb
 top-gds:       $(TOP_BUILD)/6_final.gds
 
-.PHONY: top-synth top-scan top-floorplan top-place top-cts top-route top-gds top-early
+.PHONY: top-synth top-scan top-floorplan top-place top-cts top-grt top-route top-gds top-early

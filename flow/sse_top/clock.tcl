@@ -15,13 +15,12 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------- tree cells
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_root    BUFx16f_ASAP7_75t_L
-set slice_clock_buffer BUFx24_ASAP7_75t_L
+set slice_clock_buffer BUFx8_ASAP7_75t_L
 
 # ------------------------------------------------------- detach slice clocks
-# A slice clock pin shares no leaf with the top's registers: on a shared leaf
-# its load (3.1 pF in the floorplan views) slowed the registers' clock edge
-# to 15 ns of slew. The pins come off the net for the build and each gets
-# its own driver on the trunk afterwards.
+# The slice registers sit a whole tree (the slice's insertion delay) behind
+# the slice clock pin, so the pins come off core_clk while the top's tree is
+# built and are then tapped from the trunk at an earlier point.
 set db [ord::get_db]
 set slice_clock_pins {}
 foreach inst [$block getInsts] {
@@ -34,31 +33,62 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------- build trees
 # core_clk enters on the south edge east of the PLL keep-out and apb_clk on
 # the north edge. The builder is kept out of the keep-out's blockage, so the
-# core_clk trunk climbs the margin beside it to the spine.
-set insertion [expr {$balance_slice_clocks ? {} : {-no_insertion_delay}}]
+# core_clk trunk climbs the margin beside it to the central block.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-    -obstruction_aware -repair_clock_nets {*}$insertion
+    -obstruction_aware -repair_clock_nets -no_insertion_delay
+
+# ---------------------------------------------------- slice insertion delay
+# Taken from the slow view's max_clock_tree_path on the slice clock pin
+proc slice_insertion {lib_file pin_name} {
+    set fh [open $lib_file]
+    set text [read $fh]
+    close $fh
+    set start [string first "pin(\"$pin_name\")" $text]
+    if {$start < 0} { error "no pin $pin_name in $lib_file" }
+    set text [string range $text $start end]
+    if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
+        error "no max_clock_tree_path on $pin_name in $lib_file"
+    }
+    return $value
+}
+set insertion [slice_insertion $slice_lib(ss) $clock_port]
+
+# --------------------------------------------------------- register latency
+set_propagated_clock [all_clocks]
+set_layer_parasitics
+estimate_parasitics -placement
+set total 0.0
+set clock_pins [all_registers -clock $clock_port -clock_pins]
+foreach pin $clock_pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+set register_latency [expr {$total / [llength $clock_pins]}]
+puts [format "clock: top registers at %.1f ps, slice insertion %.1f ps" $register_latency $insertion]
 
 # ------------------------------------------------------ slice clock drivers
-# Each slice pin is driven by a buffer of its own in the spine, fed from the
-# nearest trunk buffer of the core_clk tree (any level above the leaves).
+# Each slice pin gets a buffer of its own at the slice, fed from the trunk
+# buffer whose arrival plus the wire to the slice and the slice's insertion
+# comes nearest the top's mean register latency. The wire is reckoned at
+# 0.3 ps/um, about what the buffered trunk gives, and is corrected by the
+# timing repair that follows.
 set trunk {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match clkbuf_*core_clk* $name] && ![string match clkbuf_leaf_* $name]} { lappend trunk $inst }
 }
+set wire_delay 0.3
 set spine_y [expr {[[$block getDieArea] dy] / 2.0}]
 foreach iterm $slice_clock_pins {
     set slice [$iterm getInst]
     lassign [$iterm getAvgXY] found x y
     set best ""
-    set best_distance inf
+    set best_error inf
     foreach inst $trunk {
         lassign [$inst getLocation] tx ty
-        set distance [expr {abs($tx - $x) + abs($ty - $y)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
+        set distance [expr {(abs($tx - $x) + abs($ty - $y)) / double($dbu)}]
+        set arrival [get_property [get_pins [get_full_name [sta::find_instance [$inst getName]]]/Y] arrival_max_rise]
+        set error [expr {abs($arrival + $wire_delay * $distance + $insertion - $register_latency)}]
+        if {$error < $best_error} {
+            set best_error $error
             set best $inst
         }
     }
@@ -71,7 +101,7 @@ foreach iterm $slice_clock_pins {
     [$driver findITerm Y] connect $net
     $iterm connect $net
     [$driver findITerm A] connect [[$best findITerm Y] getNet]
-    puts "clock: [$slice getName] driven by $name from [$best getName]"
+    puts [format "clock: %s driven by %s from %s (estimated error %.1f ps)" [$slice getName] $name [$best getName] $best_error]
 }
 global_connect
 
@@ -83,11 +113,13 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
+adopt_into_regions
 detailed_placement -max_displacement $legal_displacement
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+adopt_into_regions
 detailed_placement -max_displacement $legal_displacement
 check_placement -verbose
 

@@ -100,6 +100,33 @@ foreach row {0 1} {
     }
 }
 
+# -------------------------------------------------------------- row cutting
+# Removes the part of every row that overlaps a box, keeping whole sites on
+# both sides of it.
+proc cut_row_span {x0 x1 y0 y1} {
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $y1 || [$box yMax] <= $y0 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+        set name   [$row getName]
+        set site   [$row getSite]
+        set site_w [$site getWidth]
+        set orient [$row getOrient]
+        set y      [$box yMin]
+        set row_x0 [$box xMin]
+        set row_x1 [$box xMax]
+        odb::dbRow_destroy $row
+        set west_sites [expr {($x0 - $row_x0) / $site_w}]
+        set east_start [expr {$row_x0 + int(ceil(double($x1 - $row_x0) / $site_w)) * $site_w}]
+        set east_sites [expr {($row_x1 - $east_start) / $site_w}]
+        if {$west_sites > 0} {
+            odb::dbRow_create $::block ${name}_west $site $row_x0 $y $orient HORIZONTAL $west_sites $site_w
+        }
+        if {$east_sites > 0} {
+            odb::dbRow_create $::block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $site_w
+        }
+    }
+}
+
 # ------------------------------------------------------------- PLL keep-out
 # The keep-out is centred on the south edge. Cells are kept out by a hard
 # blockage and by cutting the rows, so no followpin rail crosses it either,
@@ -112,39 +139,28 @@ odb::dbBlockage_create $block [dbu $pll_x0] 0 [dbu $pll_x1] [dbu $pll_y1]
 for {set level 1} {$level <= 7} {incr level} {
     odb::dbObstruction_create $block [$tech findLayer M$level] [dbu $pll_x0] 0 [dbu $pll_x1] [dbu $pll_y1]
 }
-
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] >= [dbu $pll_y1] || [$box xMax] <= [dbu $pll_x0] || [$box xMin] >= [dbu $pll_x1]} continue
-    set name   [$row getName]
-    set site_w [[$row getSite] getWidth]
-    set orient [$row getOrient]
-    set y      [$box yMin]
-    set x0     [$box xMin]
-    set x1     [$box xMax]
-    odb::dbRow_destroy $row
-    set west_sites [expr {([dbu $pll_x0] - $x0) / $site_w}]
-    set east_start [expr {$x0 + int(ceil(double([dbu $pll_x1] - $x0) / $site_w)) * $site_w}]
-    set east_sites [expr {($x1 - $east_start) / $site_w}]
-    if {$west_sites > 0} {
-        odb::dbRow_create $block ${name}_west [$row getSite] $x0 $y $orient HORIZONTAL $west_sites $site_w
-    }
-    if {$east_sites > 0} {
-        odb::dbRow_create $block ${name}_east [$row getSite] $east_start $y $orient HORIZONTAL $east_sites $site_w
-    }
-}
+cut_row_span [dbu $pll_x0] [dbu $pll_x1] 0 [dbu $pll_y1]
 
 # ---------------------------------------------------------------- slice rows
 # Rows under the slices go, and the rest are cut at a halo around them.
 cut_rows -halo_width_x $slice_halo -halo_width_y $slice_halo -row_min_width 2.0
+
+# -------------------------------------------------------------------- spine
+# Over the slices the top has only M7, which runs north to south, so every
+# horizontal wire between the two ends runs in the spine. Its rows are
+# removed between the ends of the upper row: no cell takes its M1 to M3
+# tracks for pin access and no followpin rail takes its M2 tracks.
+set spine_y0 [expr {$lower_y + $slice_height}]
+set spine_y1 $upper_y
+set spine_x0 [expr {[lindex $upper_x 0] - $slice_halo}]
+set spine_x1 [expr {[lindex $upper_x 3] + $slice_width + $slice_halo}]
+cut_row_span [dbu $spine_x0] [dbu $spine_x1] [dbu $spine_y0] [dbu $spine_y1]
 
 # ---------------------------------------------------------------------- pins
 # Samples enter on the west edge at the spine, candidates leave on the east
 # edge at the spine. APB, frame pulse, resets, the APB clock and scan come in
 # on the north edge over the upper row's middle channel. core_clk is on the
 # south edge between the keep-out and the east pair.
-set spine_y0 [expr {$lower_y + $slice_height}]
-set spine_y1 [expr {$spine_y0 + $spine_height}]
 proc edge_span {side names from to} {
     set_io_pin_constraint -region [format "%s:%.3f-%.3f" $side $from $to] -group -order -pin_names $names
 }

@@ -44,6 +44,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 100
 # --------------------------------------------------------- detailed placement
 # Repair puts some long-wire buffers over the slices. The legalizer may move
 # a cell half a slice width to reach the nearest channel.
+adopt_into_regions
 detailed_placement -max_displacement $legal_displacement
 optimize_mirroring
 check_placement -verbose

@@ -57,17 +57,11 @@ set legal_displacement {100 100}
 set setup_margin  0
 set hold_margin   5
 
-# ---------------------------------------------------------------------- clock
-# The slice views in use come from the slice floorplan, where its clock has
-# no tree yet and the Liberty gives 1.66 ns of insertion delay. Balancing the
-# top against that took 4,287 delay buffers, so the slice pins are taken as
-# plain sinks until the views come from the slice's clock tree stage.
-set balance_slice_clocks 0
-
 # ---------------------------------------------------------------------- route
 set min_layer       M2
 set max_layer       M7
 set min_clock_layer M4
+set layer_adjustment 0.25
 
 # The slice views are read after the kit's libraries and before any netlist
 # or database, in every OpenROAD session of the top.

@@ -1,0 +1,35 @@
+# =============================================================================
+# global_route.tcl : sse_top global routing and repair
+# =============================================================================
+
+source flow/lib/open.tcl
+read_slice_views
+load_stage 4_cts
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_layer_parasitics
+set_dont_use $dont_use
+
+# ------------------------------------------------------------- global route
+# Over the slices only M7 is free, so the spine and channels carry every
+# horizontal wire on M2, M4 and M6.
+set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
+global_route -congestion_report_file $out/reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 5_1_grt_before
+
+# ------------------------------------------------------------------- repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+adopt_into_regions
+detailed_placement -max_displacement $legal_displacement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+save_stage 5_1_grt
