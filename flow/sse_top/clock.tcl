@@ -55,13 +55,16 @@ proc slice_insertion {lib_file pin_name} {
 set insertion [slice_insertion $slice_lib(ss) $clock_port]
 
 # --------------------------------------------------------- register latency
+proc mean_latency {clock} {
+    set total 0.0
+    set clock_pins [all_registers -clock $clock -clock_pins]
+    foreach pin $clock_pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+    return [expr {$total / [llength $clock_pins]}]
+}
 set_propagated_clock [all_clocks]
 set_layer_parasitics
 estimate_parasitics -placement
-set total 0.0
-set clock_pins [all_registers -clock $clock_port -clock_pins]
-foreach pin $clock_pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
-set register_latency [expr {$total / [llength $clock_pins]}]
+set register_latency [mean_latency $clock_port]
 puts [format "clock: top registers at %.1f ps, slice insertion %.1f ps" $register_latency $insertion]
 
 # ------------------------------------------------------ slice clock drivers
@@ -85,7 +88,7 @@ foreach iterm $slice_clock_pins {
     foreach inst $trunk {
         lassign [$inst getLocation] tx ty
         set distance [expr {(abs($tx - $x) + abs($ty - $y)) / double($dbu)}]
-        set arrival [get_property [get_pins [get_full_name [sta::find_instance [$inst getName]]]/Y] arrival_max_rise]
+        set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
         set error [expr {abs($arrival + $wire_delay * $distance + $insertion - $register_latency)}]
         if {$error < $best_error} {
             set best_error $error
@@ -126,5 +129,17 @@ check_placement -verbose
 estimate_parasitics -placement
 report_clock_skew > $out/reports/4_cts.skew.rpt
 report_clock_latency >> $out/reports/4_cts.skew.rpt
+
+# ------------------------------------------------------------ slice balance
+set register_latency [mean_latency $clock_port]
+set fh [open $out/reports/4_cts.skew.rpt a]
+puts $fh [format "\nslice clock pins against the top's mean register latency of %.1f ps" $register_latency]
+foreach iterm $slice_clock_pins {
+    set name [[$iterm getInst] getName]
+    set arrival [get_property [get_pins $name/$clock_port] arrival_max_rise]
+    puts $fh [format "  %-14s pin %6.1f ps  registers %6.1f ps  offset %6.1f ps" $name $arrival \
+        [expr {$arrival + $insertion}] [expr {$arrival + $insertion - $register_latency}]]
+}
+close $fh
 report_stage 4_cts
 save_stage 4_cts
