@@ -12,9 +12,9 @@ top-8 sort and the APB register file. The kit is ASAP7 and the core clock is
 
 ![Slice after placement (run 03)](runs/03_placement.png)
 
-The design is not signed off. Both levels are at the trial-netlist stage: the
-slice is placed with timing repair, and the top is placed on early slice
-views. Routing, GDS and the full sign-off runs are open (see below).
+The design is not signed off. The slice is placed, has its clock tree and is
+routed globally at the target clock, and the top is placed on the slice's
+views. Detailed routing, GDS and the full sign-off runs are open (see below).
 
 ## Targets and results
 
@@ -75,4 +75,22 @@ KLayout and Python 3.11 with NumPy, with the ASAP7 platform under
 
 ## Open items
 
-Every miss of a sign-off check stands in `signoff/pending` with its figure.
+The design is not signed off, and no full `signoff run` has been made at
+either level yet, because neither level has a routed database. What is open
+stands in `signoff/pending` with its figure:
+
+- The slice's detailed route (run 07) reached 4 violations and then stopped at
+  filler placement, so the slice has no final database or GDS yet.
+- The top is placed, but its clock tree and routing are not done.
+- The slice is 59,570 cells against 27,000 planned (above the ceiling of
+  54,000) at the smallest engine count allowed, and the top's own logic is
+  26,053 cells against 17,000.
+- Static IR, DRC, LVS, gate-level simulation of the final netlists, flat
+  timing and the scan shift simulation of the final netlists wait for the
+  routed databases.
+- The top bench takes about 52 s for its four runs, over the 40 s aim.
+- Mutants that change only the grant or normalizer order survive the benches
+  of both levels, because those orders show at the ports only as timing. The
+  loop unit bench (`python3 tests/run_loop_tb.py`) catches them.
+
+The RTL is not frozen yet.
