@@ -7,6 +7,7 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,utilization_p
 06,sse_slice rev A E=6,global route,-0.0,-0.0,5.0,0,not routed,14922,67575,52.3,73.0,06_global_route.rst
 L1,sse_slice rev A E=6 (loop block restructured),placement,-1.1,-1.1,4.9,,not routed,14559,63935,50.8,318.4,loop_restructuring.rst
 L2,sse_slice rev A E=6 (loop block restructured),global route,-0.0,-0.0,5.0,0,not routed,15038,68282,52.7,197.9,loop_restructuring.rst
+07,sse_slice rev A E=6,detailed route (lost at fill),,,,0,4,,,,,07_detailed_route.rst
 top_01,sse_top (slice floorplan views),placement,-1749.4,-22896.1,-6.8,,not routed,5431,40122,87.6,,top_01_placement.rst
 top_03,sse_top (slice placed views),placement,-36.6,-103.5,-6.6,,not routed,5772,39945,87.6,,top_03_placement.rst
 top_04,sse_top (slice placed views),global route probe,,,,21241,not routed,,,,,top_04_global_route.rst

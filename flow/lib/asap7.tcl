@@ -56,7 +56,9 @@ proc macro_lib {name} { return $::lib_dir/$name.lib }
 # ----------------------------------------------------------------- cell roles
 set tap_cell      TAPCELL_ASAP7_75t_R
 set buffer_cell   BUFx2_ASAP7_75t_R
-set filler_cells  {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+# The filler must match the implant of its neighbours, so every flavour is given
+set filler_cells  {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+                   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 set decap_cells   {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
 
 # The kit bars the fractional drives to ease congestion. DFFHQx4 and DFFLQx4

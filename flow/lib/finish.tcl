@@ -17,5 +17,6 @@ write_verilog -include_pwr_gnd $out/6_final_pg.v
 
 # ------------------------------------------------------------------- reports
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/6_final.spef
 report_stage 6_final
 report_loop 6_final

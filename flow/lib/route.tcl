@@ -12,10 +12,12 @@ set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
 global_route -verbose
 
 # ----------------------------------------------------------- detailed route
-detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
-    -output_drc $out/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $out/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # --------------------------------------------------------------------- fill
+# The routed database is kept before fill, so that a fill failure does not
+# cost the detailed route.
+save_stage 5_2_droute
 filler_placement $filler_cells
 global_connect
 check_placement -verbose

@@ -70,15 +70,18 @@ set column_x [list \
 set column_orient {R180 MX R180 MX}
 
 # Pins sit 0.060 um + k x 0.288 um from the macro's edge, so the row origins
-# are chosen to put every pin centre on an M4 track.
+# are chosen to put every pin centre on an M4 track. The rows stand two halos
+# apart: abutted, the northmost read-data pin of a lower bank could only be
+# reached on M4 within spacing of the bank above it.
+set row_gap [expr {2 * $macro_halo}]
 set row_y [list \
     [expr {floor(($core_y1 - $bank_height) / 0.048) * 0.048 + 0.024}] \
-    [expr {floor(($core_y1 - 2 * $bank_height) / 0.048) * 0.048 + 0.024}]]
+    [expr {floor(($core_y1 - 2 * $bank_height - $row_gap) / 0.048) * 0.048 + 0.024}]]
 if {[lindex $row_y 0] + $bank_height > $core_y1} {
     lset row_y 0 [expr {[lindex $row_y 0] - 0.048}]
     lset row_y 1 [expr {[lindex $row_y 1] - 0.048}]
 }
-if {[lindex $row_y 1] + $bank_height > [lindex $row_y 0]} {
+if {[lindex $row_y 1] + $bank_height + $row_gap > [lindex $row_y 0]} {
     lset row_y 1 [expr {[lindex $row_y 1] - 0.048}]
 }
 
