@@ -79,8 +79,9 @@ The design is not signed off, and no full `signoff run` has been made at
 either level yet, because neither level has a routed database. What is open
 stands in `signoff/pending` with its figure:
 
-- The slice's detailed route (run 07) reached 4 violations and then stopped at
-  filler placement, so the slice has no final database or GDS yet.
+- The slice's detailed route (run 07) stalled at 4 M4 spacing markers where
+  the bank rows abut and then stopped at filler placement, so the slice has no
+  final database or GDS yet. The next run has the fixes of run 07.
 - The top is placed, but its clock tree and routing are not done.
 - The slice is 59,570 cells against 27,000 planned (above the ceiling of
   54,000) at the smallest engine count allowed, and the top's own logic is
