@@ -13,3 +13,6 @@ top_03,sse_top (slice placed views),placement,-36.6,-103.5,-6.6,,not routed,5772
 top_04,sse_top (slice placed views),global route probe,,,,21241,not routed,,,,,top_04_global_route.rst
 top_05,sse_top (central fence; slice clock tree views),placement repair (not legalized),-928.0,-169205.3,,,not routed,,,,,top_05_central_fence.rst
 top_06,sse_top (row-free spine; slice clock tree views),placement repair (not legalized),-186.1,-56220.6,,,not routed,,,,,top_06_open_spine.rst
+08,sse_slice rev A E=6 restructured loop,placement,-0.7,-0.7,4.9,,not routed,14569,64013,51.1,304.9,08_restructured_loop.rst
+08,sse_slice rev A E=6 restructured loop,clock tree,1.0,0.0,4.9,,not routed,15036,68258,52.7,259.8,08_restructured_loop.rst
+08,sse_slice rev A E=6 restructured loop,global route,0.1,0.0,4.9,0,not routed,15050,68419,52.8,216.6,08_restructured_loop.rst

@@ -10,7 +10,7 @@ set out    $::env(FLOW_BUILD)
 set views  $out/views
 set corner [string toupper $::env(FLOW_CORNER)]
 set stage  $::env(FLOW_VIEW_STAGE)
-set routed [expr {$stage in {5_route 6_final}}]
+set routed [expr {$stage in {5_2_droute 5_route 6_final}}]
 set_thread_count $::env(FLOW_THREADS)
 file mkdir $views
 
@@ -30,7 +30,7 @@ read_db $out/$stage.odb
 # from a copy without set_driving_cell.
 set copy $views/abstract_$corner.sdc
 exec grep -v set_driving_cell $sdc_func > $copy
-set ::clock_tree_built [expr {$stage in {4_cts 5_route 6_final}}]
+set ::clock_tree_built [expr {$stage in {4_cts 5_1_grt 5_2_droute 5_route 6_final}}]
 read_sdc $copy
 
 # ----------------------------------------------------------------- parasitics
