@@ -145,8 +145,9 @@ The engine count E sets the slice size. It was planned at 8 and may be set
 from 6 to 10 after trial synthesis, to the value whose slice comes nearest
 27,000 cells. The first synthesis at E = 8 gave 64,535 cells, with about
 4,500 cells per engine, so E is set to 6, the smallest value allowed. At
-E = 6 the slice synthesizes to 57,282 cells, and to 59,570 cells with the
-Kogge-Stone carry mapping that the engine accumulators need for timing. Both
+E = 6 the slice synthesizes to 57,282 cells, to 59,570 cells with the
+Kogge-Stone carry mapping that the engine accumulators need for timing, and
+to 60,081 cells with the registered reset and the restructured loop block. Both
 figures are above the cell ceiling of 54,000, and the slice stays the largest
 miss of the size plan.
 

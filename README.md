@@ -10,7 +10,7 @@ SMTC window scheduler for 16 sources, the four-antenna peak combiner with its
 top-8 sort and the APB register file. The kit is ASAP7 and the core clock is
 983.04 MHz.
 
-![Slice after placement (run 03)](runs/03_placement.png)
+![Slice after placement (run 08)](runs/08_placement.png)
 
 The design is not signed off. The slice is placed, has its clock tree and is
 routed globally at the target clock, and the top is placed on the slice's
@@ -23,16 +23,16 @@ measured figure and the run that made it. Runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 983.04 MHz (1.01725 ns) | slice WNS -0.0 ps after global route with repair, SS, 5% OCV, 30 ps uncertainty; top -36.6 ps at placement | runs/06_global_route.rst, runs/top_03_placement.rst |
-| Request-grant-advance loop | one cycle, room for two more gate levels | +108.8 ps before and +363.2 ps after restructuring, at placement; revision B trial +192.6 ps | runs/loop_restructuring.rst |
-| Hold (slice) | >= 0 at SS and FF | +5.0 ps after global route | runs/06_global_route.rst |
+| Core clock | 983.04 MHz (1.01725 ns) | slice WNS +0.1 ps after global route with repair, SS, 5% OCV, 30 ps uncertainty; top -36.6 ps at placement | runs/08_restructured_loop.rst, runs/top_03_placement.rst |
+| Request-grant-advance loop | one cycle, room for two more gate levels | +108.8 ps before and +363.2 ps after restructuring, at placement; +216.6 ps after global route; revision B trial +192.6 ps at placement | runs/loop_restructuring.rst, runs/08_restructured_loop.rst |
+| Hold (slice) | >= 0 at SS and FF | +4.9 ps after global route | runs/08_restructured_loop.rst |
 | Throughput, `bench_max_lag_samples` | <= 16 | 5 (slice and top workload) | `signoff --only bench` on both levels |
 | `bench_grant_pct` | recorded | 99.68 | same |
 | Mutants caught | 26 of 30, and 14 of 20 in control | slice 27 and 19, top 28 and 18 | `signoff --only mutants` on both levels |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff --only coverage` on both levels |
-| Slice cells | planned 27,000, ceiling 54,000 | 59,570 at E = 6 (over the ceiling) | runs/02_synthesis_six_engines.rst |
+| Slice cells | planned 27,000, ceiling 54,000 | 60,081 at E = 6 (over the ceiling) | runs/08_restructured_loop.rst |
 | Top own cells | planned 17,000, ceiling 34,000 | 26,053 | `make check-cells` on the top's synthesis |
-| Slice utilization | 52% | 52.3% after the clock tree | runs/05_clock_tree.rst |
+| Slice utilization | 52% | 52.8% after global route | runs/08_restructured_loop.rst |
 | Slice outline | portrait 1:1.2 | die 156.38 x 187.11 um, core 154.22 x 184.95 um | runs/02_synthesis_six_engines.rst |
 | Top outline | two rows of four slices, 12 um channels, 45 x 45 um PLL keep-out | die 715.4 x 394.7 um, channels 11.66 um, spine 11.88 um, keep-out clear | runs/top_03_placement.rst |
 | Static IR drop | slice 0.4%, top 2.1% | not yet run | |
@@ -83,7 +83,7 @@ stands in `signoff/pending` with its figure:
   the bank rows abut and then stopped at filler placement, so the slice has no
   final database or GDS yet. The next run has the fixes of run 07.
 - The top is placed, but its clock tree and routing are not done.
-- The slice is 59,570 cells against 27,000 planned (above the ceiling of
+- The slice is 60,081 cells against 27,000 planned (above the ceiling of
   54,000) at the smallest engine count allowed, and the top's own logic is
   26,053 cells against 17,000.
 - Static IR, DRC, LVS, gate-level simulation of the final netlists, flat
