@@ -113,11 +113,8 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------- timing repair
-# The margin covers the few picoseconds of hold that a slice loses in flat
-# timing at the top and the gap between this extraction and sign-off's.
-set routed_hold_margin 12
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $routed_hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 # Only new and resized cells move in legalization
 foreach inst [$block getInsts] {
