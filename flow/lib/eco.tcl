@@ -157,7 +157,35 @@ puts "eco: $added cells added, $resized resized, [dict size $touched] nets to ro
 global_route -end_incremental
 
 # ------------------------------------------------------------ detailed route
-detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the ECO did not touch. That net's wire is taken up as well and the
+# route is run again.
+set log_file $out/logs/eco.log
+set route_attempts 0
+while {[catch {detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    incr route_attempts
+    set fh [open $log_file]
+    set text [read $fh]
+    close $fh
+    set pins [dict create]
+    foreach {line pin} [regexp -all -inline -- {DRT-1231\] Pin (\S+) does not have access point} $text] { dict set pins $pin 1 }
+    set cleared 0
+    foreach pin [dict keys $pins] {
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} [string range $pin 0 [expr {$split - 1}]]]] }
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set wire [[$iterm getNet] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    puts "eco: detailed route stopped ($message), wires of $cleared nets at pins without access taken up"
+    if {$cleared == 0 || $route_attempts >= 4} { error "eco: detailed route failed: $message" }
+}
 save_stage 5_3_droute
 
 # --------------------------------------------------------------------- fill
