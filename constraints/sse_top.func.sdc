@@ -31,6 +31,10 @@ if {![info exists ::flow_test_free]} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The slice views carry no transition limit on their pins, so the nets from
+# a slice to a port would go unrepaired. The kit's limit is set on the design.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set apb_outside  [at_mean_arrival apb_clk]

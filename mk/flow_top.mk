@@ -36,7 +36,8 @@ $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/1_scan.odb flow/sse_top/floorplan.t
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_1_floorplan.odb flow/sse_top/power.tcl
 	$(TOP_OPENROAD) flow/sse_top/power.tcl > $(TOP_BUILD)/power.log 2>&1
 
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb flow/sse_top/place.tcl flow/sse_top/scan_stitch.tcl constraints/sse_top.func.sdc
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb flow/sse_top/place.tcl flow/sse_top/scan_stitch.tcl flow/sse_top/modules.tcl \
+                          constraints/sse_top.func.sdc
 	$(TOP_OPENROAD) flow/sse_top/place.tcl > $(TOP_BUILD)/place.log 2>&1
 	@grep -E '^(3_1_global|3_place|scan:|place:)' $(TOP_BUILD)/place.log
 
@@ -44,6 +45,12 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb flow/sse_top/place.tcl fl
 top-route-probe: $(TOP_BUILD)/3_place.odb
 	$(TOP_OPENROAD) flow/sse_top/route_probe.tcl > $(TOP_BUILD)/route_probe.log 2>&1
 	@grep -E '^(3_place_grt|Total)' $(TOP_BUILD)/route_probe.log
+
+# Cells by area and nets across the spine's cuts: make top-spine-report STAGE=3_place
+STAGE ?= 3_place
+top-spine-report: $(TOP_BUILD)/$(STAGE).odb
+	$(TOP_ENV) REPORT_STAGE=$(STAGE) taskset -c $(TOP_CORES) openroad -no_init -exit flow/sse_top/spine_report.tcl \
+	    | grep '^spine:' | tee $(TOP_BUILD)/reports/$(STAGE).spine.rpt
 
 # ------------------------------------------------------------ clock and route
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/sse_top/clock.tcl
@@ -87,4 +94,4 @@ top-grt:       $(TOP_BUILD)/5_1_grt.odb
 top-route:     $(TOP_BUILD)/6_final.odb
 top-gds:       $(TOP_BUILD)/6_final.gds
 
-.PHONY: top-synth top-scan top-floorplan top-place top-route-probe top-cts top-grt top-route top-gds top-early
+.PHONY: top-synth top-scan top-floorplan top-place top-route-probe top-spine-report top-cts top-grt top-route top-gds top-early

@@ -23,3 +23,7 @@ top_09,sse_top (placement of top_07; own clock script),clock tree (hold repair s
 top_10,sse_top (open spine; density 0.55; timing-driven),placement,-117.4,-755.4,-6.7,,not routed,,40036,87.6,,top_10_open_spine_placement.rst
 top_10,sse_top (placement of top_10; M8 as global router top layer without capacity),global route probe (5 congestion iterations),-244.9,-25329.4,-6.2,16439,not routed,,,,,top_10_open_spine_placement.rst
 top_11,sse_top (spine blocked in global placement; density 0.55; timing-driven),placement,-617.8,-218017.2,-7.1,,not routed,,40505,87.6,,top_10_open_spine_placement.rst
+top_12,sse_top (open spine as run 10; slice global route views),placement,-204.9,-1566.9,-6.7,,not routed,,39975,87.6,,top_12_central_region.rst
+top_12,sse_top (open spine as run 10; slice floorplan views),global route probe (5 congestion iterations),-150.0,-36784.4,-6.2,16854,not routed,,39975,87.6,,top_12_central_region.rst
+top_12,sse_top (central region; slice global route views),placement,-42.3,-618.3,-5.5,,not routed,,39439,87.7,,top_12_central_region.rst
+top_12,sse_top (central region; slice global route views),global route probe (5 congestion iterations),-130.6,-9376.8,-5.0,0,not routed,,39439,87.7,,top_12_central_region.rst

@@ -23,17 +23,22 @@ proc scan_flops {clock} {
     return [lsort -real -index 0 $flops]
 }
 
-# Each chain takes a vertical strip with an equal share of the flops, walked
-# in 10 um bands from south to north in alternating direction.
-proc order_strip {flops} {
+# Each chain takes a vertical strip with an equal share of the flops. It is
+# walked in 10 um rings around its scan_out pin, from the farthest ring in,
+# in alternating direction, so that it ends next to its pin. Ended anywhere
+# else, the last flop drives an unbuffered port net across the die.
+proc order_strip {flops chain} {
+    set box [[$::block findBTerm "scan_out\[$chain\]"] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     set keyed {}
     foreach flop $flops {
         lassign $flop x y inst
-        set row [expr {int($y / $::band)}]
-        set along [expr {$row % 2 ? -$x : $x}]
-        lappend keyed [list $row $along $inst]
+        set ring [expr {int((abs($x - $pin_x) + abs($y - $pin_y)) / $::band)}]
+        set along [expr {$ring % 2 ? -$x : $x}]
+        lappend keyed [list $ring $along $inst]
     }
-    return [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $item 2 }]
+    return [lmap item [lsort -integer -decreasing -index 0 [lsort -real -index 1 $keyed]] { lindex $item 2 }]
 }
 
 set chains {}
@@ -43,9 +48,10 @@ set strips [llength $scan_chains_core]
 for {set strip 0} {$strip < $strips} {incr strip} {
     set first [expr {$strip * $count / $strips}]
     set last  [expr {($strip + 1) * $count / $strips - 1}]
-    dict set chains [lindex $scan_chains_core $strip] [order_strip [lrange $core_flops $first $last]]
+    set chain [lindex $scan_chains_core $strip]
+    dict set chains $chain [order_strip [lrange $core_flops $first $last] $chain]
 }
-dict set chains $scan_chain_apb [order_strip [scan_flops $apb_port]]
+dict set chains $scan_chain_apb [order_strip [scan_flops $apb_port] $scan_chain_apb]
 
 # A chain must not end on a synchronizer's first flop, whose output would
 # then reach a scan output port directly.

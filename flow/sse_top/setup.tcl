@@ -50,19 +50,35 @@ set bump_pitch     50.0
 set bump_size      16.0
 
 # ---------------------------------------------------------------------- place
-set vts           {L R}
-set place_density 0.55
-set place_bins    64
+set vts                {L R}
+set place_density      0.55
+set place_bins         64
 set legal_displacement {100 100}
-set setup_margin  0
-set hold_margin   5
+set setup_margin       0
+set hold_margin        5
+set scan_repeater      BUFx4f_ASAP7_75t_R
 
 # Blocking the spine during global placement keeps logic out of it but
 # spreads the central block over the channels and costs about 500 ps. With
-# the spine open the junction overflows horizontally in global routing.
-# Routability-driven placement only inflated cells here.
+# the spine open the central block spreads along it, and its own nets then
+# overflow the junction horizontally in global routing. The central block is
+# therefore held to the middle gap and the junction by a region, which the
+# placer fills as one rectangle. Routability-driven placement only inflated
+# cells here.
 set place_spine_blockage 0
 set place_routability    0
+set place_central_region 1
+set central_areas        {gap junction}
+set central_modules      {u_apb u_config u_scheduler u_combiner u_time_base}
+
+# Timing-driven placement stops on RSZ-2008 with the region, and with the
+# region's boundary nets held untouched it starts repair 470 ps worse.
+set place_timing_driven  0
+
+# ---------------------------------------------------------------------- clock
+# The tree builder counts the subtree below each clock gate as the gate's
+# insertion delay, so gated and free registers are balanced together.
+set clock_gate_insertion 1
 
 # ---------------------------------------------------------------------- route
 set min_layer       M2
@@ -89,3 +105,6 @@ proc read_slice_views {} {
         }
     }
 }
+
+# Trial settings of one build, read last
+if {[info exists ::env(TOP_SETTINGS)]} { source $::env(TOP_SETTINGS) }
