@@ -83,16 +83,24 @@ $(B)/5_route.odb: $(B)/5_1_grt.odb $(B)/route.sha
 	$(OPENROAD) flow/lib/route.tcl > $(B)/logs/route.log 2>&1 || (tail -20 $(B)/logs/route.log; false)
 	@grep -E 'Number of violations' $(B)/logs/route.log | tail -1
 
-# Hold on the extracted layout is repaired by ECO on the routed database
-$(B)/5_route.spef: $(B)/5_route.odb flow/lib/spef.tcl flow/lib/extract.tcl
-	FLOW_SPEF_STAGE=5_route $(OPENROAD) flow/lib/spef.tcl > $(B)/logs/spef.log 2>&1 || (tail -20 $(B)/logs/spef.log; false)
+# Hold on the extracted layout is repaired by ECO on the routed database, in
+# two rounds, each on the parasitics of the database before it
+$(B)/%.spef: $(B)/%.odb flow/lib/spef.tcl flow/lib/extract.tcl
+	FLOW_SPEF_STAGE=$* $(OPENROAD) flow/lib/spef.tcl > $(B)/logs/spef_$*.log 2>&1 || (tail -20 $(B)/logs/spef_$*.log; false)
+
+.PRECIOUS: $(B)/%.spef
 
 $(B)/5_3_eco.odb: $(B)/5_route.odb $(B)/5_route.spef $(B)/eco.sha
-	$(OPENROAD) flow/lib/eco.tcl > $(B)/logs/eco.log 2>&1 || (tail -20 $(B)/logs/eco.log; false)
-	$(call check_log,eco)
-	@grep -E '^5_3_eco|^eco:|Number of violations' $(B)/logs/eco.log | tail -4
+	FLOW_ECO_IN=5_route FLOW_ECO_OUT=5_3_eco $(OPENROAD) flow/lib/eco.tcl > $(B)/logs/5_3_eco.log 2>&1 || (tail -20 $(B)/logs/5_3_eco.log; false)
+	$(call check_log,5_3_eco)
+	@grep -E '^5_3_eco|^eco:|Number of violations' $(B)/logs/5_3_eco.log | tail -4
 
-$(B)/6_final.odb: $(B)/5_3_eco.odb $(B)/finish.sha
+$(B)/5_4_eco.odb: $(B)/5_3_eco.odb $(B)/5_3_eco.spef $(B)/eco.sha
+	FLOW_ECO_IN=5_3_eco FLOW_ECO_OUT=5_4_eco $(OPENROAD) flow/lib/eco.tcl > $(B)/logs/5_4_eco.log 2>&1 || (tail -20 $(B)/logs/5_4_eco.log; false)
+	$(call check_log,5_4_eco)
+	@grep -E '^5_4_eco|^eco:|Number of violations' $(B)/logs/5_4_eco.log | tail -4
+
+$(B)/6_final.odb: $(B)/5_4_eco.odb $(B)/finish.sha
 	$(OPENROAD) flow/lib/finish.tcl > $(B)/logs/finish.log 2>&1 || (tail -20 $(B)/logs/finish.log; false)
 	$(call check_log,finish)
 	@grep -E '^6_final' $(B)/logs/finish.log
@@ -124,7 +132,7 @@ place:     $(B)/3_place.odb
 cts:       $(B)/4_cts.odb
 grt:       $(B)/5_1_grt.odb
 route:     $(B)/5_route.odb
-route-eco: $(B)/5_3_eco.odb
+route-eco: $(B)/5_4_eco.odb
 finish:    $(B)/6_final.odb $(B)/6_final.gds
 
 # CI runs the slice through global placement

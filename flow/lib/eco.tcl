@@ -4,7 +4,12 @@
 
 source flow/lib/open.tcl
 source flow/lib/extract.tcl
-load_stage 5_route
+
+# A first round repairs the routed database, and a second one the hold that
+# the first round's new wires and split clock leaves leave behind.
+set eco_in  $::env(FLOW_ECO_IN)
+set eco_out $::env(FLOW_ECO_OUT)
+load_stage $eco_in
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -14,8 +19,8 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------ routed timing
-read_routed $out/5_route.spef {ss ff}
-report_stage 5_3_eco_before
+read_routed $out/$eco_in.spef {ss ff}
+report_stage ${eco_out}_before
 
 # --------------------------------------------------------- cells before ECO
 # Every cell that is already placed is locked, so that legalization moves
@@ -92,9 +97,11 @@ foreach inst [$block getInsts] {
                     ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
     set ordered [lsort -integer -index 1 [lmap iterm $sinks { list $iterm [lindex [$iterm getAvgXY] $axis] }]]
     set far [lmap pair [lrange $ordered [expr {[llength $ordered] / 2}] end] { lindex $pair 0 }]
-    set split_net [odb::dbNet_create $block [$leaf_net getName]_split]
+    set suffix _split
+    while {[$block findInst [$inst getName]$suffix] ne "NULL"} { append suffix _split }
+    set split_net [odb::dbNet_create $block [$leaf_net getName]$suffix]
     $split_net setSigType CLOCK
-    set split [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+    set split [odb::dbInst_create $block [$inst getMaster] [$inst getName]$suffix]
     [$split findITerm A] connect [[$inst findITerm A] getNet]
     [$split findITerm Y] connect $split_net
     set sum_x 0
@@ -160,9 +167,9 @@ global_route -end_incremental
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that the ECO did not touch. That net's wire is taken up as well and the
 # route is run again.
-set log_file $out/logs/eco.log
+set log_file $out/logs/$eco_out.log
 set route_attempts 0
-while {[catch {detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+while {[catch {detailed_route -output_drc $out/reports/${eco_out}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
     incr route_attempts
     set fh [open $log_file]
     set text [read $fh]
@@ -186,10 +193,10 @@ while {[catch {detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -droute_e
     puts "eco: detailed route stopped ($message), wires of $cleared nets at pins without access taken up"
     if {$cleared == 0 || $route_attempts >= 4} { error "eco: detailed route failed: $message" }
 }
-save_stage 5_3_droute
+save_stage ${eco_out}_droute
 
 # --------------------------------------------------------------------- fill
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
-save_stage 5_3_eco
+save_stage $eco_out

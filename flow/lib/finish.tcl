@@ -4,7 +4,7 @@
 
 source flow/lib/open.tcl
 source flow/lib/extract.tcl
-load_stage 5_3_eco
+load_stage 5_4_eco
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
