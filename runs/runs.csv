@@ -27,3 +27,7 @@ top_12,sse_top (open spine as run 10; slice global route views),placement,-204.9
 top_12,sse_top (open spine as run 10; slice floorplan views),global route probe (5 congestion iterations),-150.0,-36784.4,-6.2,16854,not routed,,39975,87.6,,top_12_central_region.rst
 top_12,sse_top (central region; slice global route views),placement,-42.3,-618.3,-5.5,,not routed,,39439,87.7,,top_12_central_region.rst
 top_12,sse_top (central region; slice global route views),global route probe (5 congestion iterations),-130.6,-9376.8,-5.0,0,not routed,,39439,87.7,,top_12_central_region.rst
+top_13,sse_top (placement of top_12 without scan repeaters; -no_insertion_delay),clock tree,-154.6,-1693.1,4.3,,not routed,,46283,87.9,,top_13_clock_tree.rst
+top_13,sse_top (placement of top_12 without scan repeaters; gate insertion counted),clock tree,-181.6,-2030.2,4.8,,not routed,,45949,87.9,,top_13_clock_tree.rst
+top_13,sse_top (placement of top_12; gate insertion counted),clock tree,-153.9,-1398.0,4.8,,not routed,,45962,87.9,,top_13_clock_tree.rst
+top_13,sse_top (placement of top_12; slice tap feed corrected),clock tree,-42.5,-162.9,4.4,,not routed,,46824,87.9,,top_13_clock_tree.rst
