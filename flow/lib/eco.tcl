@@ -57,13 +57,17 @@ foreach bterm [$block getBTerms] {
         if {[$iterm isInputSignal] || !([string match BUF* [$master getName]] || [$master isSequential])} { set logic 1 }
     }
     if {!$logic} continue
+    # The port keeps its own net, whose name the netlist writes as the port's
+    # bit. The logic moves to a new net ahead of the buffer.
     set name [string map {[ _ ] ""} [$bterm getName]]
-    set port_net [odb::dbNet_create $block port_$name]
+    set logic_net [odb::dbNet_create $block port_source_$name]
     set buffer [odb::dbInst_create $block $port_buffer port_buffer_$name]
-    $bterm disconnect
-    $bterm connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $logic_net
+    }
+    [$buffer findITerm A] connect $logic_net
+    [$buffer findITerm Y] connect $net
     set box [$bterm getBBox]
     set x [expr {min(max([$box xMin], [$core xMin] + $inset), [$core xMax] - $inset)}]
     set y [expr {min(max([$box yMin], [$core yMin] + $inset), [$core yMax] - $inset)}]
