@@ -47,3 +47,9 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched on the placed database, so the synthesized netlist has none"
+
+# Test mode is read only at the top
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "the slice has no reset synchronizer, because its reset arrives synchronized from the top, and its clock gates take scan_en as test enable, so scan_mode is unread"
