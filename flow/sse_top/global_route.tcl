@@ -12,6 +12,13 @@ set_layer_parasitics
 set_dont_use $dont_use
 
 # ------------------------------------------------------------- global route
+# The router takes the double spacing off a congested clock net only after
+# its 50 iterations and then starts them again, so the tree's non-default
+# rules are taken off first.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+
 # Over the slices only M7 is free, so the spine and channels carry every
 # horizontal wire on M2, M4 and M6.
 set_routing_layers -signal $min_layer-$guide_layer -clock $min_clock_layer-$guide_layer

@@ -81,10 +81,13 @@ set place_timing_driven  0
 set clock_gate_insertion 1
 
 # ---------------------------------------------------------------------- route
-set min_layer       M2
-set max_layer       M7
-set min_clock_layer M4
-set layer_adjustment 0.25
+set min_layer        M2
+set max_layer        M7
+set min_clock_layer  M4
+
+# At 0.25 a few gcells stayed over capacity in the spine where the east
+# channels of the two rows, 24 um apart, meet it.
+set layer_adjustment 0.2
 
 # The global router counts no capacity over a macro on its own top routing
 # layer, which left M7 unused over the slices. It is therefore given M8 as
