@@ -27,6 +27,13 @@ for cell in layout.each_cell():
 if missing:
     raise RuntimeError("cells without GDS: " + " ".join(sorted(missing)[:10]))
 
+# The kit ships no GDS for fakeram, and its LEF abstract is no layout: the
+# M4 obstruction stands 24 nm from every pin, which the deck reads as M4
+# spacing. The cell is written empty, as the platform's own flow does.
+for cell in layout.each_cell():
+    if cell.name.startswith("fakeram"):
+        cell.clear_shapes()
+
 for cell in list(layout.top_cells()):
     if cell.name != top:
         cell.delete()
