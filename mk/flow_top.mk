@@ -52,6 +52,11 @@ top-spine-report: $(TOP_BUILD)/$(STAGE).odb
 	$(TOP_ENV) REPORT_STAGE=$(STAGE) taskset -c $(TOP_CORES) openroad -no_init -exit flow/sse_top/spine_report.tcl \
 	    | grep '^spine:' | tee $(TOP_BUILD)/reports/$(STAGE).spine.rpt
 
+# Timing of a saved stage on other slice views: make top-retime STAGE=3_place SLICE_VIEWS=...
+top-retime: $(TOP_BUILD)/$(STAGE).odb
+	$(TOP_ENV) RETIME_STAGE=$(STAGE) taskset -c $(TOP_CORES) openroad -no_init -exit flow/sse_top/retime.tcl \
+	    | grep -E '^$(STAGE)_views'
+
 # ------------------------------------------------------------ clock and route
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/sse_top/clock.tcl
 	$(TOP_OPENROAD) flow/sse_top/clock.tcl > $(TOP_BUILD)/cts.log 2>&1
@@ -61,7 +66,11 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/sse_top/global_route.tcl
 	$(TOP_OPENROAD) flow/sse_top/global_route.tcl > $(TOP_BUILD)/grt.log 2>&1
 	@grep -E '^(5_1_grt|Total)' $(TOP_BUILD)/grt.log
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_1_grt.odb flow/sse_top/route.tcl
+# Slice abstract with its pins clear of blockages, for the detailed router
+$(TOP_BUILD)/sse_slice_access.lef: $(SLICE_VIEWS)/sse_slice.lef flow/sse_top/slice_access.py
+	python3 flow/sse_top/slice_access.py $< $@ 0.2
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/sse_slice_access.lef flow/sse_top/route.tcl
 	$(TOP_OPENROAD) flow/sse_top/route.tcl > $(TOP_BUILD)/route.log 2>&1
 	@grep -E '^6_final' $(TOP_BUILD)/route.log
 
@@ -94,4 +103,4 @@ top-grt:       $(TOP_BUILD)/5_1_grt.odb
 top-route:     $(TOP_BUILD)/6_final.odb
 top-gds:       $(TOP_BUILD)/6_final.gds
 
-.PHONY: top-synth top-scan top-floorplan top-place top-route-probe top-spine-report top-cts top-grt top-route top-gds top-early
+.PHONY: top-synth top-scan top-floorplan top-place top-route-probe top-spine-report top-retime top-cts top-grt top-route top-gds top-early

@@ -5,6 +5,16 @@
 source flow/lib/open.tcl
 read_slice_views
 load_stage 5_1_grt
+
+# The slice abstract blocks its own pins, so the detailed router finds no
+# access point on them (DRT-0073). The slices are routed on a copy of the
+# abstract whose blockages stop at the pins (slice_access.py), swapped in
+# under the same cell name so that timing keeps the slice views.
+read_lef $out/sse_slice_access.lef
+set access [[[ord::get_db] findLib sse_slice_access] findMaster $slice_master]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $slice_master} { $inst swapMaster $access }
+}
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -18,8 +28,7 @@ global_route -verbose
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 
 # ----------------------------------------------------------- detailed route
-detailed_route -output_drc $out/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1 \
-    -bottom_routing_layer $min_layer -top_routing_layer $max_layer
+detailed_route -output_drc $out/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # --------------------------------------------------------------------- fill
 # The routed database is kept before fill, so that a fill failure does not
@@ -36,7 +45,8 @@ write_def     $out/6_final.def
 write_verilog $out/6_final.v
 write_verilog -include_pwr_gnd $out/6_final_pg.v
 
-source $rc_tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/6_final.spef
+# Timing reads the extracted parasitics back from the SPEF, once per corner
+source flow/lib/extract.tcl
+extract_routed $out/6_final.spef
+read_routed $out/6_final.spef {ss ff}
 report_stage 6_final

@@ -1,0 +1,66 @@
+=====================================
+Top 15: detailed route of the top
+=====================================
+
+1. Run
+======
+
+flow/sse_top/route.tcl was run on the global route of run 14, on the slice
+views written after the slice's global route. It routes the repaired
+placement globally again, routes it in detail on M2 to M7, places filler
+and writes the final views. Its extraction now writes the via resistances
+into the database first, writes the SPEF and reads it back for each corner
+(flow/lib/extract.tcl), so that the final report times the extracted
+wiring. The run uses six cores.
+
+2. Pin access
+=============
+
+The first two attempts stopped before routing. detailed_route no longer
+takes -bottom_routing_layer and -top_routing_layer (DRT-0509), and the
+layers were already set. The second attempt then found no access point on
+the slices::
+
+    [ERROR DRT-0073] No access point for u_slice_a0_r0/cfg_addr[0] (sse_slice).
+    [ERROR DRT-0073] No access point for u_slice_a0_r1/cfg_addr[0] (sse_slice).
+
+The router reports the first pin of each of the two slice orientations.
+With cfg_addr[0] taken off its net the same error moved to cfg_addr[1], so
+no slice pin could be reached. The slice abstract blocks M1 to M6 over its
+whole core and 0.096 um past its spine edge, which covers its own pins
+(M5, 0 to 0.084 um from the edge)::
+
+    PIN cfg_addr[0]  LAYER M5  RECT 41.808 0 41.832 0.084
+    OBS              LAYER M5  RECT 1.08 -0.096 155.304 186.053
+
+Reading a corrected abstract before the database changes nothing, because
+the database keeps the master it was built with. The route stage therefore
+reads a copy written by flow/sse_top/slice_access.py, with every blockage
+clipped at the slice edge and M5 clear up to 0.2 um, and swaps the slices
+to it under the same cell name, so that timing keeps the slice views. Pin
+access then completed in 5.6 minutes over 48,412 instances.
+
+3. Detailed route
+=================
+
+The first of up to 64 iterations took 20 minutes and ended with 12,874
+violations, most of them end-of-line keep-out and shorts on M2 and M3::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    EOL                  0    697      0    207      0     66      0      1      0      0      0      0
+    Metal Spacing       41    324      0    703      0    155      0      1      0      9      0      0
+    Short                0   1144     59    643     18    141      6     21      2     22      2      0
+    eolKeepOut           0   3906      0    664      0    415      0      3      0      0      0      0
+
+The wire length after it was 365,656 um with 416,529 vias, and M7 carries
+1,322 um.
+
+4. Not checked
+==============
+
+The route had not ended when this record was written, so there is no
+final database, no extracted timing and no DRC count of the finished route.
+The clipped abstract is a workaround in the top's route stage only. The
+slice's own abstract still blocks its pins, and sign-off DRC of the flat
+layout must confirm that no top wire reaches a slice shape within 0.2 um
+of its edge.
