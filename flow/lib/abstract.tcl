@@ -47,6 +47,9 @@ if {$routed} {
 
 # ---------------------------------------------------------------------- views
 # The LEF is corner-free and is written with the slow view
-if {$corner eq "SS"} { write_abstract_lef -bloat_occupied_layers $views/$design.lef }
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+    puts [exec python3 flow/lib/abstract_clip.py $views/$design.lef]
+}
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 puts "views: $design $corner from $stage"
