@@ -52,8 +52,27 @@ violations, most of them end-of-line keep-out and shorts on M2 and M3::
     Short                0   1144     59    643     18    141      6     21      2     22      2      0
     eolKeepOut           0   3906      0    664      0    415      0      3      0      0      0      0
 
-The wire length after it was 365,656 um with 416,529 vias, and M7 carries
-1,322 um.
+The table gives the violations after each iteration, as far as the route
+had come when this record was written (70 minutes after it started).
+
+=========  ===========  ===========
+Iteration  Violations   Time
+=========  ===========  ===========
+0          12,874       20 min
+1          2,079        23 min
+2          1,683        10 min
+3          87           5 min
+4 to 6     15, 14, 14   under 1 min each
+=========  ===========  ===========
+
+The 14 left after iteration 6 are shorts and spacing on M2 to M4::
+
+    Viol/Layer          M2     M3     M4
+    Metal Spacing        2      4      1
+    Short                1      5      0
+    eolKeepOut           0      0      1
+
+The wire length is 364,249 um, of which 1,343 um on M7.
 
 4. Not checked
 ==============
