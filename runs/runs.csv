@@ -33,4 +33,4 @@ top_13,sse_top (placement of top_12; gate insertion counted),clock tree,-153.9,-
 top_13,sse_top (placement of top_12; slice tap feed corrected),clock tree,-42.5,-162.9,4.4,,not routed,,46824,87.9,,top_13_clock_tree.rst
 top_14,sse_top (clock tree of top_13 before tap correction; adjustment 0.25),global route (stopped after 50 + 1 iterations),,,,,not routed,,,,,top_14_global_route.rst
 top_14,sse_top (clock tree of top_13; clock NDRs off; adjustment 0.2),global route with repair,-42.9,-213.2,4.7,0,not routed,,48412,88.0,,top_14_global_route.rst
-top_15,sse_top (global route of top_14; slice abstract clipped at its pins),detailed route (after iteration 6 of 64; not ended),,,,,14,,,,,top_15_detailed_route.rst
+top_15,sse_top (global route of top_14; slice abstract clipped at its pins),detailed route (extracted SPEF per corner),-71.5,-1091.1,-9.9,,0,,1042232,88.0,,top_15_detailed_route.rst

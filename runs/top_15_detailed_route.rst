@@ -52,8 +52,7 @@ violations, most of them end-of-line keep-out and shorts on M2 and M3::
     Short                0   1144     59    643     18    141      6     21      2     22      2      0
     eolKeepOut           0   3906      0    664      0    415      0      3      0      0      0      0
 
-The table gives the violations after each iteration, as far as the route
-had come when this record was written (70 minutes after it started).
+The table gives the violations after each iteration.
 
 =========  ===========  ===========
 Iteration  Violations   Time
@@ -63,23 +62,50 @@ Iteration  Violations   Time
 2          1,683        10 min
 3          87           5 min
 4 to 6     15, 14, 14   under 1 min each
+later      1, 1, 0      stubborn tiles
 =========  ===========  ===========
 
-The 14 left after iteration 6 are shorts and spacing on M2 to M4::
+The route ended without violations after 64 minutes, with 364,249 um of
+wire, 1,343 um of it on M7. Filler took 993,820 instances.
 
-    Viol/Layer          M2     M3     M4
-    Metal Spacing        2      4      1
-    Short                1      5      0
-    eolKeepOut           0      0      1
+4. Results
+==========
 
-The wire length is 364,249 um, of which 1,343 um on M7.
+The final report times the extracted SPEF at SS and FF::
 
-4. Not checked
+    6_final    wns    -71.5  tns    -1091.1  hold     -9.9  cells 1042232  util  88.0
+
+The table compares the end of the global route stage with the routed top.
+
+===============================  ==============  ==============
+Figure                           Global route    Detailed route
+===============================  ==============  ==============
+Parasitics                       global route    extracted SPEF
+WNS                              -42.9 ps        -71.5 ps
+TNS                              -213.2 ps       -1,091.1 ps
+Hold                             +4.7 ps         -9.9 ps
+Router violations                -               0
+Utilization                      88.0%           88.0%
+===============================  ==============  ==============
+
+The worst setup paths are a slice scan output, the candidate ready input,
+the core reset into the scheduler and a slice's peak output::
+
+    u_slice_a3_r0 -> scan_out[14]                                   -71.5 (VIOLATED)
+    cand_ready -> u_queue.fill[4]                                   -43.1 (VIOLATED)
+    u_core_reset_sync/align_n[1] -> u_scheduler.rank[4][2]          -34.2 (VIOLATED)
+    u_slice_a3_r1 -> peak_ready[1]                                  -31.5 (VIOLATED)
+
+The hold misses at FF are shift paths into the configuration registers::
+
+    smp_data[10] -> source_period[30]                                -9.9 (VIOLATED)
+
+5. Not checked
 ==============
 
-The route had not ended when this record was written, so there is no
-final database, no extracted timing and no DRC count of the finished route.
-The clipped abstract is a workaround in the top's route stage only. The
-slice's own abstract still blocks its pins, and sign-off DRC of the flat
-layout must confirm that no top wire reaches a slice shape within 0.2 um
-of its edge.
+No ECO on the routed database was run, so the setup and hold misses above
+stand. No GDS, DRC, LVS or sign-off run was made on this database, and no
+picture of it was taken. The clipped abstract is a workaround in the top's
+route stage only. The slice's own abstract still blocks its pins, and
+sign-off DRC of the flat layout must confirm that no top wire reaches a
+slice shape within 0.2 um of its edge.
