@@ -34,3 +34,6 @@ top_13,sse_top (placement of top_12; slice tap feed corrected),clock tree,-42.5,
 top_14,sse_top (clock tree of top_13 before tap correction; adjustment 0.25),global route (stopped after 50 + 1 iterations),,,,,not routed,,,,,top_14_global_route.rst
 top_14,sse_top (clock tree of top_13; clock NDRs off; adjustment 0.2),global route with repair,-42.9,-213.2,4.7,0,not routed,,48412,88.0,,top_14_global_route.rst
 top_15,sse_top (global route of top_14; slice abstract clipped at its pins),detailed route (extracted SPEF per corner),-71.5,-1091.1,-9.9,,0,,1042232,88.0,,top_15_detailed_route.rst
+09,sse_slice rev A E=6 restructured loop,detailed route (databases lost with the machine),1.2,0.0,-4.5,0,0,,,,,09_detailed_route.rst
+10,sse_slice rev A E=6 (run 09 rebuilt),final after one ECO round (sign-off timing),0.4,0.0,-0.9,0,14 M4.S.2 (fakeram abstract),9330,68619,52.8,212.0,10_routed_signoff.rst
+11,sse_slice rev A E=6 (M5 straps at 2.7 um),global route,0.4,0.0,4.6,0,not routed,,68792,52.9,213.5,11_grid.rst

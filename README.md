@@ -10,11 +10,13 @@ SMTC window scheduler for 16 sources, the four-antenna peak combiner with its
 top-8 sort and the APB register file. The kit is ASAP7 and the core clock is
 983.04 MHz.
 
-![Slice after placement (run 08)](runs/08_placement.png)
+![Top after placement (run top_12)](runs/top_12_placement.png)
 
-The design is not signed off. The slice is placed, has its clock tree and is
-routed globally at the target clock, and the top is placed on the slice's
-views. Detailed routing, GDS and the full sign-off runs are open (see below).
+The design is not signed off. The slice is routed with 0 violations, has
+its GDS and has had one full sign-off run (run 10), whose failures are
+listed in signoff/pending with their fixes. The top is placed, has its
+clock trees and is routed in detail with 0 router violations, but misses
+setup and hold and has no GDS or sign-off run yet (see below).
 
 ## Targets and results
 
@@ -23,21 +25,21 @@ measured figure and the run that made it. Runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 983.04 MHz (1.01725 ns) | slice WNS +0.1 ps after global route with repair, SS, 5% OCV, 30 ps uncertainty; top -36.6 ps at placement | runs/08_restructured_loop.rst, runs/top_03_placement.rst |
+| Core clock | 983.04 MHz (1.01725 ns) | slice +0.43 ps at sign-off (SS, 5% OCV, 30 ps uncertainty, extracted); top -71.5 ps after detailed route on the slice's global-route views | runs/10_routed_signoff.rst, runs/top_15_detailed_route.rst |
 | Request-grant-advance loop | one cycle, room for two more gate levels | +108.8 ps before and +363.2 ps after restructuring, at placement; +216.6 ps after global route; revision B trial +192.6 ps at placement | runs/loop_restructuring.rst, runs/08_restructured_loop.rst |
-| Hold (slice) | >= 0 at SS and FF | +4.9 ps after global route | runs/08_restructured_loop.rst |
+| Hold | >= 0 at SS and FF | slice -0.86 ps at sign-off on 2 endpoints (FF); top -9.9 ps after detailed route | runs/10_routed_signoff.rst, runs/top_15_detailed_route.rst |
 | Throughput, `bench_max_lag_samples` | <= 16 | 5 (slice and top workload) | `signoff --only bench` on both levels |
 | `bench_grant_pct` | recorded | 99.68 | same |
 | Mutants caught | 26 of 30, and 14 of 20 in control | slice 27 and 19, top 28 and 18 | `signoff --only mutants` on both levels |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff --only coverage` on both levels |
 | Slice cells | planned 27,000, ceiling 54,000 | 60,081 at E = 6 (over the ceiling) | runs/08_restructured_loop.rst |
 | Top own cells | planned 17,000, ceiling 34,000 | 26,053 | `make check-cells` on the top's synthesis |
-| Slice utilization | 52% | 52.8% after global route | runs/08_restructured_loop.rst |
+| Slice utilization | 52% | 52.8% on the routed database | runs/10_routed_signoff.rst |
 | Slice outline | portrait 1:1.2 | die 156.38 x 187.11 um, core 154.22 x 184.95 um | runs/02_synthesis_six_engines.rst |
 | Top outline | two rows of four slices, 12 um channels, 45 x 45 um PLL keep-out | die 715.4 x 394.7 um, channels 11.66 um, spine 11.88 um, keep-out clear | runs/top_03_placement.rst |
-| Static IR drop | slice 0.4%, top 2.1% | not yet run | |
+| Static IR drop | slice 0.4%, top 2.1% | slice 0.54% (VDD) and 0.58% (VSS), over the limit; top not yet run | runs/10_routed_signoff.rst |
 | SLVT share | <= 28% of cells | 0% after synthesis | `make check-slvt` |
-| Sign-off | SIGNOFF PASS at both levels | not yet run in full | |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF FAIL, 22 checks passed (structure, equiv, rtl, slack, ir, drc and record failed); top not yet run | runs/10_routed_signoff.rst |
 
 ## Tools
 
@@ -75,20 +77,27 @@ KLayout and Python 3.11 with NumPy, with the ASAP7 platform under
 
 ## Open items
 
-The design is not signed off, and no full `signoff run` has been made at
-either level yet, because neither level has a routed database. What is open
-stands in `signoff/pending` with its figure:
+The design is not signed off. What is open stands in `signoff/pending` with
+its figure:
 
-- The slice's detailed route (run 07) stalled at 4 M4 spacing markers where
-  the bank rows abut and then stopped at filler placement, so the slice has no
-  final database or GDS yet. The next run has the fixes of run 07.
-- The top is placed, but its clock tree and routing are not done.
+- The slice's full sign-off (run 10) failed on a port-buffer short written
+  by the routed ECO (structure, equiv and rtl), on 0.86 ps of hold at two
+  endpoints, on static IR (0.54% and 0.58% against 0.4%), and on 14 DRC
+  markers from the fakeram abstract. The flow now keeps each port on its
+  own net, repairs hold in a second ECO round and writes the fakeram cell
+  empty (the same database then passes drc and lvs). Run 11 halves the M5
+  strap pitch for the drop and routes with 0 violations; its sign-off run
+  is not yet made.
+- The top is routed in detail (run top_15) on the slice's global-route
+  views, at -71.5 ps setup and -9.9 ps hold. It needs a routed ECO, the
+  final slice views, its GDS and its sign-off run. The slice abstract now
+  keeps its pins clear; the top's route stage still swaps in a clipped
+  copy, which is then a no-op.
 - The slice is 60,081 cells against 27,000 planned (above the ceiling of
   54,000) at the smallest engine count allowed, and the top's own logic is
   26,053 cells against 17,000.
-- Static IR, DRC, LVS, gate-level simulation of the final netlists, flat
-  timing and the scan shift simulation of the final netlists wait for the
-  routed databases.
+- Flat timing, the scan shift simulation of the final netlists and the top's
+  static IR wait for the top's final database.
 - The top bench takes about 52 s for its four runs, over the 40 s aim.
 - Mutants that change only the grant or normalizer order survive the benches
   of both levels, because those orders show at the ports only as timing. The
