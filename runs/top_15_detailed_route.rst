@@ -109,3 +109,38 @@ picture of it was taken. The clipped abstract is a workaround in the top's
 route stage only. The slice's own abstract still blocks its pins, and
 sign-off DRC of the flat layout must confirm that no top wire reaches a
 slice shape within 0.2 um of its edge.
+
+6. First sign-off run
+=====================
+
+The database of this run was streamed to GDS with the final slice GDS of
+run 11 (4 minutes), and ``signoff run`` was made on it with the final slice
+views (SS, TT and FF, each written in a session of its own) and a copy of
+signoff/sse_top.toml that points at this run's files. The table lists what
+it found before drc ended.
+
+===========  ================================================================
+Check        Result
+===========  ================================================================
+passed       lock, size, design, placement, bench (72 s), coverage, grid,
+             corners, constrained, exceptions, sdc, mutants, lvs, routing
+rtl, ...     rtl, structure, crossings, equiv, gatesim (final), power and ir
+             stopped: a clock buffer and a net share the name
+             slice_clock_u_slice_a0_r0 (one for each slice), which Yosys
+             refuses
+macros       the database's slice abstract (the clipped copy) differs from
+             the final one in its obstructions on 11 layers
+parasitics   the eight slice clock nets lack parasitics
+electrical   135 pins over the 320 ps slew limit (apb_prdata[26] 905 ps at
+             SS); five ports meet logic without a buffer
+slack        setup -34.2 ps (core reset synchronizer to scheduler rank, 87
+             endpoints), output -5.9 ps (scan_out[14]), hold -16.9 ps at FF
+             (cand_ready to cand_data, 106 endpoints)
+clocks       port-register skew 116.5 ps against 50.9 ps (67 of 203),
+             clock slew 127.6 ps at TT on the APB reset synchronizer
+===========  ================================================================
+
+Sign-off timed the slices by their final Liberty views, so its worst setup
+path differs from the flow's figure above, which used the global-route
+views. The clock buffer of each slice tap must be renamed in the clock
+stage before the netlist checks can run.
