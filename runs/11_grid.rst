@@ -66,8 +66,10 @@ first ECO round.
 
 ``signoff run signoff/sse_slice.toml -j 8 --record`` took 26 minutes. Every
 check but rtl passed. The other failures of that run were only the rows
-that run 10 had left in signoff/pending, which were then removed. The table
-compares the two runs.
+that run 10 had left in signoff/pending, which were then removed. A second
+whole run on the same database then ended with SIGNOFF OPEN (28 checks
+passed, rtl open, record within its bounds). The table compares runs 10
+and 11.
 
 ==========================  ======================  ======================
 Figure                      Run 10                  Run 11

@@ -39,7 +39,7 @@ measured figure and the run that made it. Runs are recorded in `runs/`.
 | Top outline | two rows of four slices, 12 um channels, 45 x 45 um PLL keep-out | die 715.4 x 394.7 um, channels 11.66 um, spine 11.88 um, keep-out clear | runs/top_03_placement.rst |
 | Static IR drop | slice 0.4%, top 2.1% | slice 0.30% (VDD) and 0.24% (VSS); top not measured (its power and IR checks stopped on the netlist) | runs/11_grid.rst |
 | SLVT share | <= 28% of cells | 0% after synthesis | `make check-slvt` |
-| Sign-off | SIGNOFF PASS at both levels | slice: every check passes but rtl (open); top: first run fails (see open items) | runs/11_grid.rst, runs/top_15_detailed_route.rst |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF OPEN, 28 checks passed, rtl open; top: first run fails (see open items) | runs/11_grid.rst, runs/top_15_detailed_route.rst |
 
 ## Tools
 
