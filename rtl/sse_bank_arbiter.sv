@@ -65,11 +65,17 @@ module sse_bank_arbiter
 
   // The next mask marks the engines above the winner. It comes from the same
   // prefixes as the grant, not from the grant itself.
+  // No engine ranks below engine 0, so mask bit 0 is never set and is not
+  // stored.
+  logic [ENGINES-1:1] mask_high;
+
+  assign mask = {mask_high, 1'b0};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mask <= '0;
+      mask_high <= '0;
     end else if (!blocked && request != '0) begin
-      mask <= (upper != '0) ? upper_below : request_below;
+      mask_high <= (upper != '0) ? upper_below[ENGINES-1:1] : request_below[ENGINES-1:1];
     end
   end
 

@@ -186,17 +186,23 @@ module sse_dispatcher
     end
   end
 
+  // One register holds the issued offset, and the word, its parity and the
+  // tracker's offset are all cut from it.
+  logic [COUNT_BITS:0] dispatch_position;
+
   always_ff @(posedge clk) begin
     if (issue) begin
       dispatch_engine   <= pointer;
-      dispatch_word     <= offset[COUNT_BITS:1];
-      dispatch_odd      <= offset[0];
+      dispatch_position <= offset;
       dispatch_gen      <= !engine_gen[pointer];
       dispatch_slot     <= slot;
-      dispatch_offset   <= offset[COUNT_BITS-1:0];
       dispatch_relative <= relative;
     end
   end
+
+  assign dispatch_word   = dispatch_position[COUNT_BITS:1];
+  assign dispatch_odd    = dispatch_position[0];
+  assign dispatch_offset = dispatch_position[COUNT_BITS-1:0];
 
   // ---------------------------------------------------------------------------
   // Window bookkeeping to the tracker
@@ -204,23 +210,21 @@ module sse_dispatcher
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_open  <= 1'b0;
-      window_issue <= 1'b0;
       window_last  <= 1'b0;
     end else begin
       window_open  <= open;
-      window_issue <= issue;
       window_last  <= finished;
     end
   end
+
+  assign window_issue      = dispatch_valid;
+  assign window_issue_slot = dispatch_slot;
 
   always_ff @(posedge clk) begin
     if (open) begin
       window_open_slot      <= !slot_free[0];
       window_open_id        <= queue_id[head];
       window_open_threshold <= queue_threshold[head];
-    end
-    if (issue) begin
-      window_issue_slot <= slot;
     end
     if (finished) begin
       window_last_slot <= slot;
