@@ -75,3 +75,16 @@ Synthesis of the changed RTL is not identical (ABC maps the whole slice
 differently after any change), so a rebuild by make gives a new layout.
 Run 11 stays the signed-off layout, with the rtl check as the proof that its
 netlist is the changed RTL. The next full build of the slice replaces it.
+
+5. Sign-off
+===========
+
+A whole ``signoff run signoff/sse_slice.toml -j 6`` on run 11's layout and
+the changed RTL took 49 minutes and signed the slice off::
+
+    PASS  rtl          7 of 7 items passed, 2931 s
+    figures: ... setup_slack_ns=0.002345 hold_slack_ns=0.003875 power_mw=68.231 ...
+    SIGNOFF PASS sse_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equalled run 11's, and the record check passed against
+runs/signoff.csv without a new record.
