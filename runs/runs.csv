@@ -38,3 +38,4 @@ top_15,sse_top (global route of top_14; slice abstract clipped at its pins),deta
 10,sse_slice rev A E=6 (run 09 rebuilt),final after one ECO round (sign-off timing),0.4,0.0,-0.9,0,14 M4.S.2 (fakeram abstract),9330,68619,52.8,212.0,10_routed_signoff.rst
 11,sse_slice rev A E=6 (M5 straps at 2.7 um),global route,0.4,0.0,4.6,0,not routed,,68792,52.9,213.5,11_grid.rst
 11,sse_slice rev A E=6 (M5 straps at 2.7 um),final after two ECO rounds (sign-off),2.3,0.0,3.9,0,0,9362,69051,52.9,207.7,11_grid.rst
+12,sse_slice rev A E=6 (run 11 layout; RTL without redundant registers),sign-off,2.3,0.0,3.9,0,0,9362,69051,52.9,207.7,12_register_correspondence.rst
