@@ -24,7 +24,7 @@ proc module_labels {block} {
         if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
         lappend cells $inst
         set name [string map {\\ ""} [$inst getName]]
-        if {[regexp {^(u_[a-z_]+)\.} $name -> module]} {
+        if {[regexp {^(u_[a-z_]+)[./]} $name -> module]} {
             dict set labels $inst $module
             continue
         }

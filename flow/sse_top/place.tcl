@@ -188,6 +188,11 @@ repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10000
 
+# --------------------------------------------------------------- port buffers
+# Ports that repair left meeting logic get a buffer of their own
+source flow/sse_top/port_buffers.tcl
+buffer_bare_ports $port_buffer
+
 # --------------------------------------------------------- detailed placement
 # Repair puts some long-wire buffers over the slices. The legalizer may move
 # a cell half a slice width to reach the nearest channel.

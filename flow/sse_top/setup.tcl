@@ -57,6 +57,7 @@ set legal_displacement {100 100}
 set setup_margin       0
 set hold_margin        5
 set scan_repeater      BUFx4f_ASAP7_75t_R
+set port_buffer        BUFx4f_ASAP7_75t_L
 
 # Blocking the spine during global placement keeps logic out of it but
 # spreads the central block over the channels and costs about 500 ps. With
@@ -70,6 +71,11 @@ set place_routability    0
 set place_central_region 1
 set central_areas        {gap junction}
 set central_modules      {u_apb u_config u_scheduler u_combiner u_time_base}
+
+# The reset synchronizers join the central block. Left by their pins on the
+# north edge, they were clocked 100 ps late by a leaf far from them, and the
+# core reset reached the scheduler 34 ps late at sign-off.
+lappend central_modules u_core_reset_sync u_apb_reset_sync
 
 # Timing-driven placement stops on RSZ-2008 with the region, and with the
 # region's boundary nets held untouched it starts repair 470 ps worse.
