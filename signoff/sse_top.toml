@@ -65,6 +65,32 @@ from   = ["core_rst_n", "apb_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each through its own synchronizer"
 
+# APB and core domains: four-phase handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["commit_request", "read_request", "core_ack", "core_armed"]
+reason = "request and acknowledge of the four-phase handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_apb_reset_sync.align_n[1]"]
+reason = "the APB domain's reset is synchronized into the core domain, which takes no request while it is seen low"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["shadow_start", "shadow_period", "shadow_length", "u_apb.g_source[*].raster_bit", "u_apb.g_source[*].enable_bit", "shadow_combined_threshold", "shadow_control", "shadow_nco", "shadow_slice_threshold"]
+reason = "shadow registers hold still from the request until the acknowledge is seen, and the core loads them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["read_select"]
+reason = "the read select is held with the read request, and the core's capture follows its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["core_value"]
+reason = "the core's value is held until the request drops, and the APB side samples it only after its synchronized acknowledge"
+
 # Scan flops and chains are inserted after synthesis
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
@@ -77,3 +103,9 @@ reason = "scan chains are stitched on the placed database, so the synthesized ne
 what   = "constant_output"
 names  = ["cand_data[0]", "cand_data[1]", "cand_data[2]", "cand_data[3]", "cand_data[4]", "cand_data[5]", "cand_data[6]", "cand_data[7]", "cand_data[8]", "cand_data[9]"]
 reason = "bits 9 to 0 of every candidate and window-end report are reserved and read as zero"
+
+# APB bits that no register holds
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pstrb[3]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned and at most 24 bits wide, so the byte address, the top byte lane and its strobe are never read"
