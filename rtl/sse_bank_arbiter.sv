@@ -114,8 +114,17 @@ module sse_bank_arbiter
   // ---------------------------------------------------------------------------
   // Protocol checks
   // ---------------------------------------------------------------------------
+  // A random start state is not reachable, so the checks wait for a reset.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert ((grant & (grant - 1'b1)) == '0);
       assert (!(blocked & (grant != '0)));
     end

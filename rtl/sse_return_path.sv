@@ -70,8 +70,17 @@ module sse_return_path
   // ---------------------------------------------------------------------------
   // Protocol checks
   // ---------------------------------------------------------------------------
+  // A random start state is not reachable, so the checks wait for a reset.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       for (int e = 0; e < ENGINES; e++) begin
         assert ((hit[e] & (hit[e] - 1'b1)) == '0);
       end

@@ -50,7 +50,7 @@ if {[catch {
 } message]} {
     fail "link: $message"
 }
-set flat_slices [get_cells u_slice_a*_r*]
+set flat_slices [get_cells -filter "ref_name == sse_slice" *]
 if {[llength $flat_slices] != 8} { fail "[llength $flat_slices] slice instances, expected 8" }
 
 # -------------------------------------------------------------- parasitics
