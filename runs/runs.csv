@@ -41,3 +41,4 @@ top_15,sse_top (global route of top_14; slice abstract clipped at its pins),deta
 12,sse_slice rev A E=6 (run 11 layout; RTL without redundant registers),sign-off,2.3,0.0,3.9,0,0,9362,69051,52.9,207.7,12_register_correspondence.rst
 13,sse_slice rev A E=6 (rebuilt from the RTL of run 12),global route,-12.4,-15.7,4.8,0,not routed,,68780,52.8,227.7,13_rebuild.rst
 13,sse_slice rev A E=6 (rebuilt from the RTL of run 12),detailed route before ECO (stopped),-14.4,-36.3,-9.8,0,0,,,52.8,,13_rebuild.rst
+top_15b,sse_top (top_15 routed; clock buffers and port nets renamed),sign-off netlist and timing checks (final slice views),-34.2,,-16.9,,not run,,1042232,88.0,,top_15b_netlist_checks.rst
