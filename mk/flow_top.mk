@@ -37,6 +37,7 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_1_floorplan.odb flow/sse_top/power.
 	$(TOP_OPENROAD) flow/sse_top/power.tcl > $(TOP_BUILD)/power.log 2>&1
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb flow/sse_top/place.tcl flow/sse_top/scan_stitch.tcl flow/sse_top/modules.tcl \
+                          flow/sse_top/port_buffers.tcl \
                           constraints/sse_top.func.sdc
 	$(TOP_OPENROAD) flow/sse_top/place.tcl > $(TOP_BUILD)/place.log 2>&1
 	@grep -E '^(3_1_global|3_place|scan:|place:)' $(TOP_BUILD)/place.log
@@ -66,13 +67,27 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/sse_top/global_route.tcl
 	$(TOP_OPENROAD) flow/sse_top/global_route.tcl > $(TOP_BUILD)/grt.log 2>&1
 	@grep -E '^(5_1_grt|Total)' $(TOP_BUILD)/grt.log
 
-# Slice abstract with its pins clear of blockages, for the detailed router
-$(TOP_BUILD)/sse_slice_access.lef: $(SLICE_VIEWS)/sse_slice.lef flow/sse_top/slice_access.py
-	python3 flow/sse_top/slice_access.py $< $@ 0.2
-
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/sse_slice_access.lef flow/sse_top/route.tcl
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/sse_top/route.tcl flow/sse_top/electrical.tcl
 	$(TOP_OPENROAD) flow/sse_top/route.tcl > $(TOP_BUILD)/route.log 2>&1
-	@grep -E '^6_final' $(TOP_BUILD)/route.log
+	@grep -E '^5_route' $(TOP_BUILD)/route.log
+
+# Repair on the routed database, in rounds, each on the parasitics of the
+# database before it. A round whose detailed route stopped on a pin without
+# access is run again with FLOW_ECO_RESUME=1.
+TOP_ECO_INPUTS = flow/sse_top/eco.tcl flow/sse_top/port_buffers.tcl flow/sse_top/electrical.tcl
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_route.odb $(TOP_ECO_INPUTS)
+	FLOW_ECO_IN=5_route FLOW_ECO_OUT=5_3_eco $(TOP_OPENROAD) flow/sse_top/eco.tcl > $(TOP_BUILD)/5_3_eco.log 2>&1
+	@grep -E '^5_3_eco|^eco:' $(TOP_BUILD)/5_3_eco.log
+
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_ECO_INPUTS)
+	FLOW_ECO_IN=5_3_eco FLOW_ECO_OUT=5_4_eco $(TOP_OPENROAD) flow/sse_top/eco.tcl > $(TOP_BUILD)/5_4_eco.log 2>&1
+	@grep -E '^5_4_eco|^eco:' $(TOP_BUILD)/5_4_eco.log
+
+TOP_ECO_LAST ?= 5_4_eco
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_ECO_LAST).odb flow/sse_top/finish.tcl
+	FLOW_FINAL_IN=$(TOP_ECO_LAST) $(TOP_OPENROAD) flow/sse_top/finish.tcl > $(TOP_BUILD)/finish.log 2>&1
+	@grep -E '^6_final' $(TOP_BUILD)/finish.log
 
 TOP_KIT  = $(FLOW_HOME)/platforms/asap7
 TOP_LEFS = $(TOP_KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(TOP_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -100,7 +115,9 @@ top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-place:     $(TOP_BUILD)/3_place.odb
 top-cts:       $(TOP_BUILD)/4_cts.odb
 top-grt:       $(TOP_BUILD)/5_1_grt.odb
-top-route:     $(TOP_BUILD)/6_final.odb
+top-route:     $(TOP_BUILD)/5_route.odb
+top-eco:       $(TOP_BUILD)/$(TOP_ECO_LAST).odb
+top-final:     $(TOP_BUILD)/6_final.odb
 top-gds:       $(TOP_BUILD)/6_final.gds
 
-.PHONY: top-synth top-scan top-floorplan top-place top-route-probe top-spine-report top-retime top-cts top-grt top-route top-gds top-early
+.PHONY: top-synth top-scan top-floorplan top-place top-route-probe top-spine-report top-retime top-cts top-grt top-route top-eco top-final top-gds top-early

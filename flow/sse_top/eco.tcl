@@ -1,0 +1,220 @@
+# =============================================================================
+# eco.tcl : sse_top repair on the routed database
+# =============================================================================
+
+source flow/lib/open.tcl
+source flow/lib/extract.tcl
+source flow/sse_top/port_buffers.tcl
+source flow/sse_top/electrical.tcl
+read_slice_views
+
+set eco_in  $::env(FLOW_ECO_IN)
+set eco_out $::env(FLOW_ECO_OUT)
+set resume  [expr {[info exists ::env(FLOW_ECO_RESUME)] && $::env(FLOW_ECO_RESUME)}]
+set db      [ord::get_db]
+
+proc routing_layers {} {
+    set_routing_layers -signal $::min_layer-$::guide_layer -clock $::min_clock_layer-$::guide_layer
+    set_global_routing_layer_adjustment $::min_layer-$::max_layer $::layer_adjustment
+    set_global_routing_layer_adjustment $::guide_layer 1.0
+}
+
+# The wires of a pin that the detailed router found no access point for
+# are taken up, so that it lays them again.
+proc clear_pins {pins} {
+    set block [ord::get_db_block]
+    set cleared 0
+    foreach pin $pins {
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} [string range $pin 0 [expr {$split - 1}]]]] }
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set wire [[$iterm getNet] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    return $cleared
+}
+
+if {!$resume} {
+    load_stage $eco_in
+    set ::clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
+    set_dont_use $dont_use
+    source $rc_tcl
+    set block [ord::get_db_block]
+
+    # ---------------------------------------------------------- routed timing
+    read_routed $out/$eco_in.spef {ss ff}
+    report_stage ${eco_out}_before
+    report_electrical ${eco_out}_before
+
+    # ------------------------------------------------------- cells before ECO
+    # Every placed cell is locked, so that legalization moves only the cells
+    # that repair adds or resizes.
+    remove_fillers
+    set masters_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters_before [$inst getName] [[$inst getMaster] getName]
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
+
+    # -------------------------------------------------------- global routing
+    # The guides are not stored in the database, so the routed placement is
+    # routed globally again before the incremental session opens.
+    routing_layers
+    global_route
+    global_route -start_incremental
+    set rerouted {}
+
+    # ------------------------------------------------------- clock leaf split
+    # A leaf whose far sinks see more than the slew aim is split along its
+    # longer side, the far half going to a copy of the leaf buffer fed from
+    # the same parent net.
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_leaf_* [$inst getName]] && ![string match clkbuf_*__f_* [$inst getName]]} continue
+        set leaf_net [[$inst findITerm Y] getNet]
+        set sinks {}
+        set worst 0.0
+        foreach iterm [$leaf_net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lappend sinks $iterm
+            set pin [get_pins [$iterm getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst <= $clock_slew_limit || [llength $sinks] < 2} continue
+        set xs [lmap iterm $sinks { lindex [$iterm getAvgXY] 1 }]
+        set ys [lmap iterm $sinks { lindex [$iterm getAvgXY] 2 }]
+        set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                        ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+        set ordered [lsort -integer -index 1 [lmap iterm $sinks { list $iterm [lindex [$iterm getAvgXY] $axis] }]]
+        set far [lmap pair [lrange $ordered [expr {[llength $ordered] / 2}] end] { lindex $pair 0 }]
+        set suffix _split
+        while {[$block findInst [$inst getName]$suffix] ne "NULL"} { append suffix _split }
+        set split_net [odb::dbNet_create $block [$leaf_net getName]$suffix]
+        $split_net setSigType CLOCK
+        set split [odb::dbInst_create $block [$inst getMaster] [$inst getName]$suffix]
+        [$split findITerm A] connect [[$inst findITerm A] getNet]
+        [$split findITerm Y] connect $split_net
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $far {
+            lassign [$iterm getAvgXY] - x y
+            incr sum_x $x
+            incr sum_y $y
+            $iterm disconnect
+            $iterm connect $split_net
+        }
+        $split setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+        $split setPlacementStatus PLACED
+        lappend rerouted $leaf_net
+        puts [format "eco: %s split, %d of %d sinks moved, worst slew %.1f ps" [$inst getName] [llength $far] [llength $sinks] $worst]
+    }
+    global_connect
+
+    # --------------------------------------------------------------- repair
+    # Setup repair on the routed top takes about 1.4 s an iteration, so it
+    # is capped to keep the round within half an hour.
+    # Only new and resized cells move in legalization. Setup's cells are
+    # legalized before hold repair, whose own legalizer moves a cell no
+    # more than 27 um and so cannot take one off a slice.
+    proc legalize_new {} {
+        foreach inst [$::block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $::masters_before $name] && [dict get $::masters_before $name] ne [[$inst getMaster] getName]} {
+                $inst setPlacementStatus PLACED
+            }
+        }
+        adopt_into_regions
+        detailed_placement -max_displacement $::legal_displacement
+    }
+
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 600
+    legalize_new
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+    # ---------------------------------------------------------- port buffers
+    # Put in after repair, which may take out a port buffer again
+    buffer_bare_ports $port_buffer
+    legalize_new
+    check_placement -verbose
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+
+    # ---------------------------------------------------------- touched nets
+    # The wires of every net on a new or resized cell are taken up, so that
+    # the router lays them again to the cells' new pins.
+    set touched [dict create]
+    set added 0
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters_before $name]} {
+            incr added
+        } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+            incr resized
+        } else {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    foreach net $rerouted { dict set touched [$net getName] $net }
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco: $added cells added, $resized resized, [dict size $touched] nets to route again"
+    global_route -end_incremental
+    save_stage ${eco_out}_placed
+} else {
+    # A detailed route that stopped on DRT-1231 is run again in a session
+    # of its own, on the saved placement with those pins' wires taken up.
+    load_stage ${eco_out}_placed
+    set ::clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
+    set block [ord::get_db_block]
+    set fh [open $out/${eco_out}_access.txt]
+    set pins [split [string trim [read $fh]]]
+    close $fh
+    puts "eco: wires of [clear_pins $pins] nets at pins without access taken up"
+    routing_layers
+    global_route
+}
+
+# ------------------------------------------------------------ detailed route
+set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+if {[catch {detailed_route -output_drc $out/reports/${eco_out}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    set fh [open $out/$eco_out.log]
+    set text [read $fh]
+    close $fh
+    set pins [dict create]
+    foreach {line pin} [regexp -all -inline -- {DRT-1231\] Pin (\S+) does not have access point} $text] { dict set pins $pin 1 }
+    set fh [open $out/${eco_out}_access.txt w]
+    puts $fh [join [dict keys $pins] \n]
+    close $fh
+    error "eco: detailed route stopped ($message) on [dict size $pins] pins, run again with FLOW_ECO_RESUME=1"
+}
+save_stage ${eco_out}_droute
+
+# ---------------------------------------------------------------------- fill
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+save_stage $eco_out
+
+# ------------------------------------------------------------- routed timing
+extract_routed $out/$eco_out.spef
+read_routed $out/$eco_out.spef {ss ff}
+report_stage $eco_out
+report_electrical $eco_out

@@ -1,0 +1,25 @@
+# =============================================================================
+# finish.tcl : sse_top final database, netlist and reports
+# =============================================================================
+
+source flow/lib/open.tcl
+source flow/lib/extract.tcl
+source flow/sse_top/electrical.tcl
+read_slice_views
+load_stage $::env(FLOW_FINAL_IN)
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+source $rc_tcl
+
+# ------------------------------------------------------------------- outputs
+write_db      $out/6_final.odb
+write_def     $out/6_final.def
+write_verilog $out/6_final.v
+write_verilog -include_pwr_gnd $out/6_final_pg.v
+
+# ------------------------------------------------------------------- reports
+extract_routed $out/6_final.spef
+read_routed $out/6_final.spef {ss ff}
+report_stage 6_final
+report_electrical 6_final
