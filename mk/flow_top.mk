@@ -85,7 +85,7 @@ $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_ECO_INPUTS)
 	@grep -E '^5_4_eco|^eco:' $(TOP_BUILD)/5_4_eco.log
 
 TOP_ECO_LAST ?= 5_4_eco
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_ECO_LAST).odb flow/sse_top/finish.tcl
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_ECO_LAST).odb flow/sse_top/finish.tcl flow/sse_top/port_nets.tcl
 	FLOW_FINAL_IN=$(TOP_ECO_LAST) $(TOP_OPENROAD) flow/sse_top/finish.tcl > $(TOP_BUILD)/finish.log 2>&1
 	@grep -E '^6_final' $(TOP_BUILD)/finish.log
 

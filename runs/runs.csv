@@ -42,3 +42,9 @@ top_15,sse_top (global route of top_14; slice abstract clipped at its pins),deta
 13,sse_slice rev A E=6 (rebuilt from the RTL of run 12),global route,-12.4,-15.7,4.8,0,not routed,,68780,52.8,227.7,13_rebuild.rst
 13,sse_slice rev A E=6 (rebuilt from the RTL of run 12),detailed route before ECO (stopped),-14.4,-36.3,-9.8,0,0,,,52.8,,13_rebuild.rst
 top_15b,sse_top (top_15 routed; clock buffers and port nets renamed),sign-off netlist and timing checks (final slice views),-34.2,,-16.9,,not run,,1042232,88.0,,top_15b_netlist_checks.rst
+top_16,sse_top (final slice views of run 11; reset synchronizers in the central region; port buffers),placement,-17.2,-131.0,3.1,,not routed,,39464,87.7,,top_16_final_views.rst
+top_16,sse_top (placement of top_16; port-register leaves fed straight from the trunk),clock tree,-73.3,-1956.6,4.1,,not routed,,47470,88.0,,top_16_final_views.rst
+top_16,sse_top (clock tree of top_16 fed straight from the trunk),global route (stopped on GRT-0228 in setup repair),,,,,not routed,,,,,top_16_final_views.rst
+top_16,sse_top (placement of top_16; port-register leaves fed through a buffer at the tap),clock tree,-40.7,-136.7,4.2,,not routed,,46514,87.9,,top_16_final_views.rst
+top_16,sse_top (clock tree of top_16 with tap buffers; central region kept),global route (stopped on DPL-0036 in hold repair),,,,,not routed,,,,,top_16_final_views.rst
+top_16,sse_top (clock tree of top_16 with tap buffers; central region removed before repair; setup capped at 200 iterations),global route with repair,-98.3,-2559.2,4.3,0,not routed,,47850,88.0,,top_16_final_views.rst

@@ -11,6 +11,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 source $rc_tcl
+source flow/sse_top/port_nets.tcl
 
 # ------------------------------------------------------------------- outputs
 write_db      $out/6_final.odb

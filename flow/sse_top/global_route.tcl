@@ -29,9 +29,22 @@ estimate_parasitics -global_routing
 report_stage 5_1_grt_before
 
 # ------------------------------------------------------------------- repair
+# The central region has steered global placement and is taken off here.
+# Hold repair legalizes its buffers itself, no more than 27 um from where it
+# put them, and a buffer for a register deep inside the full region found
+# no site outside it (DPL-0036 on 111 hold buffers).
+set block [ord::get_db_block]
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
+# Setup repair is capped: on the final slice views it ran 58 minutes for
+# 1,763 moves and ended at -93.4 ps. Its cells are legalized before hold
+# repair, which stopped on the setup buffers left over the slices.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 200
+adopt_into_regions
+detailed_placement -max_displacement $legal_displacement
 repair_timing -hold -hold_margin $hold_margin
 adopt_into_regions
 detailed_placement -max_displacement $legal_displacement
