@@ -90,9 +90,9 @@ Every figure equalled run 11's, and the record check passed against
 runs/signoff.csv without a new record.
 
 The protocol assertions of the bank arbiter and the return path were then
-made to wait for a reset (section 3 of top_15b_netlist_checks.rst). This
-changes no synthesised logic, but the sign-off was run again on the final
-RTL and passed in the same way::
+made to wait for a reset (section 3 of top_15b_netlist_checks.rst). The
+flag that they read drives no logic that synthesis keeps, and the sign-off
+was run again on the final RTL and passed in the same way::
 
     PASS  rtl          7 of 7 items passed, 2648 s
     SIGNOFF PASS sse_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
