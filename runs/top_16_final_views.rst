@@ -140,7 +140,11 @@ every buffer it inserts (updateDirtyRoutes, then getOverflow3D over the
 whole grid), which made it the longest step of the stage.
 
 The fourth attempt routed without overflow and ended as the table shows,
-next to run 14.
+next to run 14. The picture shows its database, with the central block in
+the middle gap above the PLL keep-out and the repair buffers along the
+spine and channels.
+
+.. image:: top_16_global_route.png
 
 ==================  ==============  ==============
 Figure              Run 14 (rE)     Run 16
@@ -187,3 +191,54 @@ Pin access was run alone on the clock stage's database with the final
 slice abstract (pin_access, M2 to M7). It completed over 361 unique
 instance patterns with no DRT-0073, so the route stage reads the abstract
 as it is and the clipped copy (slice_access.py) was removed.
+
+6. Routed ECO and sign-off stages
+=================================
+
+The route stage now ends at 5_route with its SPEF and an electrical summary
+(slew and capacitance violations at SS, clock pins over 50 ps). A routed
+ECO stage, flow/sse_top/eco.tcl, follows it in make (top-eco, rounds
+5_3_eco and 5_4_eco) and does, in this order:
+
+- a split of every clock leaf whose far sinks see more than 50 ps at SS;
+- design-rule repair (the 905 ps on apb_prdata at sign-off of run 15 came
+  from an INVx2 driving 52 fF of route to the north edge);
+- setup repair, capped at 600 iterations;
+- hold repair at FF with its margin;
+- port buffers for any port that repair left meeting logic;
+- legalization of the new and resized cells only, and an incremental
+  detailed route of the nets they touch.
+
+A detailed route that stops on DRT-1231 writes the pins without access to
+a file and stops. Run again with FLOW_ECO_RESUME=1, it loads the saved
+placement, takes up those pins' wires and routes in a fresh session. The
+finish stage (make top-final) names the port nets, writes 6_final with
+its netlist and SPEF and reports it, and make top-gds streams it.
+
+The ECO stage was run up to its repair on the routed database of run 15,
+as a check of its first steps. Its electrical summary found the same 135
+slew violations at SS as the sign-off run, and the leaf split took the APB
+reset synchronizer's leaf, whose sinks saw the worst clock slew::
+
+    ecotest_before electrical: 135 slew or capacitance violations, clock pins over 50 ps 4, worst clock slew 131.1 ps at u_apb_reset_sync/catch_n[0]$_DFF_PN0_/CLK
+    eco: clkbuf_2_2__f_apb_clk_regs split, 5 of 9 sinks moved, worst slew 131.1 ps
+
+7. Not run
+==========
+
+The detailed route of this run was started at the end of the session
+(make top-route, 01:47 UTC) and had not ended when this record was
+written, at 80% of its first iteration with 7,657 violations after ten
+minutes. Its extracted timing, the routed ECO, the finish stage, the GDS
+and the sign-off run on this database were not run, so every sign-off
+figure of run 15 still stands. The repair and routing steps of the ECO
+stage, the port-buffer step after repair and the finish stage have not
+run on any database.
+
+The port-register skew is not yet shown to pass. The clock stage left one
+leaf of 20 port registers 73 ps before the mean (placement estimate), and
+the four rounds did not settle it, because no trunk buffer feeds it within
+25 ps. Setup at global route is worse than in run 14 (-98.3 against
+-42.9 ps), from register-tree skew in the combiner and the cand_ready
+input, and is left to the ECO. The static IR of the top (11.85% on VDD in
+the spine row, runs/top_15b_netlist_checks.rst) was not addressed.
