@@ -98,9 +98,9 @@ its figure:
   abstract. The top is being rebuilt on the final slice views with these
   fixes (runs from top_16 on).
 - The placement stage leaves each repeated scan output's old net named
-  like its port, which joins the two in the written Verilog.
-  flow/sse_top/port_nets.tcl renames them and is not yet part of the top's
-  finish stage.
+  like its port, which joins the two in the written Verilog. The top's
+  finish stage now renames them (flow/sse_top/port_nets.tcl), but no top
+  database has yet been finished with it.
 - The top's static drop is 11.85% on VDD and 3.45% on VSS with the bumps
   modelled, against its 2.1%. The worst pins lie in the spine row, and the
   slices' own supply pins see up to 3.4%. The top's grid needs more over
