@@ -30,6 +30,10 @@ The datapath is bit-exact to the Python reference model in ``model/``, and the
 grant sequence of the loop block is cycle-exact to ``model/loop.py``. Where
 this document gives an arithmetic rule in words, the model is normative.
 
+The RTL is frozen at commit 37a41d1. A later change to ``rtl/`` needs a reason
+from a report, a review row or a failing test, and revision B (section 7) is
+made as an ECO on the frozen design.
+
 2. Slice
 ========
 

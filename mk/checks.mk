@@ -74,6 +74,12 @@ check-reset-test:
 flat-timing-test:
 	! FLAT_CORNER=SS FLAT_SLICE=build/checks/absent FLAT_TOP=$(FLAT_OUT_TOP) \
 	    sta -no_init -no_splash -exit scripts/flat_timing.tcl
+	mkdir -p build/checks/flat_bad/parasitics
+	ln -sfn $(abspath $(FLAT_OUT_TOP))/layout build/checks/flat_bad/layout
+	python3 scripts/spef_drop_net.py $(FLAT_OUT_TOP)/parasitics/SS.spef build/checks/flat_bad/parasitics/SS.spef
+	FLAT_CORNER=SS FLAT_SLICE=$(FLAT_OUT_SLICE) FLAT_TOP=build/checks/flat_bad \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > build/checks/flat_bad/SS.log 2>&1; \
+	    test $$? -ne 0 && grep -E 'unannotated drivers [1-9][0-9]* with loads' build/checks/flat_bad/SS.log
 
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-cells check-slvt check-scan-shift \
         check-reset flat-timing checks checks-test check-floorplan-test check-cells-test check-slvt-test \

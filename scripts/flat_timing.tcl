@@ -58,11 +58,52 @@ read_spef $flat_top_out/parasitics/$flat_corner.spef
 foreach slice $flat_slices {
     read_spef -path [get_full_name $slice] $flat_slice_out/parasitics/$flat_corner.spef
 }
-set flat_annotation [captured { report_parasitic_annotation }]
-set flat_unannotated 0
-foreach {- count} [regexp -all -inline {Found (\d+) (?:partially )?unannotated drivers} $flat_annotation] {
-    incr flat_unannotated $count
+# A driver without parasitics counts only when something reads its net:
+# clock load cells, unread inputs and dangling outputs have nothing to time.
+# Partially annotated drivers always count, since they have loads.
+set flat_annotation [captured { report_parasitic_annotation -report_unannotated }]
+proc flat_loads {name} {
+    if {[string first / $name] < 0} {
+        set ports [get_ports -quiet $name]
+        if {[llength $ports] != 1} { fail "unannotated driver $name is neither a pin nor a port" }
+        set nets [get_nets -quiet $name]
+    } else {
+        set pins [get_pins -quiet $name]
+        if {[llength $pins] != 1} { fail "unannotated driver $name is not a pin" }
+        set nets [get_nets -quiet -of_objects $pins]
+    }
+    # an output pin on no net reads as a NULL net
+    if {[llength $nets] == 0 || $nets eq "NULL"} { return 0 }
+    set loads [llength [get_pins -quiet -of_objects $nets -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $nets -filter "direction == output"]]
+    return $loads
 }
+set flat_unannotated 0
+set flat_unloaded 0
+set flat_partial 0
+set flat_section ""
+foreach line [split $flat_annotation \n] {
+    if {[regexp {^Found (\d+) unannotated drivers} $line]} { set flat_section full; continue }
+    if {[regexp {^Found (\d+) partially unannotated drivers} $line]} { set flat_section partial; continue }
+    if {[regexp {^Found } $line]} { fail "unparsed annotation line: $line" }
+    if {![regexp {^ (\S+)$} $line - flat_driver]} continue
+    switch $flat_section {
+        full {
+            if {[flat_loads $flat_driver]} { incr flat_unannotated } else { incr flat_unloaded }
+        }
+        partial { incr flat_partial }
+        default { fail "annotation line outside a section: $line" }
+    }
+}
+set flat_found 0
+foreach {- count} [regexp -all -inline {Found (\d+) (?:partially )?unannotated drivers} $flat_annotation] {
+    incr flat_found $count
+}
+if {$flat_found != $flat_unannotated + $flat_unloaded + $flat_partial} {
+    fail "$flat_found unannotated drivers reported, [expr {$flat_unannotated + $flat_unloaded + $flat_partial}] read"
+}
+puts "flat_timing $flat_corner: unannotated drivers $flat_unannotated with loads, $flat_partial partially, $flat_unloaded without loads (not counted)"
+incr flat_unannotated $flat_partial
 
 # ------------------------------------------------------------- constraints
 set clock_tree_built 1

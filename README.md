@@ -123,5 +123,13 @@ its figure:
   loop unit bench (`python3 tests/run_loop_tb.py`) catches them.
 - `make signoff` has not yet rebuilt both levels from a clean checkout.
 
-The RTL is not frozen yet, since the top's timing may still call for a
-change (the cand_ready path into the queue is 12 gates deep).
+## RTL freeze
+
+The RTL is frozen at commit 37a41d1 (`rtl/` and `designs/` as they stand
+there). The slice's sign-off (run 11 layout, SIGNOFF PASS) and the top's
+runs from top_16 on are built from it. Any later RTL change needs a reason
+from a report, a review row or a failing test, named in its commit. The
+top's cand_ready path into the queue (12 gates) is left as it is: at the
+top's global route of top_16 it missed by 66 ps, less than the combiner's
+counters, whose miss comes from clock skew between two branches of the
+register tree and not from logic depth.
