@@ -33,7 +33,7 @@ $(TOP_BUILD)/1_scan.odb: $(TOP_BUILD)/1_synth.v flow/sse_top/scan.tcl $(TOP_FLOW
 $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/1_scan.odb flow/sse_top/floorplan.tcl constraints/sse_top.func.sdc
 	$(TOP_OPENROAD) flow/sse_top/floorplan.tcl > $(TOP_BUILD)/floorplan.log 2>&1
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_1_floorplan.odb flow/sse_top/power.tcl
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_1_floorplan.odb flow/sse_top/power.tcl flow/sse_top/grid.tcl
 	$(TOP_OPENROAD) flow/sse_top/power.tcl > $(TOP_BUILD)/power.log 2>&1
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb flow/sse_top/place.tcl flow/sse_top/scan_stitch.tcl flow/sse_top/modules.tcl \
@@ -83,6 +83,13 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_route.odb $(TOP_ECO_INPUTS)
 $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_ECO_INPUTS)
 	FLOW_ECO_IN=5_3_eco FLOW_ECO_OUT=5_4_eco $(TOP_OPENROAD) flow/sse_top/eco.tcl > $(TOP_BUILD)/5_4_eco.log 2>&1
 	@grep -E '^5_4_eco|^eco:' $(TOP_BUILD)/5_4_eco.log
+
+# A database routed on the grid before grid.tcl's (run top_16) gets the
+# current grid by a patch that may change only M8, M9 and the spine's edge
+# jumpers: make top-final TOP_ECO_LAST=5_5_grid
+$(TOP_BUILD)/5_5_grid.odb: $(TOP_BUILD)/5_4_eco.odb flow/sse_top/grid_patch.tcl flow/sse_top/grid.tcl flow/sse_top/setup.tcl
+	FLOW_PATCH_IN=5_4_eco FLOW_PATCH_OUT=5_5_grid $(TOP_OPENROAD) flow/sse_top/grid_patch.tcl > $(TOP_BUILD)/5_5_grid.log 2>&1
+	@grep -E '^(grid|power)' $(TOP_BUILD)/5_5_grid.log
 
 TOP_ECO_LAST ?= 5_4_eco
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_ECO_LAST).odb flow/sse_top/finish.tcl flow/sse_top/port_nets.tcl

@@ -40,14 +40,22 @@ set slice_halo      0.54
 set tap_distance   25
 
 # ---------------------------------------------------------------------- power
-set strap_m7_pitch 10.0
-set strap_m8_pitch 20.0
-set strap_m9_pitch 10.0
-set strap_m7_width  0.544
-set strap_m8_width  1.6
-set strap_m9_width  1.6
-set bump_pitch     50.0
-set bump_size      16.0
+# Straps per net: width, pitch and offset in um. M7 carries signals too.
+# M8 and M9 carry power only: 2 um is their widest strap, and at that width
+# the spacing table asks for 1 um beside a long run, so a pair of rails
+# takes 6.2 um. Top-level IR experiments on run top_16's routed database
+# read the slices' feed at 3.43% (VDD) and 3.45% (VSS) with M8 at 20 um and
+# M9 at 10 um and 1.6 um wide, and 1.9% and 2.35% with both at 10 um and
+# 2 um wide and the bumps closed over the bank rows.
+array set strap_width  {M7 0.544 M8 2.0 M9 2.0}
+array set strap_pitch  {M7 10.0  M8 6.2 M9 6.2}
+array set strap_offset {M7 1.0   M8 2.0 M9 2.0}
+# Bumps: 16 um pads on a 50 um raster for each rail, closed to 35 um over
+# the bank rows (slice rows above the given slice-local height)
+set bump_pitch      50.0
+set bank_bump_pitch 35.0
+set bank_row_floor  100.0
+set bump_size       16.0
 
 # ---------------------------------------------------------------------- place
 set vts                {L R}
