@@ -91,6 +91,14 @@ $(TOP_BUILD)/5_5_grid.odb: $(TOP_BUILD)/5_4_eco.odb flow/sse_top/grid_patch.tcl 
 	FLOW_PATCH_IN=5_4_eco FLOW_PATCH_OUT=5_5_grid $(TOP_OPENROAD) flow/sse_top/grid_patch.tcl > $(TOP_BUILD)/5_5_grid.log 2>&1
 	@grep -E '^(grid|power)' $(TOP_BUILD)/5_5_grid.log
 
+# A third round on the patched grid, which also lays again the nets that the
+# second round's detailed route left with a violation:
+# make top-final TOP_ECO_LAST=5_6_eco
+$(TOP_BUILD)/5_6_eco.odb: $(TOP_BUILD)/5_5_grid.odb $(TOP_ECO_INPUTS)
+	FLOW_ECO_IN=5_5_grid FLOW_ECO_OUT=5_6_eco FLOW_ECO_SPEF=$(TOP_BUILD)/5_4_eco.spef \
+	    FLOW_ECO_DRC=$(TOP_BUILD)/reports/5_4_eco_drc.rpt $(TOP_OPENROAD) flow/sse_top/eco.tcl > $(TOP_BUILD)/5_6_eco.log 2>&1
+	@grep -E '^5_6_eco|^eco:' $(TOP_BUILD)/5_6_eco.log
+
 TOP_ECO_LAST ?= 5_4_eco
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_ECO_LAST).odb flow/sse_top/finish.tcl flow/sse_top/port_nets.tcl
 	FLOW_FINAL_IN=$(TOP_ECO_LAST) $(TOP_OPENROAD) flow/sse_top/finish.tcl > $(TOP_BUILD)/finish.log 2>&1

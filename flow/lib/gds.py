@@ -3,18 +3,28 @@
 # =============================================================================
 # klayout -zz -r flow/lib/gds.py -rd def=X.def -rd lefs="..." -rd gds_files="..." -rd map=asap7.lyt -rd out=X.gds -rd top=NAME
 
+import os
+
 import pya
 
 technology = pya.Technology()
 technology.load(map)
 options = technology.load_layout_options
 config = options.lefdef_config
-config.lef_files = lefs.split()
+# KLayout takes a relative LEF path from the DEF's folder, and a macro whose
+# LEF it misses becomes an empty dummy: a mirrored block then lands below
+# its place (the top's MX slices in run top_16). Every path is made absolute.
+config.lef_files = [os.path.abspath(path) for path in lefs.split()]
 config.macro_resolution_mode = 1
 
 layout = pya.Layout()
 layout.read(globals()["def"], options)
 top_cell = layout.top_cell()
+
+# A cell that the DEF places but no LEF describes comes in empty
+dummies = [cell.name for cell in layout.each_cell() if cell.name != top_cell.name and cell.bbox().empty()]
+if dummies:
+    raise RuntimeError("cells without a LEF macro: " + " ".join(sorted(dummies)[:10]))
 
 # Replace every cell view with its GDS, fakeram excepted: the kit ships none
 for path in gds_files.split():

@@ -50,7 +50,10 @@ if {!$resume} {
     set block [ord::get_db_block]
 
     # ---------------------------------------------------------- routed timing
-    read_routed $out/$eco_in.spef {ss ff}
+    # A stage that changed no signal wire (the grid patch) reads the
+    # parasitics of the stage before it
+    set eco_spef [expr {[info exists ::env(FLOW_ECO_SPEF)] ? $::env(FLOW_ECO_SPEF) : "$out/$eco_in.spef"}]
+    read_routed $eco_spef {ss ff}
     report_stage ${eco_out}_before
     report_electrical ${eco_out}_before
 
@@ -169,6 +172,21 @@ if {!$resume} {
         }
     }
     foreach net $rerouted { dict set touched [$net getName] $net }
+    # Nets that the last detailed route left with a violation are laid again
+    if {[info exists ::env(FLOW_ECO_DRC)]} {
+        set fh [open $::env(FLOW_ECO_DRC)]
+        set report [read $fh]
+        close $fh
+        set drc_nets 0
+        foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { error "eco: net $name of $::env(FLOW_ECO_DRC) not in the database" }
+            if {[$net isSpecial]} continue
+            dict set touched $name $net
+            incr drc_nets
+        }
+        puts "eco: $drc_nets nets with violations in $::env(FLOW_ECO_DRC) to route again"
+    }
     foreach net [dict values $touched] {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
