@@ -91,11 +91,15 @@ if {!$resume} {
             set worst [expr {max($worst, [get_property $pin slew_max])}]
         }
         if {$worst <= $clock_slew_limit || [llength $sinks] < 2} continue
-        set xs [lmap iterm $sinks { lindex [$iterm getAvgXY] 1 }]
-        set ys [lmap iterm $sinks { lindex [$iterm getAvgXY] 2 }]
-        set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
-                        ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
-        set ordered [lsort -integer -index 1 [lmap iterm $sinks { list $iterm [lindex [$iterm getAvgXY] $axis] }]]
+        # The sinks farthest from the leaf buffer go to the copy. (Ordered
+        # along the sinks' longer side instead, a leaf that stands past its
+        # sinks kept its farthest one: u_queue.write_pointer[1], 111 um from
+        # its leaf, still saw 109 ps at sign-off of run top_16.)
+        lassign [[$inst findITerm Y] getAvgXY] - drive_x drive_y
+        set ordered [lsort -integer -index 1 [lmap iterm $sinks {
+            lassign [$iterm getAvgXY] - x y
+            list $iterm [expr {abs($x - $drive_x) + abs($y - $drive_y)}]
+        }]]
         set far [lmap pair [lrange $ordered [expr {[llength $ordered] / 2}] end] { lindex $pair 0 }]
         set suffix _split
         while {[$block findInst [$inst getName]$suffix] ne "NULL"} { append suffix _split }
