@@ -48,3 +48,7 @@ top_16,sse_top (clock tree of top_16 fed straight from the trunk),global route (
 top_16,sse_top (placement of top_16; port-register leaves fed through a buffer at the tap),clock tree,-40.7,-136.7,4.2,,not routed,,46514,87.9,,top_16_final_views.rst
 top_16,sse_top (clock tree of top_16 with tap buffers; central region kept),global route (stopped on DPL-0036 in hold repair),,,,,not routed,,,,,top_16_final_views.rst
 top_16,sse_top (clock tree of top_16 with tap buffers; central region removed before repair; setup capped at 200 iterations),global route with repair,-98.3,-2559.2,4.3,0,not routed,,47850,88.0,,top_16_final_views.rst
+top_16,sse_top (global route of top_16),detailed route,-77.4,-1655.1,-32.4,0,1,,47850,88.0,,top_16_final_views.rst
+top_16,sse_top (routed top_16),routed ECO round 1 (5_3_eco),-42.3,-264.0,-9.6,0,2,,,88.0,,top_16_final_views.rst
+top_16,sse_top (routed top_16),routed ECO round 2 (5_4_eco),-42.4,-125.9,4.9,0,2,,,88.0,,top_16_final_views.rst
+top_16,sse_top (5_4_eco with the grid patch),final (6_final),-44.6,-140.3,4.9,0,2,,,88.0,,top_16_final_views.rst

@@ -13,10 +13,11 @@ top-8 sort and the APB register file. The kit is ASAP7 and the core clock is
 ![Top after placement (run top_12)](runs/top_12_placement.png)
 
 The slice is signed off (SIGNOFF PASS, 29 checks) on the layout of run 11
-and the current RTL. The top is not signed off yet. It was routed in
-detail with 0 router violations (run top_15), and on that database its
-netlist checks pass (top_15b), but it misses setup, hold, slew, port skew
-and its IR share (see below).
+and the frozen RTL. The top is not signed off yet. Run top_16 (rebuilt on
+the final slice views, two routed ECO rounds, the current power grid) has
+GDS and a complete sign-off run: hold, IR, power and every netlist check
+pass, and it misses setup by 44.6 ps, clock slew and port skew on one
+clock leaf, slew at two port buffers and 2 router shorts (see below).
 
 ## Targets and results
 
@@ -25,10 +26,10 @@ measured figure and the run that made it. Runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 983.04 MHz (1.01725 ns) | slice +2.35 ps at sign-off (SS, 5% OCV, 30 ps uncertainty, extracted); top -34.2 ps at sign-off on the final slice views | runs/11_grid.rst, runs/top_15_detailed_route.rst |
+| Core clock | 983.04 MHz (1.01725 ns) | slice +2.35 ps at sign-off (SS, 5% OCV, 30 ps uncertainty, extracted); top -44.6 ps at sign-off (func, SS, 15 endpoints of the combiner's sums), -5.9 ps in scan | runs/11_grid.rst, runs/top_16_final_views.rst |
 | Request-grant-advance loop | one cycle, room for two more gate levels | +108.8 ps before and +363.2 ps after restructuring, at placement; +216.6 ps after global route; revision B trial +192.6 ps at placement | runs/loop_restructuring.rst, runs/08_restructured_loop.rst |
-| Hold | >= 0 at SS and FF | slice +3.88 ps at sign-off (FF); top -16.9 ps at sign-off on 106 endpoints | runs/11_grid.rst, runs/top_15b_netlist_checks.rst |
-| Power | recorded | slice 68.2 mW; top 550.9 mW, 545.9 mW of it in the slices (TT, workload) | runs/11_grid.rst, runs/top_15b_netlist_checks.rst |
+| Hold | >= 0 at SS and FF | slice +3.88 ps at sign-off (FF); top passes at sign-off in both modes at SS and FF | runs/11_grid.rst, runs/top_16_final_views.rst |
+| Power | recorded | slice 68.2 mW; top 551.2 mW, 545.8 mW of it in the slices (TT, workload) | runs/11_grid.rst, runs/top_16_final_views.rst |
 | Throughput, `bench_max_lag_samples` | <= 16 | 5 (slice and top workload) | `signoff --only bench` on both levels |
 | `bench_grant_pct` | recorded | 99.68 | same |
 | Mutants caught | 26 of 30, and 14 of 20 in control | slice 27 and 19, top 28 and 18 | `signoff --only mutants` on both levels |
@@ -38,7 +39,7 @@ measured figure and the run that made it. Runs are recorded in `runs/`.
 | Slice utilization | 52% | 52.9% on the routed database (flow's figure) | runs/11_grid.rst |
 | Slice outline | portrait 1:1.2 | die 156.38 x 187.11 um, core 154.22 x 184.95 um | runs/02_synthesis_six_engines.rst |
 | Top outline | two rows of four slices, 12 um channels, 45 x 45 um PLL keep-out | die 715.4 x 394.7 um, channels 11.66 um, spine 11.88 um, keep-out clear | runs/top_03_placement.rst |
-| Static IR drop | slice 0.4%, top 2.1% | slice 0.30% (VDD) and 0.24% (VSS); top 11.85% (VDD, in the spine row) and 3.45% (VSS) with the bumps modelled | runs/11_grid.rst, runs/top_15b_netlist_checks.rst |
+| Static IR drop | slice 0.4%, top 2.1% | slice 0.30% (VDD) and 0.24% (VSS); top 1.76% (VDD) and 1.88% (VSS) with the bumps modelled, so 2.18% in all against 2.5% | runs/11_grid.rst, runs/top_16_final_views.rst |
 | SLVT share | <= 28% of cells | 0% after synthesis | `make check-slvt` |
 | Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 29 checks passed; top: netlist checks pass on top_15b, timing, clocks, slew and IR fail (see open items) | runs/12_register_correspondence.rst, runs/top_15b_netlist_checks.rst |
 
@@ -89,22 +90,35 @@ its figure:
   current RTL into a different netlist, and run 13 showed that netlist
   routed at -14.4 ps setup and -9.8 ps hold before its ECO, so the rebuild
   does not yet reproduce a closed slice.
-- The top is not signed off. On the routed database of top_15 with its
-  names corrected (top_15b), the netlist checks pass, but setup misses by
-  34.2 ps (reset synchronizer to the scheduler's rank), hold by 16.9 ps on
-  106 endpoints (cand_ready to cand_data), 135 pins are over the slew limit
-  (apb_prdata, up to 905 ps), five ports lack a buffer, port-register skew
-  is 116.5 ps against 50.9 ps and the database holds an older slice
-  abstract. The top is being rebuilt on the final slice views with these
-  fixes (runs from top_16 on).
-- The placement stage leaves each repeated scan output's old net named
-  like its port, which joins the two in the written Verilog. The top's
-  finish stage now renames them (flow/sse_top/port_nets.tcl), but no top
-  database has yet been finished with it.
-- The top's static drop is 11.85% on VDD and 3.45% on VSS with the bumps
-  modelled, against its 2.1%. The worst pins lie in the spine row, and the
-  slices' own supply pins see up to 3.4%. The top's grid needs more over
-  the spine and into the slices.
+- The top is not signed off. On run top_16 (runs/top_16_final_views.rst)
+  its complete sign-off run passes hold in both modes, static IR, power,
+  the netlist checks (structure, equiv, rtl, gatesim, crossings), bench,
+  coverage and mutants, and misses:
+  - setup by 44.6 ps at SS on 15 endpoints (TNS -141.7 ps), worst the
+    combiner's 32-bit request sum, whose 25-gate carry launches from a
+    register-tree leaf at 679 ps and is captured on one at 597 ps (82 ps
+    of skew); then the combiner's read_entry (-14.9), grant sum (-14.6) and
+    anchor_below (-11.8), and read_select to core_value (-5.9, under its
+    1 ns crossing bound, also in scan);
+  - clock slew at TT (109.2 ps against 60 on 5 pins) and port-register
+    skew at TT and FF (55.8 and 58.3 ps against 50.9) on one leaf of the
+    queue's pointers, whose buffer stands 111 um from its farthest sink; the
+    ECO's leaf split chose the wrong half there and now takes the sinks
+    farthest from the buffer (not yet run);
+  - slew at two apb_prdata port buffers (454.8 ps against 320 at SS);
+  - 2 router shorts on M6 against the slice abstract at the east edges of
+    slices a1_r1 and a2_r1.
+- The top's grid was rebuilt on the routed database of top_16
+  (flow/sse_top/grid_patch.tcl: M8 and M9 at 2 um on a 6.2 um pair pitch,
+  bumps closed to 35 um over the bank rows, jumpers for the spine's edge
+  rails), which took the static drop from 11.85% and 3.45% (top_15b) to
+  1.76% on VDD and 1.88% on VSS; a new run builds the same grid at its
+  power stage.
+- Its first GDS placed the four mirrored slices 182.8 um below their place
+  (KLayout read the slice abstract's relative path from the DEF's folder
+  and made the slice an empty dummy). flow/lib/gds.py now takes absolute
+  LEF paths and stops on such a dummy; the sign-off run was made on the
+  GDS streamed again.
 - Flat timing (scripts/flat_timing.tcl on the sign-off outputs of the slice
   and of top_15b) reads -34.2 ps setup and +11.1 ps hold at SS and -17.7 ps
   hold at FF, with 292.5 ps (SS) and 203.5 ps (FF) of clock skew between
@@ -130,6 +144,8 @@ there). The slice's sign-off (run 11 layout, SIGNOFF PASS) and the top's
 runs from top_16 on are built from it. Any later RTL change needs a reason
 from a report, a review row or a failing test, named in its commit. The
 top's cand_ready path into the queue (12 gates) is left as it is: at the
-top's global route of top_16 it missed by 66 ps, less than the combiner's
-counters, whose miss comes from clock skew between two branches of the
-register tree and not from logic depth.
+top's global route of top_16 it missed by 66 ps and after the routed ECO
+it no longer appears among the misses. The combiner's sums, the worst
+path left, miss mostly by clock skew between two branches of the register
+tree: their 25-gate carry would meet the period by about 40 ps with both
+ends on one leaf.
