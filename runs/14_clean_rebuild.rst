@@ -1,0 +1,47 @@
+==========================================
+Run 14: make signoff from a clean checkout
+==========================================
+
+1. Run
+======
+
+``make signoff`` was started on a clean clone of the repository (commit
+32207fc, build folder inside the clone) with the thread counts pinned::
+
+    taskset -c 8-13 make signoff FLOW_THREADS=6 TOP_CORES=8-13 TOP_THREADS=6
+
+It rebuilds the slice from the frozen RTL, writes its views, signs it off,
+then builds and signs off the top on those views, and runs the project's
+checks. Six threads were used, not the flow's default of eight, since the
+top's runs held eight other cores; a run at another thread count gives
+another netlist and placement, so its figures stand for this run only.
+
+2. Slice, synthesis to global route
+===================================
+
+The slice went from synthesis to global route in 30 minutes::
+
+    synth: 60063 cells
+    scan flops 9624, clock gates 25
+    floorplan: cells 8442 um2, macros 5618 um2, core 154.22 x 184.95 um, die 156.38 x 187.11 um
+    3_1_global wns -27.2  tns -129.3   hold -17.8  cells 63495  util 50.9
+    4_cts      wns   0.3  tns    0.0   hold   4.8  cells 67999  util 52.6
+    5_1_grt    wns -18.4  tns  -47.7   hold   4.8  cells 68162  util 52.6
+
+The outline is the signed-off one, since the floorplan holds the core at
+its size. Setup at global route is 18.4 ps short, against +0.4 ps for run
+11 and -12.4 ps for run 13 (eight threads, same RTL).
+
+3. Stopped
+==========
+
+The detailed route was killed twice by the kernel's out-of-memory killer
+(about 23 GB resident each time, kernel log), at about 05:32 and at 07:18
+UTC, while the top's sign-off runs and ECO shared the machine's 47 GB.
+The first time it had been held stopped since 05:21 to free cores for the
+top's ECO, and a stopped process keeps its memory. The stages up to global
+route are kept in the clone's build folder, and a run of make signoff
+there starts again from the detailed route.
+
+Not run: the slice's detailed route, ECO, GDS, views and sign-off, and
+every top stage. This is not yet the first complete run of make signoff.
