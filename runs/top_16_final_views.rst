@@ -223,22 +223,208 @@ reset synchronizer's leaf, whose sinks saw the worst clock slew::
     ecotest_before electrical: 135 slew or capacitance violations, clock pins over 50 ps 4, worst clock slew 131.1 ps at u_apb_reset_sync/catch_n[0]$_DFF_PN0_/CLK
     eco: clkbuf_2_2__f_apb_clk_regs split, 5 of 9 sinks moved, worst slew 131.1 ps
 
-7. Not run
-==========
+7. Detailed route
+=================
 
-The detailed route of this run was started at the end of the session
-(make top-route, 01:47 UTC) and had not ended when this record was
-written, at 80% of its first iteration with 7,657 violations after ten
-minutes. Its extracted timing, the routed ECO, the finish stage, the GDS
-and the sign-off run on this database were not run, so every sign-off
-figure of run 15 still stands. The repair and routing steps of the ECO
-stage, the port-buffer step after repair and the finish stage have not
-run on any database.
+make top-route (eight cores) ran 69 minutes and left one router violation.
+On the extracted parasitics, one corner a session::
 
-The port-register skew is not yet shown to pass. The clock stage left one
-leaf of 20 port registers 73 ps before the mean (placement estimate), and
-the four rounds did not settle it, because no trunk buffer feeds it within
-25 ps. Setup at global route is worse than in run 14 (-98.3 against
--42.9 ps), from register-tree skew in the combiner and the cand_ready
-input, and is left to the ECO. The static IR of the top (11.85% on VDD in
-the spine row, runs/top_15b_netlist_checks.rst) was not addressed.
+    5_route    wns -77.4  tns -1655.1  hold -32.4  cells 47850  util 88.0  reg2reg -33.0
+    5_route    electrical: 126 slew or capacitance violations, clock pins over 50 ps 51,
+               worst clock slew 108.5 ps at u_queue.write_pointer[1]
+
+8. Routed ECO
+=============
+
+Two rounds of make top-eco (eight cores, 54 and 48 minutes, most of each in
+the incremental detailed route):
+
+=====================  ==============  ==============  ==============
+Figure                 5_route         5_3_eco         5_4_eco
+=====================  ==============  ==============  ==============
+WNS (SS)               -77.4 ps        -42.3 ps        -42.4 ps
+TNS                    -1,655.1 ps     -264.0 ps       -125.9 ps
+Hold (FF)              -32.4 ps        -9.6 ps         +4.9 ps
+Slew or cap. misses    126             10              2
+Clock pins > 50 ps     51              13              7
+Cells added, resized   --              412, 45         86, 11
+Router violations      1               2               2
+=====================  ==============  ==============  ==============
+
+The first round split five clock leaves whose far sinks saw more than
+50 ps. The leaf of u_queue.write_pointer was split in both rounds and its
+worst sink still sees 114.9 ps, so the slew there comes from its feed, not
+from the leaf's own load. The two router violations are shorts on M6
+between a top net and a slice's obstruction at the east edges of slices
+a1_r1 (x 327.5 um) and a2_r1 (x 541.7 um).
+
+The worst setup path left is the combiner's 32-bit request counter::
+
+    request_count[1] -> request_count[31]       -42.4
+    u_combiner.remaining[1][12] -> read_entry   -14.9
+    grant_count[0] -> grant_count[31]           -14.6
+
+The counter's carry is a chain of 25 gates, 901 ps from clock pin to D at
+SS, and its bits sit on 20 leaves whose arrivals spread from 597 to 682 ps
+(two groups, 597 to 624 and 655 to 682 ps). Bit 1 launches at 679 ps and
+bit 31 captures at 597 ps. With both on one leaf the path would meet the
+period with about 40 ps to spare; the ECO's repair cannot move clock
+arrivals, so the miss stays until the register tree is balanced for these
+registers or the counter's carry is made shorter.
+
+9. Grid patch
+=============
+
+The static drop of run 15 (11.85% on VDD in the spine row, 3.45% on VSS
+at the slices' supply pins) had two causes:
+
+- The spine's two outer VDD rails (y = 191.97 and 202.77 um) had no via
+  to the M5 straps: pdngen ends a strap at its last via, and a rail on the
+  edge of the grid's area, beside the slice halo, gets none. Those rails
+  were fed from the channels, over 100 um and more of 18 nm rail.
+- The slices draw 68 mW each through the top's M7, M8 and M9, and M8 ran
+  at a 20 um pitch with 1.6 um straps.
+
+An own PSM model (analyze_power_grid on the routed database, each slice at
+68.24 mW and the top's 5 mW spread by cell area, the layer resistances of
+the kit's extraction rules, the bump sites as sources) read the same
+3.45% on VSS, at the same slice pin, as the sign-off run of top_15b. It
+does not model the top's activity, so it does not show the spine rail.
+Trial grids on a copy of 5_route (own model, worst slice pin):
+
+==========================================================  =======  =======
+Grid                                                        VDD      VSS
+==========================================================  =======  =======
+as built (M8 20 um, M9 10 um, 1.6 um straps, 50 um bumps)   3.43%    3.45%
+M8 at 10 um                                                 2.44%    2.58%
+M8 and M9 at 10 um, 2 um straps                             2.20%    2.38%
+the same, bumps closed to 35 um over the bank rows          1.90%    2.35%
+M8 and M9 pairs at 6.2 um, 2 um straps, bumps closed        --       1.97%
+==========================================================  =======  =======
+
+2 um is the widest strap M8 and M9 allow, and beside a long run of that
+width the spacing table asks for 1 um, so a VDD and VSS pair takes 6.2 um;
+a 5 um pair pitch broke that rule. The bump rows were also made to
+alternate between the rails all the way up the die: with each rail's rows
+placed band by band, VSS had a gap of 81 um between the south bank rows
+and the middle rows.
+
+flow/sse_top/grid.tcl now holds the grid, used by the power stage of a new
+run and by grid_patch.tcl on a routed database. The patch builds the grid
+again, proves that every shape on M1 to M6 and every via up to V6 came back
+as it was (153,993 shapes), cuts back the four M7 straps that the new M8
+raster would have lengthened towards the PLL keep-out, and joins each
+spine strap's end to the edge rail one pitch further out by a jumper (an
+M2-M3 via on that rail and an M3 bar to the strap's end via) where no
+signal wire on M2 or M3 comes within 0.04 um. On 5_4_eco it laid 178
+jumpers and left 76 out where signal wires pass. The same patch on a copy
+of 5_route (190 jumpers) read 1.69% on VDD and 1.88% on VSS in the own
+model.
+
+10. Finish and sign-off
+=======================
+
+make top-final TOP_ECO_LAST=5_5_grid (port nets named after their ports,
+parasitics extracted one corner a session)::
+
+    6_final    wns -44.6  tns -140.3  hold 4.9  cells 1041723  util 88.0  reg2reg -5.9
+    6_final    electrical: 3 slew or capacitance violations, clock pins over 50 ps 7,
+               worst clock slew 115.5 ps at u_queue.write_pointer[1]
+
+The GDS was streamed with the command of make top-gds (klayout, 4 min,
+250 MB). The picture shows the final database; the M8 and M9 grid covers
+the die.
+
+.. image:: top_16_final.png
+
+The sign-off run on this database (signoff run on a copy of
+signoff/sse_top.toml pointing at build/flowTopA, -j 8, run top_t16) was
+stopped in drc once its lvs check showed the mirrored slices out of place
+in the GDS::
+
+    FAIL  lvs   fail gds/cells: 8 cells differ between the GDS and the database:
+                u_slice_a0_r1 (sse_slice) is not at its place in the GDS, ...
+                only the GDS has a sse_slice at 4.320 4.320 um and 3 more
+
+KLayout takes a relative LEF path from the DEF's folder. The slice
+abstract's path (build/sse_slice/views/sse_slice.lef) therefore missed,
+the slice became an empty dummy macro, and a mirrored (MX) instance of a
+cell of no height was placed with its origin at its lower edge, so the four
+slices of the lower row lay from y = -182.8 to 4.4 um. flow/lib/gds.py now
+makes every LEF path absolute and stops on a cell that the DEF places but
+no LEF describes (seen to stop on the same DEF with the slice LEF left
+out). The GDS streamed again puts the lower row at y = 4.32 to 191.53 um.
+The sign-off run was then made again on that GDS (run top_t16b).
+
+The checks of both runs on the database itself agree. Figures of top_t16b
+(every check but drc):
+
+====================  ==========================================================
+Check                 Result
+====================  ==========================================================
+slack                 setup -44.6 ps at SS (func) on 15 endpoints, TNS -141.7 ps;
+                      -5.9 ps in scan (read_select to core_value, 1 ns bound);
+                      hold passes in both modes at SS, TT and FF
+clocks                clock slew 109.2 ps at TT (limit 60) on 5 of 6,944 pins;
+                      port-register skew 55.8 ps (TT) and 58.3 ps (FF) against
+                      50.9 ps on 3 and 4 of 203 registers; SS passes
+electrical            3 pins over 320 ps at SS (port_buffer_apb_prdata_0/A
+                      454.8 ps)
+ir                    passes: 1.76% on VDD, 1.88% on VSS (limit 2.1%)
+lvs                   passes on the GDS streamed again (fails in top_t16)
+routing               2 shorts on M6 against the slice abstract
+power                 passes; 551.2 mW at TT, 545.8 mW of it in the slices
+macros                passes (the database carries the final slice abstract)
+netlist checks        structure, equiv, rtl, gatesim 8 of 8, crossings 8 of 8
+bench, coverage,      pass; the bench runs took 76 s against the 40 s aim
+mutants
+====================  ==========================================================
+
+On the streamed-again GDS, lvs passes (7 of 7 items: the slices are at
+their places and the connections trace). Every check but drc ended, each
+miss under its pending row (OPEN): electrical, slack, clocks and routing.
+drc, which runs the deck in 576 windows of the die, had finished 113
+windows in 43 minutes at eight cores when the session had to land, so it
+would have needed about 3.6 hours in all; the run has no verdict and the
+top's GDS has not been checked against the deck. A top sign-off needs the
+whole machine for drc, or a run of drc alone.
+
+The worst IR pin on VDD is still on the spine's lower edge rail (wire2063
+at 438.2, 191.97 um), in a stretch where signal wires left no room for a
+jumper; on VSS it is the supply of slice a3_r0.
+
+11. Own checks on the final database
+====================================
+
+Flat timing (scripts/flat_timing.tcl on the sign-off outputs of the slice
+and of top_t16, one corner a session):
+
+======  ===============  ===============  ============================
+Corner  Setup            Hold             Clock skew, top and slices
+======  ===============  ===============  ============================
+SS      -44.6 ps (FAIL)  +6.4 ps          201.4 ps
+FF      +172.8 ps        +4.6 ps          147.5 ps
+======  ===============  ===============  ============================
+
+The script now counts an unannotated driver only where its net has a load:
+0 with a load, 0 partly annotated (the port nets are named after their
+ports since the finish stage runs port_nets.tcl) and 2,634 without a load,
+the clock load cells and unread APB inputs. Its test feeds the top SPEF
+with one loaded net's parasitics removed and sees the check fail.
+
+The scan shift simulation (scripts/check_scan_shift.py on a copy of
+6_final with the slice's final database) passes: 36 chains, 83,932 flops,
+lengths 725 to 2,406, 2,470 shift cycles (3,179 s).
+
+12. Changed after the run
+=========================
+
+- The ECO's clock-leaf split orders the sinks by their distance from the
+  leaf buffer. Along the sinks' longer side, as in this run, the leaf of
+  the queue's pointers (buffer at x = 597 um, sinks at 546 to 560 um and
+  one at 486 um) kept its farthest sink in all three rounds.
+- A third ECO round (5_6_eco) on the patched grid laid again the two nets
+  of the M6 shorts. Its detailed route went from 709 violations to 4 and 5
+  by its 33rd iteration, where the kernel's out-of-memory killer ended it
+  (18.8 GB resident, while the first sign-off run held about 16 GB). It is
+  not used, and whether it would have cleared the shorts is not known.

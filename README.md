@@ -15,9 +15,11 @@ top-8 sort and the APB register file. The kit is ASAP7 and the core clock is
 The slice is signed off (SIGNOFF PASS, 29 checks) on the layout of run 11
 and the frozen RTL. The top is not signed off yet. Run top_16 (rebuilt on
 the final slice views, two routed ECO rounds, the current power grid) has
-GDS and a complete sign-off run: hold, IR, power and every netlist check
-pass, and it misses setup by 44.6 ps, clock slew and port skew on one
-clock leaf, slew at two port buffers and 2 router shorts (see below).
+GDS and a sign-off run in which every check but drc ended: hold, IR, LVS,
+power and every netlist check pass, and it misses setup by 44.6 ps, clock
+slew and port skew on one clock leaf, slew at two port buffers and 2
+router shorts (see below). Its drc had not finished when the run was
+stopped.
 
 ## Targets and results
 
@@ -41,7 +43,7 @@ measured figure and the run that made it. Runs are recorded in `runs/`.
 | Top outline | two rows of four slices, 12 um channels, 45 x 45 um PLL keep-out | die 715.4 x 394.7 um, channels 11.66 um, spine 11.88 um, keep-out clear | runs/top_03_placement.rst |
 | Static IR drop | slice 0.4%, top 2.1% | slice 0.30% (VDD) and 0.24% (VSS); top 1.76% (VDD) and 1.88% (VSS) with the bumps modelled, so 2.18% in all against 2.5% | runs/11_grid.rst, runs/top_16_final_views.rst |
 | SLVT share | <= 28% of cells | 0% after synthesis | `make check-slvt` |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 29 checks passed; top: netlist checks pass on top_15b, timing, clocks, slew and IR fail (see open items) | runs/12_register_correspondence.rst, runs/top_15b_netlist_checks.rst |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 29 checks passed; top (top_16): every check but drc ended, lvs, ir, power and the netlist checks pass, slack, clocks, electrical and routing are open; drc had not finished (113 of 576 windows) and the run has no verdict | runs/12_register_correspondence.rst, runs/top_16_final_views.rst |
 
 ## Tools
 
@@ -91,9 +93,11 @@ its figure:
   routed at -14.4 ps setup and -9.8 ps hold before its ECO, so the rebuild
   does not yet reproduce a closed slice.
 - The top is not signed off. On run top_16 (runs/top_16_final_views.rst)
-  its complete sign-off run passes hold in both modes, static IR, power,
-  the netlist checks (structure, equiv, rtl, gatesim, crossings), bench,
-  coverage and mutants, and misses:
+  its sign-off run passes hold in both modes, static IR, LVS, power, the
+  netlist checks (structure, equiv, rtl, gatesim, crossings), bench,
+  coverage and mutants. Its drc, 576 windows at about 3 core-minutes each,
+  had done 113 in 43 minutes at eight cores and was not waited for, so the
+  top's GDS is not yet checked against the deck. It misses:
   - setup by 44.6 ps at SS on 15 endpoints (TNS -141.7 ps), worst the
     combiner's 32-bit request sum, whose 25-gate carry launches from a
     register-tree leaf at 679 ps and is captured on one at 597 ps (82 ps
@@ -120,13 +124,13 @@ its figure:
   LEF paths and stops on such a dummy; the sign-off run was made on the
   GDS streamed again.
 - Flat timing (scripts/flat_timing.tcl on the sign-off outputs of the slice
-  and of top_15b) reads -34.2 ps setup and +11.1 ps hold at SS and -17.7 ps
-  hold at FF, with 292.5 ps (SS) and 203.5 ps (FF) of clock skew between
-  top and slice registers. The script also fails both corners on 2,705
-  unannotated drivers, 2,586 of them the outputs of clock load cells, which
-  drive nothing. It should count only drivers with a load.
+  and of top_16) fails at SS on setup (-44.6 ps, the top's own sums; hold
+  +6.4 ps) and passes at FF (setup +172.8 ps, hold +4.6 ps), with 201.4 ps
+  (SS) and 147.5 ps (FF) of clock skew between top and slice registers.
+  Every loaded net is annotated; 2,634 drivers without a load (clock load
+  cells, unread APB inputs) are not counted.
 - The scan shift simulation (scripts/check_scan_shift.py) passes on the
-  slice's final netlist (4 chains of 2,406 flops) and on top_15b with the
+  slice's final netlist (4 chains of 2,406 flops) and on top_16 with the
   slice netlists (36 chains, 83,932 flops, 2,470 shift cycles).
 - The slice is 60,081 cells against 27,000 planned (above the ceiling of
   54,000) at the smallest engine count allowed, and the top's own logic is
@@ -135,7 +139,10 @@ its figure:
 - Mutants that change only the grant or normalizer order survive the benches
   of both levels, because those orders show at the ports only as timing. The
   loop unit bench (`python3 tests/run_loop_tb.py`) catches them.
-- `make signoff` has not yet rebuilt both levels from a clean checkout.
+- `make signoff` has not yet rebuilt both levels from a clean checkout. Its
+  first attempt (runs/14_clean_rebuild.rst) took the slice to global route
+  (-18.4 ps) and lost its detailed route twice to the out-of-memory killer
+  while other runs shared the machine.
 
 ## RTL freeze
 
