@@ -416,6 +416,18 @@ The scan shift simulation (scripts/check_scan_shift.py on a copy of
 6_final with the slice's final database) passes: 36 chains, 83,932 flops,
 lengths 725 to 2,406, 2,470 shift cycles (3,179 s).
 
+The floorplan check (scripts/check_floorplan.py sse_top on the copy of
+6_final) passes::
+
+    outline   PASS  715.39 x 394.74 um
+    channels  PASS  max 11.664 um   middle 57.888 um, spine 11.880 um, keep-out margins 6.44 6.44 um
+    keep-out  PASS  45 x 45 um      at 335.20 .. 380.20 um on the south edge
+    layers    PASS  signal M7, supply M9
+    scan      PASS  36 chains, 6940 flops
+
+scripts/check_slvt.py on it: SLVT 0.0% of 35,705 cells (LVT 25,839, RVT
+9,866).
+
 12. Changed after the run
 =========================
 

@@ -135,7 +135,7 @@ its figure:
 - The slice is 60,081 cells against 27,000 planned (above the ceiling of
   54,000) at the smallest engine count allowed, and the top's own logic is
   26,053 cells against 17,000.
-- The top bench takes about 52 s for its four runs, over the 40 s aim.
+- The top bench takes about 52 s for its four runs alone (76 and 93 s in the sign-off runs of top_16, with other runs on the machine), over the 40 s aim.
 - Mutants that change only the grant or normalizer order survive the benches
   of both levels, because those orders show at the ports only as timing. The
   loop unit bench (`python3 tests/run_loop_tb.py`) catches them.
