@@ -357,7 +357,7 @@ out). The GDS streamed again puts the lower row at y = 4.32 to 191.53 um.
 The sign-off run was then made again on that GDS (run top_t16b).
 
 The checks of both runs on the database itself agree. Figures of top_t16b
-(every check but drc):
+(every check but drc, levels, goals, faults and record):
 
 ====================  ==========================================================
 Check                 Result
@@ -381,8 +381,9 @@ mutants
 ====================  ==========================================================
 
 On the streamed-again GDS, lvs passes (7 of 7 items: the slices are at
-their places and the connections trace). Every check but drc ended, each
-miss under its pending row (OPEN): electrical, slack, clocks and routing.
+their places and the connections trace). Every check but drc and the four
+that follow it (levels, goals, faults, record) ended, each miss under its
+pending row (OPEN): electrical, slack, clocks and routing.
 drc, which runs the deck in 576 windows of the die, had finished 113
 windows in 43 minutes at eight cores when the session had to land, so it
 would have needed about 3.6 hours in all; the run has no verdict and the

@@ -15,7 +15,8 @@ top-8 sort and the APB register file. The kit is ASAP7 and the core clock is
 The slice is signed off (SIGNOFF PASS, 29 checks) on the layout of run 11
 and the frozen RTL. The top is not signed off yet. Run top_16 (rebuilt on
 the final slice views, two routed ECO rounds, the current power grid) has
-GDS and a sign-off run in which every check but drc ended: hold, IR, LVS,
+GDS and a sign-off run in which every check but drc and the four that
+follow it ended: hold, IR, LVS,
 power and every netlist check pass, and it misses setup by 44.6 ps, clock
 slew and port skew on one clock leaf, slew at two port buffers and 2
 router shorts (see below). Its drc had not finished when the run was
@@ -43,7 +44,7 @@ measured figure and the run that made it. Runs are recorded in `runs/`.
 | Top outline | two rows of four slices, 12 um channels, 45 x 45 um PLL keep-out | die 715.4 x 394.7 um, channels 11.66 um, spine 11.88 um, keep-out clear | runs/top_03_placement.rst |
 | Static IR drop | slice 0.4%, top 2.1% | slice 0.30% (VDD) and 0.24% (VSS); top 1.76% (VDD) and 1.88% (VSS) with the bumps modelled, so 2.18% in all against 2.5% | runs/11_grid.rst, runs/top_16_final_views.rst |
 | SLVT share | <= 28% of cells | 0% after synthesis | `make check-slvt` |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 29 checks passed; top (top_16): every check but drc ended, lvs, ir, power and the netlist checks pass, slack, clocks, electrical and routing are open; drc had not finished (113 of 576 windows) and the run has no verdict | runs/12_register_correspondence.rst, runs/top_16_final_views.rst |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 29 checks passed; top (top_16): every check but drc and the four after it (levels, goals, faults, record) ended; lvs, ir, power and the netlist checks pass, slack, clocks, electrical and routing are open; drc had not finished (113 of 576 windows) and the run has no verdict | runs/12_register_correspondence.rst, runs/top_16_final_views.rst |
 
 ## Tools
 
@@ -97,7 +98,8 @@ its figure:
   netlist checks (structure, equiv, rtl, gatesim, crossings), bench,
   coverage and mutants. Its drc, 576 windows at about 3 core-minutes each,
   had done 113 in 43 minutes at eight cores and was not waited for, so the
-  top's GDS is not yet checked against the deck. It misses:
+  top's GDS is not yet checked against the deck, and levels, goals, faults
+  and record, which follow it, did not run. It misses:
   - setup by 44.6 ps at SS on 15 endpoints (TNS -141.7 ps), worst the
     combiner's 32-bit request sum, whose 25-gate carry launches from a
     register-tree leaf at 679 ps and is captured on one at 597 ps (82 ps
