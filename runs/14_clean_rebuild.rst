@@ -39,9 +39,12 @@ The detailed route was killed twice by the kernel's out-of-memory killer
 (about 23 GB resident each time, kernel log), at about 05:32 and at 07:18
 UTC, while the top's sign-off runs and ECO shared the machine's 47 GB.
 The first time it had been held stopped since 05:21 to free cores for the
-top's ECO, and a stopped process keeps its memory. The stages up to global
-route are kept in the clone's build folder, and a run of make signoff
-there starts again from the detailed route.
+top's ECO, and a stopped process keeps its memory. A third attempt (at commit
+f2b00a5, same command) started the detailed route again at 08:09 and was
+stopped at the end of the session, before CI, so that CI would not share
+the memory. The stages up to global route are kept in the clone's build
+folder, and a run of make signoff there starts again from the detailed
+route; it needs the machine's memory to itself, or at least 23 GB free.
 
 Not run: the slice's detailed route, ECO, GDS, views and sign-off, and
 every top stage. This is not yet the first complete run of make signoff.
