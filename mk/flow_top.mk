@@ -73,15 +73,16 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/sse_top/route.tcl flow/s
 
 # Repair on the routed database, in rounds, each on the parasitics of the
 # database before it. A round whose detailed route stopped on a pin without
-# access is run again with FLOW_ECO_RESUME=1.
+# access is run again with FLOW_ECO_RESUME=1. Each round also lays again the
+# nets that the detailed route before it left with a violation.
 TOP_ECO_INPUTS = flow/sse_top/eco.tcl flow/sse_top/port_buffers.tcl flow/sse_top/electrical.tcl
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_route.odb $(TOP_ECO_INPUTS)
-	FLOW_ECO_IN=5_route FLOW_ECO_OUT=5_3_eco $(TOP_OPENROAD) flow/sse_top/eco.tcl > $(TOP_BUILD)/5_3_eco.log 2>&1
+	FLOW_ECO_IN=5_route FLOW_ECO_OUT=5_3_eco FLOW_ECO_DRC=$(TOP_BUILD)/reports/5_route_drc.rpt $(TOP_OPENROAD) flow/sse_top/eco.tcl > $(TOP_BUILD)/5_3_eco.log 2>&1
 	@grep -E '^5_3_eco|^eco:' $(TOP_BUILD)/5_3_eco.log
 
 $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_ECO_INPUTS)
-	FLOW_ECO_IN=5_3_eco FLOW_ECO_OUT=5_4_eco $(TOP_OPENROAD) flow/sse_top/eco.tcl > $(TOP_BUILD)/5_4_eco.log 2>&1
+	FLOW_ECO_IN=5_3_eco FLOW_ECO_OUT=5_4_eco FLOW_ECO_DRC=$(TOP_BUILD)/reports/5_3_eco_drc.rpt $(TOP_OPENROAD) flow/sse_top/eco.tcl > $(TOP_BUILD)/5_4_eco.log 2>&1
 	@grep -E '^5_4_eco|^eco:' $(TOP_BUILD)/5_4_eco.log
 
 # A database routed on the grid before grid.tcl's (run top_16) gets the
@@ -98,6 +99,13 @@ $(TOP_BUILD)/5_6_eco.odb: $(TOP_BUILD)/5_5_grid.odb $(TOP_ECO_INPUTS)
 	FLOW_ECO_IN=5_5_grid FLOW_ECO_OUT=5_6_eco FLOW_ECO_SPEF=$(TOP_BUILD)/5_4_eco.spef \
 	    FLOW_ECO_DRC=$(TOP_BUILD)/reports/5_4_eco_drc.rpt $(TOP_OPENROAD) flow/sse_top/eco.tcl > $(TOP_BUILD)/5_6_eco.log 2>&1
 	@grep -E '^5_6_eco|^eco:' $(TOP_BUILD)/5_6_eco.log
+
+# A fourth round on the third's parasitics and router report:
+# make top-final TOP_ECO_LAST=5_7_eco
+$(TOP_BUILD)/5_7_eco.odb: $(TOP_BUILD)/5_6_eco.odb $(TOP_ECO_INPUTS)
+	FLOW_ECO_IN=5_6_eco FLOW_ECO_OUT=5_7_eco FLOW_ECO_DRC=$(TOP_BUILD)/reports/5_6_eco_drc.rpt \
+	    $(TOP_OPENROAD) flow/sse_top/eco.tcl > $(TOP_BUILD)/5_7_eco.log 2>&1
+	@grep -E '^5_7_eco|^eco:' $(TOP_BUILD)/5_7_eco.log
 
 TOP_ECO_LAST ?= 5_4_eco
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_ECO_LAST).odb flow/sse_top/finish.tcl flow/sse_top/port_nets.tcl

@@ -40,6 +40,135 @@ proc clear_pins {pins} {
     return $cleared
 }
 
+# ECO settings
+set skew_buffer       BUFx4f_ASAP7_75t_L
+set skew_target       5.0
+set skew_max_stages   4
+set skew_out_margin   20.0
+set skew_hold_margin  8.0
+set skew_index        0
+set port_slew_trigger 270.0
+
+# An output port buffer whose input sees a slew near the limit on the routed
+# parasitics gets a repeater halfway along its net. (Run top_16: the read
+# data's drivers stand in the central block, 186 um below their port
+# buffers, and repair, which sees the placement's straight estimate and not
+# the routed wire, left 454.8 ps at port_buffer_apb_prdata_0/A.)
+proc port_repeaters {} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::port_buffer]
+    set added  0
+    foreach inst [$block getInsts] {
+        if {![string match port_buffer_* [$inst getName]]} continue
+        set input [$inst findITerm A]
+        set net [$input getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        set slew [get_property [get_pins [$inst getName]/A] slew_max]
+        if {$slew <= $::port_slew_trigger} continue
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "NULL"} continue
+        lassign [$driver getAvgXY] - dx dy
+        lassign [$input getAvgXY] - lx ly
+        set name port_repeater_[string range [$inst getName] 12 end]
+        set repeater [odb::dbInst_create $block $master $name]
+        set mid_net [odb::dbNet_create $block ${name}_net]
+        [$repeater findITerm A] connect $net
+        $input disconnect
+        $input connect $mid_net
+        [$repeater findITerm Y] connect $mid_net
+        $repeater setLocation [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]
+        $repeater setPlacementStatus PLACED
+        lappend ::rerouted $net
+        incr added
+        puts [format "eco: %s halfway along %s (%.1f ps at %s/A)" $name [$net getName] $slew [$inst getName]]
+    }
+    puts "eco: $added port repeaters"
+}
+
+# Slack of the worst path through a pin, in ps (inf when none is timed)
+proc path_slack {args} {
+    set paths [find_timing_paths {*}$args]
+    if {![llength $paths]} { return inf }
+    return [sta::time_sta_ui [[lindex $paths 0] slack]]
+}
+
+# A register that meets a port, directly or through a port buffer
+proc is_port_register {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isClocked] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[llength [$net getBTerms]]} { return 1 }
+        foreach other [$net getITerms] {
+            if {[string match port_buffer_* [[$other getInst] getName]]} { return 1 }
+        }
+    }
+    return 0
+}
+
+proc useful_skew {} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::skew_buffer]
+    set moved  0
+    set stages 0
+    set rows {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $::skew_target] {
+        lappend rows [get_full_name [get_property $path endpoint]]
+    }
+    foreach endpoint $rows {
+        set inst_name [file dirname $endpoint]
+        set inst [$block findInst $inst_name]
+        # The database keeps a bus bit's brackets escaped
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+        if {$inst eq "NULL"} { error "eco: no instance $inst_name" }
+        if {[is_port_register $inst]} continue
+        set clock_iterm [$inst findITerm CLK]
+        if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
+        set clock_pin [get_pins $inst_name/CLK]
+        lassign [$inst getLocation] x y
+        set added 0
+        while {$added < $::skew_max_stages} {
+            set slack_in [path_slack -to $endpoint -path_delay max]
+            if {$slack_in >= $::skew_target} break
+            set slack_out [path_slack -from $clock_pin -path_delay max]
+            set hold_in   [path_slack -to $endpoint -path_delay min -corner ff]
+            set net [$clock_iterm getNet]
+            while {[$block findInst skew_buffer_$::skew_index] ne "NULL"} { incr ::skew_index }
+            set buffer [odb::dbInst_create $block $master skew_buffer_$::skew_index]
+            set out_net [odb::dbNet_create $block skew_net_$::skew_index]
+            $out_net setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $out_net
+            $clock_iterm disconnect
+            $clock_iterm connect $out_net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set new_out  [path_slack -from $clock_pin -path_delay max]
+            set new_hold [path_slack -to $endpoint -path_delay min -corner ff]
+            if {$new_out < $::skew_out_margin || $new_hold < $::skew_hold_margin} {
+                # The stage costs more than the register can give: it goes again
+                $clock_iterm disconnect
+                $clock_iterm connect $net
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $out_net
+                break
+            }
+            lappend ::rerouted $net
+            incr added
+            incr stages
+        }
+        if {$added} {
+            incr moved
+            puts [format "eco: skew %s behind %d stage(s), setup %.1f ps, launched paths %.1f ps, hold %.1f ps" \
+                $inst_name $added [path_slack -to $endpoint -path_delay max] \
+                [path_slack -from $clock_pin -path_delay max] [path_slack -to $endpoint -path_delay min -corner ff]]
+        }
+    }
+    puts "eco: useful skew on $moved registers, $stages clock buffers"
+}
+
 if {!$resume} {
     load_stage $eco_in
     set ::clock_tree_built 1
@@ -124,6 +253,18 @@ if {!$resume} {
     }
     global_connect
 
+    # ---------------------------------------------------------- useful skew
+    # A register whose setup miss comes from a capture clock earlier than
+    # the launch clock (run top_16: request_count[31] captured at 597 ps
+    # from a launch at 679 ps) gets its clock pin behind a short chain of
+    # clock buffers beside it, one stage at a time, while the paths that it
+    # launches keep skew_out_margin of setup slack at SS and the paths into
+    # it keep skew_hold_margin of hold slack at FF. Port registers are left
+    # on their leaves, since sign-off limits their skew.
+    useful_skew
+    port_repeaters
+    global_connect
+
     # --------------------------------------------------------------- repair
     # Setup repair on the routed top takes about 1.4 s an iteration, so it
     # is capped to keep the round within half an hour.
@@ -190,6 +331,33 @@ if {!$resume} {
             incr drc_nets
         }
         puts "eco: $drc_nets nets with violations in $::env(FLOW_ECO_DRC) to route again"
+
+        # A top wire that the router left shorted to a slice's blockage ran
+        # in the gap that the slice abstract leaves along its side edges
+        # (run top_16: M6 at 1 um inside slices a1_r1 and a2_r1, twice after
+        # being laid again). That strip of the slice is closed to the router
+        # for this round, for 15 um above and below the short.
+        set dbu [$block getDbUnitsPerMicron]
+        foreach {- slice_name net_name x1 y1 x2 y2 layer_name} [regexp -all -inline \
+                {srcs: inst:(u_slice_\S+) net:(\S+)\s+bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $report] {
+            set slice [[$block findInst $slice_name] getBBox]
+            set layer [[ord::get_db_tech] findLayer $layer_name]
+            set x1 [expr {round($x1 * $dbu)}]
+            set x2 [expr {round($x2 * $dbu)}]
+            set low  [expr {max([$slice yMin], round($y1 * $dbu) - 15 * $dbu)}]
+            set high [expr {min([$slice yMax], round($y2 * $dbu) + 15 * $dbu)}]
+            if {[$slice xMax] - $x2 < [expr {$x1 - [$slice xMin]}]} {
+                set left  [expr {$x1 - $dbu}]
+                set right [$slice xMax]
+            } else {
+                set left  [$slice xMin]
+                set right [expr {$x2 + $dbu}]
+            }
+            lappend slice_edge_blocks [odb::dbObstruction_create $block $layer $left $low $right $high]
+            puts [format "eco: %s closed on %s from %.3f to %.3f um, %.3f to %.3f um, for net %s" \
+                $slice_name $layer_name [expr {double($left) / $dbu}] [expr {double($right) / $dbu}] \
+                [expr {double($low) / $dbu}] [expr {double($high) / $dbu}] $net_name]
+        }
     }
     foreach net [dict values $touched] {
         set wire [$net getWire]
@@ -226,6 +394,9 @@ if {[catch {detailed_route -output_drc $out/reports/${eco_out}_drc.rpt -droute_e
     puts $fh [join [dict keys $pins] \n]
     close $fh
     error "eco: detailed route stopped ($message) on [dict size $pins] pins, run again with FLOW_ECO_RESUME=1"
+}
+if {[info exists slice_edge_blocks]} {
+    foreach obstruction $slice_edge_blocks { odb::dbObstruction_destroy $obstruction }
 }
 save_stage ${eco_out}_droute
 
