@@ -119,6 +119,7 @@ proc useful_skew {} {
     }
     foreach endpoint $rows {
         set inst_name [file dirname $endpoint]
+        if {$inst_name eq "."} continue
         set inst [$block findInst $inst_name]
         # The database keeps a bus bit's brackets escaped
         if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
