@@ -52,3 +52,6 @@ top_16,sse_top (global route of top_16),detailed route,-77.4,-1655.1,-32.4,0,1,,
 top_16,sse_top (routed top_16),routed ECO round 1 (5_3_eco),-42.3,-264.0,-9.6,0,2,,,88.0,,top_16_final_views.rst
 top_16,sse_top (routed top_16),routed ECO round 2 (5_4_eco),-42.4,-125.9,4.9,0,2,,,88.0,,top_16_final_views.rst
 top_16,sse_top (5_4_eco with the grid patch),final (6_final),-44.6,-140.3,4.9,0,2,,,88.0,,top_16_final_views.rst
+top_17,sse_top (5_5_grid of top_16; leaf split by distance; port repeaters; skew lookup missed bracketed names),routed ECO round 3 (5_6_eco),-44.6,-107.2,-0.3,0,2,,,88.0,,top_17_eco_rounds.rst
+top_17,sse_top (5_6_eco; useful skew on 35 registers; slice edge strips closed around the shorts),routed ECO round 4 (5_7_eco),1.3,0.0,3.8,0,3,,,88.0,,top_17_eco_rounds.rst
+top_17,sse_top (5_7_eco),final (6_final),-10.2,-10.6,3.8,0,3,,,88.0,,top_17_eco_rounds.rst
