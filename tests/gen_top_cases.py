@@ -405,6 +405,12 @@ def scheduler():
     while len(frame_starts) < occasions:
         frame_starts.append(frame_starts[-1] + (2 if len(frame_starts) % 2 else 8))
     sources = [top_model.source_config(1, 0, 1, 1, 1) for _ in range(SOURCES)]
+
+    # Source 0 (10 ms) and source 13 (20 ms) sit out the last occasion. There
+    # source 15, searched one occasion before, must lose to source 1, which
+    # holds only when the winner's own place in the search order moves too.
+    sources[0] = top_model.source_config(1, 0, 2, 1, 1)
+    sources[13] = top_model.source_config(1, 0, 3, 1, 1)
     count = (frame_starts[-1] + 1) * TICK + MARGIN
     pulses = [tick * TICK for tick in frame_starts[1:]]
     streams = []
@@ -415,11 +421,13 @@ def scheduler():
                 late_ticks=0)
 
     order = [end["source"] for end in case.window_ends(0)]
-    expect(order == list(range(len(order))) and len(order) >= 13, "search order %s" % order)
+    expect(order == list(range(13)) + [14][:len(order) - 13] and len(order) >= 13, "search order %s" % order)
+    winners = [window["source"] for window in case.result["windows"]]
+    expect(winners[-3:] == [14, 15, 1], "last winners %s" % winners[-3:])
     searched = [stats["searched"] for stats in case.result["stats"]]
     deferred = [stats["deferred"] for stats in case.result["stats"]]
-    expect(searched == [1] * SOURCES, "windows searched %s" % searched)
-    expect(deferred == [occasions - 1] * SOURCES, "deferral counts %s" % deferred)
+    expect(searched == [1, 2] + [1] * 11 + [0, 1, 1], "windows searched %s" % searched)
+    expect(deferred[0] == occasions // 2 - 1 and deferred[13] == occasions // 4, "deferral counts %s" % deferred)
     return case
 
 
