@@ -395,11 +395,12 @@ def check_ties(case, threshold):
 
 
 def scheduler():
-    # 16 sources with the same window in every frame. Frames of 2 and 8 ticks
-    # alternate, so two windows run close together and the pair before them is
-    # reported within the ninth tick after its end, just ahead of the next
-    # occasion (about 15 samples after its last sample on the RTL). The run
-    # ends just after the sixteenth occasion, so the last windows stay open.
+    # 16 sources with the same window, most of them in every frame. Frames of
+    # 2 and 8 ticks alternate, so two windows run close together and the pair
+    # before them is reported within the ninth tick after its end, just ahead
+    # of the next occasion (about 15 samples after its last sample on the RTL).
+    # The run ends just after the sixteenth occasion, so the last windows stay
+    # open.
     occasions = 16
     frame_starts = [0]
     while len(frame_starts) < occasions:
