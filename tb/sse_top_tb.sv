@@ -490,7 +490,11 @@ module sse_top_tb;
   // No run makes a stale dispatch. At the sample rate of the top, a slice
   // falls 2,048 words behind only when a window waits for a context, and the
   // scheduler never gives a raster a third window while two are unreported.
-  // The freshness rule is therefore tested in the slice bench.
+  // The freshness rule is therefore tested in the slice bench. Offsets are
+  // also dispatched in real time here (at most 257 words behind the writer),
+  // and no engine is refused on its last word, which is the newest word in
+  // the buffer. A refusal there needs a dispatch backlog, so it is left to
+  // the slice bench as well.
   task automatic run_workload();
     logic [31:0] grants;
     logic [31:0] requests;
