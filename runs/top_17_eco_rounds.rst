@@ -103,3 +103,56 @@ reference moved to a register at 642.7 ps, and 6_final reads::
 u_queue.fill[4] is clocked at 560 ps on a split leaf of the queue, 83 ps
 before the reference. The ECO session took its reference once, before it
 added the stages, and so did not see this path fail.
+
+The picture shows the final database.
+
+.. image:: top_17_final.png
+
+6. Sign-off
+===========
+
+The sign-off run top_t17 (signoff run on a copy of signoff/sse_top.toml
+pointing at build/flowTopC, -j 14, 113 minutes, nothing else running) is
+the top's first complete run. Its drc checked 576 of the die's 2,880
+windows of 10 um, as the command draws them. Its first window finished
+33 minutes into the run and its last 113 minutes in. The table lists its checks against top_16 (runs top_t16 and
+top_t16b):
+
+=============  ========================================  ==========================================
+Check          top_16                                    top_17
+=============  ========================================  ==========================================
+slack          setup -44.6 ps (func, SS, 15 endpoints),  setup -7.6 ps (func, SS, 1 of 14,349
+               -5.9 ps in scan                           endpoints), scan +1.3 ps
+hold           passes                                    passes (FF +3.8 ps, SS +9.8 ps)
+clocks         slew 109.2 ps at TT, port skew 58.3 ps    passes: slew 41.6 ps at TT (limit 60),
+                                                         port skew 37.2 ps at SS (limit 50.9)
+electrical     3 pins over 320 ps                        passes (worst 313.2 ps)
+ir             VDD 1.76%, VSS 1.88%                      VDD 1.73%, VSS 1.88% (limit 2.1%)
+power          551.2 mW at TT                            551.3 mW at TT
+routing        2 shorts on M6                            2 shorts on M6
+lvs            passes                                    passes
+drc            not finished                              passes; 457,730 markers in the 19 rules
+                                                         that stock blocks break too
+record         not run                                   no row for the top in runs/signoff.csv
+=============  ========================================  ==========================================
+
+The netlist and bench checks (structure, equiv, rtl, gatesim, crossings,
+bench, coverage, mutants) and placement, parasitics, corners, sdc,
+constrained, exceptions, grid, macros, levels and goals pass. The verdict
+is SIGNOFF FAIL: besides the open rows of slack and routing, the pending
+rows of clocks and electrical named misses that this run no longer has
+(they were taken out after the run), and the record check found no row of
+figures for the top. The worst setup path::
+
+    setup/func/SS  -0.007604 ns  cand_ready to u_queue.fill[4]$_SDFFE_PN0P_/D;
+                   1 of 14349 endpoints miss
+
+7. Open after the run
+=====================
+
+- cand_ready into u_queue.fill[4] (-7.6 ps). The next round's useful-skew
+  step will see it, since its session takes the reference with the stages
+  in place. The step's target of 5 ps is less than the reference can move.
+- The two M6 shorts against the slice abstract.
+- runs/signoff.csv needs the top's figures, from a complete run made with
+  --record.
