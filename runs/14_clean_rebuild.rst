@@ -48,3 +48,20 @@ route; it needs the machine's memory to itself, or at least 23 GB free.
 
 Not run: the slice's detailed route, ECO, GDS, views and sign-off, and
 every top stage. This is not yet the first complete run of make signoff.
+
+4. Resumed
+==========
+
+The clone was set to the commit of the day (the stage inputs' content was
+unchanged, so make kept the stages through global route) and make
+signoff-slice ran again at six threads on cores 8 to 13, beside the top's
+ECO rounds on cores 0 to 7. The detailed route took 74 minutes (23.7 GB
+peak) and left no router violation. The first routed ECO round then ran::
+
+    5_3_eco_before wns  1.7  tns 0.0  hold -2.5  cells 517825  util 52.6
+    5_4_eco_before wns  1.2  tns 0.0  hold  0.6  cells 517482  util 52.7
+
+The second round was stopped at 11:37 UTC, so that the top's sign-off run
+had the machine. The clone keeps 5_3_eco, and make resumes with the second
+round. Not run yet: the slice's second round, finish, GDS, views and
+sign-off, and every top stage.

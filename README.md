@@ -30,7 +30,7 @@ measured figure and the run that made it. Runs are recorded in `runs/`.
 | Core clock | 983.04 MHz (1.01725 ns) | slice +2.35 ps at sign-off (SS, 5% OCV, 30 ps uncertainty, extracted); top -7.6 ps at sign-off (func, SS, 1 of 14,349 endpoints, cand_ready into the queue), passes in scan | runs/11_grid.rst, runs/top_17_eco_rounds.rst |
 | Request-grant-advance loop | one cycle, room for two more gate levels | +108.8 ps before and +363.2 ps after restructuring, at placement; +216.6 ps after global route; revision B trial +192.6 ps at placement | runs/loop_restructuring.rst, runs/08_restructured_loop.rst |
 | Hold | >= 0 at SS and FF | slice +3.88 ps at sign-off (FF); top passes at sign-off in both modes at SS, TT and FF | runs/11_grid.rst, runs/top_17_eco_rounds.rst |
-| Power | recorded | slice 68.2 mW; top 551.2 mW, 545.8 mW of it in the slices (TT, workload) | runs/11_grid.rst, runs/top_16_final_views.rst |
+| Power | recorded | slice 68.2 mW; top 551.3 mW, 545.9 mW of it in the slices (TT, workload) | runs/11_grid.rst, runs/top_17_eco_rounds.rst |
 | Throughput, `bench_max_lag_samples` | <= 16 | 5 (slice and top workload) | `signoff --only bench` on both levels |
 | `bench_grant_pct` | recorded | 99.68 | same |
 | Mutants caught | 26 of 30, and 14 of 20 in control | slice 27 and 19, top 28 and 18 | `signoff --only mutants` on both levels |
@@ -40,9 +40,9 @@ measured figure and the run that made it. Runs are recorded in `runs/`.
 | Slice utilization | 52% | 52.9% on the routed database (flow's figure) | runs/11_grid.rst |
 | Slice outline | portrait 1:1.2 | die 156.38 x 187.11 um, core 154.22 x 184.95 um | runs/02_synthesis_six_engines.rst |
 | Top outline | two rows of four slices, 12 um channels, 45 x 45 um PLL keep-out | die 715.4 x 394.7 um, channels 11.66 um, spine 11.88 um, keep-out clear | runs/top_03_placement.rst |
-| Static IR drop | slice 0.4%, top 2.1% | slice 0.30% (VDD) and 0.24% (VSS); top 1.76% (VDD) and 1.88% (VSS) with the bumps modelled, so 2.18% in all against 2.5% | runs/11_grid.rst, runs/top_16_final_views.rst |
+| Static IR drop | slice 0.4%, top 2.1% | slice 0.30% (VDD) and 0.24% (VSS); top 1.73% (VDD) and 1.88% (VSS) with the bumps modelled, so 2.18% in all against 2.5% | runs/11_grid.rst, runs/top_17_eco_rounds.rst |
 | SLVT share | <= 28% of cells | 0% after synthesis | `make check-slvt` |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 29 checks passed; top (top_16): every check but drc and the four after it (levels, goals, faults, record) ended; lvs, ir, power and the netlist checks pass, slack, clocks, electrical and routing are open; drc had not finished (113 of 576 windows) and the run has no verdict | runs/12_register_correspondence.rst, runs/top_16_final_views.rst |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 29 checks passed; top (top_17, run top_t17, complete): SIGNOFF FAIL, 25 checks passed (drc, lvs, ir, clocks, electrical among them), slack and routing open, record without a row for the top, and clocks and electrical failed only on pending rows that the run made obsolete | runs/12_register_correspondence.rst, runs/top_17_eco_rounds.rst |
 
 ## Tools
 
@@ -136,14 +136,26 @@ its figure:
 - The slice is 60,081 cells against 27,000 planned (above the ceiling of
   54,000) at the smallest engine count allowed, and the top's own logic is
   26,053 cells against 17,000.
-- The top bench takes about 52 s for its four runs alone (76 and 93 s in the sign-off runs of top_16, with other runs on the machine), over the 40 s aim.
+- The top bench takes about 52 s for its four runs alone (66 s in the sign-off run of top_17), over the 40 s aim.
 - Mutants that change only the grant or normalizer order survive the benches
   of both levels, because those orders show at the ports only as timing. The
   loop unit bench (`python3 tests/run_loop_tb.py`) catches them.
 - `make signoff` has not yet rebuilt both levels from a clean checkout. Its
-  first attempt (runs/14_clean_rebuild.rst) took the slice to global route
-  (-18.4 ps) and lost its detailed route twice to the out-of-memory killer
-  while other runs shared the machine.
+  first attempt (runs/14_clean_rebuild.rst) has taken the slice through
+  detailed route (74 minutes at six threads, no router violation) and the
+  first routed ECO round (+1.7 ps setup, -2.5 ps hold before it; +1.2 ps
+  and +0.6 ps after it). The second round was stopped so that the top's
+  sign-off had the machine, and the top has not been rebuilt.
+- Three mutants of the top's sign-off survived the benches. The scheduler's
+  (rank, stuck enable for the winner's own place) is now caught: in the
+  scheduler case sources 0 and 13 sit out the last occasion, where source
+  15 must lose to source 1. The other two (last_held in the address
+  generator, bit 1 of next_write in the loop block) change the slice's
+  behaviour only when its dispatch runs hundreds of words behind the
+  writer, which the top's sample rate never makes (at most 257 words in
+  its four runs); the slice bench's burst and stale runs reach that case.
+  This rests on simulation probes and the loop model, not on a proof, and
+  the new case has not yet been through a sign-off run of the top.
 
 ## RTL freeze
 
