@@ -164,8 +164,8 @@ there). The slice's sign-off (run 11 layout, SIGNOFF PASS) and the top's
 runs from top_16 on are built from it. Any later RTL change needs a reason
 from a report, a review row or a failing test, named in its commit. The
 top's cand_ready path into the queue (12 gates) is left as it is: at the
-top's global route of top_16 it missed by 66 ps and after the routed ECO
-it no longer appears among the misses. The combiner's sums, the worst
-path left, miss mostly by clock skew between two branches of the register
-tree: their 25-gate carry would meet the period by about 40 ps with both
-ends on one leaf.
+top's global route of top_16 it missed by 66 ps, and in top_17 it is the
+one miss left (-7.6 ps), which comes from its register's leaf standing
+83 ps before the budgets' reference. The combiner's sums, which missed by
+up to 44.6 ps on register-tree skew, met the period in top_17 once their
+capture registers were clocked later by the routed ECO.
