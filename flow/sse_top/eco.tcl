@@ -41,8 +41,11 @@ proc clear_pins {pins} {
 }
 
 # ECO settings
+# The port budgets count from the register nearest the mean clock arrival,
+# which the skew stages can move by about 10 ps (run top_17), so the skew
+# target keeps a margin above zero.
 set skew_buffer       BUFx4f_ASAP7_75t_L
-set skew_target       5.0
+set skew_target       8.0
 set skew_max_stages   4
 set skew_out_margin   20.0
 set skew_hold_margin  8.0
