@@ -125,11 +125,12 @@ its figure:
   LEF paths and stops on such a dummy; the sign-off run was made on the
   GDS streamed again.
 - Flat timing (scripts/flat_timing.tcl on the sign-off outputs of the slice
-  and of top_16) fails at SS on setup (-44.6 ps, the top's own sums; hold
-  +6.4 ps) and passes at FF (setup +172.8 ps, hold +4.6 ps), with 201.4 ps
-  (SS) and 147.5 ps (FF) of clock skew between top and slice registers.
-  Every loaded net is annotated; 2,634 drivers without a load (clock load
-  cells, unread APB inputs) are not counted.
+  and of top_t17) fails at SS on setup by 3.9 ps, on the same cand_ready
+  path into u_queue.fill[4] that sign-off reports; hold at SS is +9.8 ps.
+  The FF corner did not run, since the target stops at the first failing
+  corner (on top_16 it passed: setup +172.8 ps, hold +4.6 ps). Clock skew
+  between top and slice registers is 201.3 ps at SS. Every loaded net is
+  annotated; 2,634 drivers without a load are not counted.
 - The scan shift simulation (scripts/check_scan_shift.py) passes on the
   slice's final netlist (4 chains of 2,406 flops) and on top_16 with the
   slice netlists (36 chains, 83,932 flops, 2,470 shift cycles).
