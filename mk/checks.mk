@@ -41,11 +41,13 @@ check-reset:
 FLAT_OUT_SLICE ?= build/signoff/sse_slice
 FLAT_OUT_TOP   ?= build/signoff/sse_top
 
+# Every corner runs; the target fails after the last if any corner failed.
 flat-timing:
-	for corner in SS FF; do \
+	failed=""; for corner in SS FF; do \
 	    FLAT_CORNER=$$corner FLAT_SLICE=$(FLAT_OUT_SLICE) FLAT_TOP=$(FLAT_OUT_TOP) \
-	        sta -no_init -no_splash -exit scripts/flat_timing.tcl || exit 1; \
-	done
+	        sta -no_init -no_splash -exit scripts/flat_timing.tcl || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "flat timing failed at:$$failed"; exit 1; fi
 
 # ----------------------------------------------------------------- groups
 checks: check-floorplan-slice check-floorplan-top check-cells check-slvt check-scan-shift check-reset flat-timing

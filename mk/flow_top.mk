@@ -113,6 +113,14 @@ $(TOP_BUILD)/5_8_eco.odb: $(TOP_BUILD)/5_7_eco.odb $(TOP_ECO_INPUTS)
 	    $(TOP_OPENROAD) flow/sse_top/eco.tcl > $(TOP_BUILD)/5_8_eco.log 2>&1
 	@grep -E '^5_8_eco|^eco:' $(TOP_BUILD)/5_8_eco.log
 
+# A round that repairs nothing and only lays again the nets that the fifth
+# round's detailed route left with a violation, with the slice-edge strips
+# at those markers closed before global routing
+$(TOP_BUILD)/5_9_eco.odb: $(TOP_BUILD)/5_8_eco.odb $(TOP_ECO_INPUTS)
+	FLOW_ECO_IN=5_8_eco FLOW_ECO_OUT=5_9_eco FLOW_ECO_ROUTE_ONLY=1 FLOW_ECO_DRC=$(TOP_BUILD)/reports/5_8_eco_drc.rpt \
+	    $(TOP_OPENROAD) flow/sse_top/eco.tcl > $(TOP_BUILD)/5_9_eco.log 2>&1
+	@grep -E '^5_9_eco|^eco:' $(TOP_BUILD)/5_9_eco.log
+
 TOP_ECO_LAST ?= 5_4_eco
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_ECO_LAST).odb flow/sse_top/finish.tcl flow/sse_top/port_nets.tcl
 	FLOW_FINAL_IN=$(TOP_ECO_LAST) $(TOP_OPENROAD) flow/sse_top/finish.tcl > $(TOP_BUILD)/finish.log 2>&1

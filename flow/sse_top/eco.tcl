@@ -11,6 +11,7 @@ read_slice_views
 set eco_in  $::env(FLOW_ECO_IN)
 set eco_out $::env(FLOW_ECO_OUT)
 set resume  [expr {[info exists ::env(FLOW_ECO_RESUME)] && $::env(FLOW_ECO_RESUME)}]
+set route_only [expr {[info exists ::env(FLOW_ECO_ROUTE_ONLY)] && $::env(FLOW_ECO_ROUTE_ONLY)}]
 set db      [ord::get_db]
 
 proc routing_layers {} {
@@ -128,6 +129,12 @@ proc useful_skew {} {
         if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
         if {$inst eq "NULL"} { error "eco: no instance $inst_name" }
         if {[is_port_register $inst]} continue
+        # A clock gate's clock would carry every register behind it, whose
+        # paths and port skew this loop does not weigh (top_18: the sample
+        # gate, whose registers take the front-end ports)
+        if {[string match ICG* [[$inst getMaster] getName]]} continue
+        # Nor the register that the port budgets count from
+        if {[lsearch -exact [array names ::clock_arrival::chosen] "core_clk,$inst_name/CLK"] >= 0} continue
         set clock_iterm [$inst findITerm CLK]
         if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
         set clock_pin [get_pins $inst_name/CLK]
@@ -200,6 +207,48 @@ if {!$resume} {
         if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
     }
 
+    # ------------------------------------------------- slice-edge blockages
+    # A top wire that the router left shorted to a slice's blockage ran in
+    # the strip that the slice abstract leaves free along its side edges,
+    # dropping from M7 over the slice onto M6 at the blockage's edge (runs
+    # top_16 and top_17: M6 at 1 um inside slices a1_r1 and a2_r1). Closing
+    # only M6 there after global routing left the guides through it (top_17,
+    # round 5_7_eco: the net was laid into the blockage again). The strip is
+    # closed on the marker's layer and the one above, for 15 um above and
+    # below the short, before global routing, so that the guides avoid it;
+    # the blockages are taken out again before the database is saved.
+    set slice_edge_blocks {}
+    if {[info exists ::env(FLOW_ECO_DRC)]} {
+        set fh [open $::env(FLOW_ECO_DRC)]
+        set drc_report [read $fh]
+        close $fh
+        set dbu [$block getDbUnitsPerMicron]
+        set tech [ord::get_db_tech]
+        foreach {- slice_name net_name x1 y1 x2 y2 layer_name} [regexp -all -inline \
+                {srcs: inst:(u_slice_\S+) net:(\S+)\s+bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $drc_report] {
+            set slice [[$block findInst $slice_name] getBBox]
+            set layer [$tech findLayer $layer_name]
+            set above [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+            set x1 [expr {round($x1 * $dbu)}]
+            set x2 [expr {round($x2 * $dbu)}]
+            set low  [expr {max([$slice yMin], round($y1 * $dbu) - 15 * $dbu)}]
+            set high [expr {min([$slice yMax], round($y2 * $dbu) + 15 * $dbu)}]
+            if {[$slice xMax] - $x2 < [expr {$x1 - [$slice xMin]}]} {
+                set left  [expr {$x1 - $dbu}]
+                set right [$slice xMax]
+            } else {
+                set left  [$slice xMin]
+                set right [expr {$x2 + $dbu}]
+            }
+            foreach closed [list $layer $above] {
+                lappend slice_edge_blocks [odb::dbObstruction_create $block $closed $left $low $right $high]
+                puts [format "eco: %s closed on %s from %.3f to %.3f um, %.3f to %.3f um, for net %s" \
+                    $slice_name [$closed getName] [expr {double($left) / $dbu}] [expr {double($right) / $dbu}] \
+                    [expr {double($low) / $dbu}] [expr {double($high) / $dbu}] $net_name]
+            }
+        }
+    }
+
     # -------------------------------------------------------- global routing
     # The guides are not stored in the database, so the routed placement is
     # routed globally again before the incremental session opens.
@@ -208,96 +257,108 @@ if {!$resume} {
     global_route -start_incremental
     set rerouted {}
 
-    # ------------------------------------------------------- clock leaf split
-    # A leaf whose far sinks see more than the slew aim is split along its
-    # longer side, the far half going to a copy of the leaf buffer fed from
-    # the same parent net.
-    foreach inst [$block getInsts] {
-        if {![string match clkbuf_leaf_* [$inst getName]] && ![string match clkbuf_*__f_* [$inst getName]]} continue
-        set leaf_net [[$inst findITerm Y] getNet]
-        set sinks {}
-        set worst 0.0
-        foreach iterm [$leaf_net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            lappend sinks $iterm
-            set pin [get_pins [$iterm getName]]
-            set worst [expr {max($worst, [get_property $pin slew_max])}]
-        }
-        if {$worst <= $clock_slew_limit || [llength $sinks] < 2} continue
-        # The sinks farthest from the leaf buffer go to the copy. (Ordered
-        # along the sinks' longer side instead, a leaf that stands past its
-        # sinks kept its farthest one: u_queue.write_pointer[1], 111 um from
-        # its leaf, still saw 109 ps at sign-off of run top_16.)
-        lassign [[$inst findITerm Y] getAvgXY] - drive_x drive_y
-        set ordered [lsort -integer -index 1 [lmap iterm $sinks {
-            lassign [$iterm getAvgXY] - x y
-            list $iterm [expr {abs($x - $drive_x) + abs($y - $drive_y)}]
-        }]]
-        set far [lmap pair [lrange $ordered [expr {[llength $ordered] / 2}] end] { lindex $pair 0 }]
-        set suffix _split
-        while {[$block findInst [$inst getName]$suffix] ne "NULL"} { append suffix _split }
-        set split_net [odb::dbNet_create $block [$leaf_net getName]$suffix]
-        $split_net setSigType CLOCK
-        set split [odb::dbInst_create $block [$inst getMaster] [$inst getName]$suffix]
-        [$split findITerm A] connect [[$inst findITerm A] getNet]
-        [$split findITerm Y] connect $split_net
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $far {
-            lassign [$iterm getAvgXY] - x y
-            incr sum_x $x
-            incr sum_y $y
-            $iterm disconnect
-            $iterm connect $split_net
-        }
-        $split setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-        $split setPlacementStatus PLACED
-        lappend rerouted $leaf_net
-        puts [format "eco: %s split, %d of %d sinks moved, worst slew %.1f ps" [$inst getName] [llength $far] [llength $sinks] $worst]
-    }
-    global_connect
-
-    # ---------------------------------------------------------- useful skew
-    # A register whose setup miss comes from a capture clock earlier than
-    # the launch clock (run top_16: request_count[31] captured at 597 ps
-    # from a launch at 679 ps) gets its clock pin behind a short chain of
-    # clock buffers beside it, one stage at a time, while the paths that it
-    # launches keep skew_out_margin of setup slack at SS and the paths into
-    # it keep skew_hold_margin of hold slack at FF. Port registers are left
-    # on their leaves, since sign-off limits their skew.
-    useful_skew
-    port_repeaters
-    global_connect
-
-    # --------------------------------------------------------------- repair
-    # Setup repair on the routed top takes about 1.4 s an iteration, so it
-    # is capped to keep the round within half an hour.
-    # Only new and resized cells move in legalization. Setup's cells are
-    # legalized before hold repair, whose own legalizer moves a cell no
-    # more than 27 um and so cannot take one off a slice.
-    proc legalize_new {} {
-        foreach inst [$::block getInsts] {
-            set name [$inst getName]
-            if {[dict exists $::masters_before $name] && [dict get $::masters_before $name] ne [[$inst getMaster] getName]} {
-                $inst setPlacementStatus PLACED
+    # A round with FLOW_ECO_ROUTE_ONLY=1 only lays again the nets that the
+    # detailed route before it left with a violation, and repairs nothing.
+    if {!$route_only} {
+        # ------------------------------------------------------- clock leaf split
+        # A leaf whose far sinks see more than the slew aim is split along its
+        # longer side, the far half going to a copy of the leaf buffer fed from
+        # the same parent net.
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf_leaf_* [$inst getName]] && ![string match clkbuf_*__f_* [$inst getName]]} continue
+            set leaf_net [[$inst findITerm Y] getNet]
+            set sinks {}
+            set worst 0.0
+            foreach iterm [$leaf_net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                lappend sinks $iterm
+                set pin [get_pins [$iterm getName]]
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
             }
+            if {$worst <= $clock_slew_limit || [llength $sinks] < 2} continue
+            # The sinks farthest from the leaf buffer go to the copy. (Ordered
+            # along the sinks' longer side instead, a leaf that stands past its
+            # sinks kept its farthest one: u_queue.write_pointer[1], 111 um from
+            # its leaf, still saw 109 ps at sign-off of run top_16.)
+            lassign [[$inst findITerm Y] getAvgXY] - drive_x drive_y
+            set ordered [lsort -integer -index 1 [lmap iterm $sinks {
+                lassign [$iterm getAvgXY] - x y
+                list $iterm [expr {abs($x - $drive_x) + abs($y - $drive_y)}]
+            }]]
+            set far [lmap pair [lrange $ordered [expr {[llength $ordered] / 2}] end] { lindex $pair 0 }]
+            set suffix _split
+            while {[$block findInst [$inst getName]$suffix] ne "NULL"} { append suffix _split }
+            set split_net [odb::dbNet_create $block [$leaf_net getName]$suffix]
+            $split_net setSigType CLOCK
+            set split [odb::dbInst_create $block [$inst getMaster] [$inst getName]$suffix]
+            [$split findITerm A] connect [[$inst findITerm A] getNet]
+            [$split findITerm Y] connect $split_net
+            set sum_x 0
+            set sum_y 0
+            foreach iterm $far {
+                lassign [$iterm getAvgXY] - x y
+                incr sum_x $x
+                incr sum_y $y
+                $iterm disconnect
+                $iterm connect $split_net
+            }
+            $split setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+            $split setPlacementStatus PLACED
+            lappend rerouted $leaf_net
+            puts [format "eco: %s split, %d of %d sinks moved, worst slew %.1f ps" [$inst getName] [llength $far] [llength $sinks] $worst]
         }
-        adopt_into_regions
-        detailed_placement -max_displacement $::legal_displacement
-    }
+        global_connect
 
-    repair_design
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 600
-    legalize_new
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+        # ---------------------------------------------------------- useful skew
+        # A register whose setup miss comes from a capture clock earlier than
+        # the launch clock (run top_16: request_count[31] captured at 597 ps
+        # from a launch at 679 ps) gets its clock pin behind a short chain of
+        # clock buffers beside it, one stage at a time, while the paths that it
+        # launches keep skew_out_margin of setup slack at SS and the paths into
+        # it keep skew_hold_margin of hold slack at FF. Port registers are left
+        # on their leaves, since sign-off limits their skew.
+        useful_skew
+        port_repeaters
+        global_connect
+        # The port budgets count from the register clock pin nearest the
+        # mean arrival, chosen when the SDC is read. A skew stage on that
+        # register moved every budget by its delay (top_18: grant_count[30],
+        # 41 ps, so that repair saw the ports 41 ps off sign-off's view).
+        # The SDC is read again, as sign-off reads it, before repair.
+        read_constraints
+        set_propagated_clock [all_clocks]
+        puts "eco: reference pins chosen so far: [lsort [array names ::clock_arrival::chosen]]"
 
-    # ---------------------------------------------------------- port buffers
-    # Put in after repair, which may take out a port buffer again
-    buffer_bare_ports $port_buffer
-    legalize_new
-    check_placement -verbose
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+        # --------------------------------------------------------------- repair
+        # Setup repair on the routed top takes about 1.4 s an iteration, so it
+        # is capped to keep the round within half an hour.
+        # Only new and resized cells move in legalization. Setup's cells are
+        # legalized before hold repair, whose own legalizer moves a cell no
+        # more than 27 um and so cannot take one off a slice.
+        proc legalize_new {} {
+            foreach inst [$::block getInsts] {
+                set name [$inst getName]
+                if {[dict exists $::masters_before $name] && [dict get $::masters_before $name] ne [[$inst getMaster] getName]} {
+                    $inst setPlacementStatus PLACED
+                }
+            }
+            adopt_into_regions
+            detailed_placement -max_displacement $::legal_displacement
+        }
+
+        repair_design
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 600
+        legalize_new
+        repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+        # ---------------------------------------------------------- port buffers
+        # Put in after repair, which may take out a port buffer again
+        buffer_bare_ports $port_buffer
+        legalize_new
+        check_placement -verbose
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+        }
     }
 
     # ---------------------------------------------------------- touched nets
@@ -335,33 +396,6 @@ if {!$resume} {
             incr drc_nets
         }
         puts "eco: $drc_nets nets with violations in $::env(FLOW_ECO_DRC) to route again"
-
-        # A top wire that the router left shorted to a slice's blockage ran
-        # in the gap that the slice abstract leaves along its side edges
-        # (run top_16: M6 at 1 um inside slices a1_r1 and a2_r1, twice after
-        # being laid again). That strip of the slice is closed to the router
-        # for this round, for 15 um above and below the short.
-        set dbu [$block getDbUnitsPerMicron]
-        foreach {- slice_name net_name x1 y1 x2 y2 layer_name} [regexp -all -inline \
-                {srcs: inst:(u_slice_\S+) net:(\S+)\s+bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $report] {
-            set slice [[$block findInst $slice_name] getBBox]
-            set layer [[ord::get_db_tech] findLayer $layer_name]
-            set x1 [expr {round($x1 * $dbu)}]
-            set x2 [expr {round($x2 * $dbu)}]
-            set low  [expr {max([$slice yMin], round($y1 * $dbu) - 15 * $dbu)}]
-            set high [expr {min([$slice yMax], round($y2 * $dbu) + 15 * $dbu)}]
-            if {[$slice xMax] - $x2 < [expr {$x1 - [$slice xMin]}]} {
-                set left  [expr {$x1 - $dbu}]
-                set right [$slice xMax]
-            } else {
-                set left  [$slice xMin]
-                set right [expr {$x2 + $dbu}]
-            }
-            lappend slice_edge_blocks [odb::dbObstruction_create $block $layer $left $low $right $high]
-            puts [format "eco: %s closed on %s from %.3f to %.3f um, %.3f to %.3f um, for net %s" \
-                $slice_name $layer_name [expr {double($left) / $dbu}] [expr {double($right) / $dbu}] \
-                [expr {double($low) / $dbu}] [expr {double($high) / $dbu}] $net_name]
-        }
     }
     foreach net [dict values $touched] {
         set wire [$net getWire]
@@ -369,6 +403,14 @@ if {!$resume} {
     }
     puts "eco: $added cells added, $resized resized, [dict size $touched] nets to route again"
     global_route -end_incremental
+    # The blockages are saved with the placement; a resumed session takes
+    # them out by this list
+    set fh [open $out/${eco_out}_blocks.txt w]
+    foreach obstruction $slice_edge_blocks {
+        set box [$obstruction getBBox]
+        puts $fh [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    close $fh
     save_stage ${eco_out}_placed
 } else {
     # A detailed route that stopped on DRT-1231 is run again in a session
@@ -382,6 +424,18 @@ if {!$resume} {
     set pins [split [string trim [read $fh]]]
     close $fh
     puts "eco: wires of [clear_pins $pins] nets at pins without access taken up"
+    set fh [open $out/${eco_out}_blocks.txt]
+    set saved_blocks [split [string trim [read $fh]] \n]
+    close $fh
+    set slice_edge_blocks {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        set key [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {$key in $saved_blocks} { lappend slice_edge_blocks $obstruction }
+    }
+    if {[llength $slice_edge_blocks] != [llength $saved_blocks]} {
+        error "eco: [llength $slice_edge_blocks] of [llength $saved_blocks] slice-edge blockages found on resuming"
+    }
     routing_layers
     global_route
 }
