@@ -121,7 +121,17 @@ $(TOP_BUILD)/5_9_eco.odb: $(TOP_BUILD)/5_8_eco.odb $(TOP_ECO_INPUTS)
 	    $(TOP_OPENROAD) flow/sse_top/eco.tcl > $(TOP_BUILD)/5_9_eco.log 2>&1
 	@grep -E '^5_9_eco|^eco:' $(TOP_BUILD)/5_9_eco.log
 
-TOP_ECO_LAST ?= 5_4_eco
+# The last router shorts against a slice's blockage, fixed on the routed
+# database by moving their M7 runs off it (edge_vias.tcl):
+# make top-final TOP_ECO_LAST=5_9_vias
+$(TOP_BUILD)/5_9_vias.odb: $(TOP_BUILD)/5_8_eco.odb flow/sse_top/edge_vias.tcl
+	for step in move check; do \
+	    FLOW_FIX_STEP=$$step FLOW_FIX_IN=5_8_eco FLOW_FIX_OUT=5_9_vias FLOW_FIX_DRC=$(TOP_BUILD)/reports/5_8_eco_drc.rpt \
+	        $(TOP_OPENROAD) flow/sse_top/edge_vias.tcl > $(TOP_BUILD)/5_9_vias_$$step.log 2>&1 || exit 1; \
+	done; cat $(TOP_BUILD)/5_9_vias_move.log $(TOP_BUILD)/5_9_vias_check.log > $(TOP_BUILD)/5_9_vias.log
+	@grep -E '^5_9_vias|^edge_vias:' $(TOP_BUILD)/5_9_vias.log
+
+TOP_ECO_LAST ?= 5_9_vias
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_ECO_LAST).odb flow/sse_top/finish.tcl flow/sse_top/port_nets.tcl
 	FLOW_FINAL_IN=$(TOP_ECO_LAST) $(TOP_OPENROAD) flow/sse_top/finish.tcl > $(TOP_BUILD)/finish.log 2>&1
 	@grep -E '^6_final' $(TOP_BUILD)/finish.log

@@ -19,263 +19,322 @@ set fix_in  $::env(FLOW_FIX_IN)
 set fix_out $::env(FLOW_FIX_OUT)
 set drc     $::env(FLOW_FIX_DRC)
 set_thread_count $::env(FLOW_THREADS)
-load_stage $fix_in
+# The router's checker keeps the design that it read first, so the runs are
+# moved in one session (step move) and checked in a second (step check).
+set step $::env(FLOW_FIX_STEP)
+if {$step eq "move"} {
+    load_stage $fix_in
 
-set block [ord::get_db_block]
-set tech  [ord::get_db_tech]
-set dbu   [$block getDbUnitsPerMicron]
-set upper [$tech findLayer M7]
-set lower [$tech findLayer M6]
-set m7_pitch  [$upper getPitch]
-set m7_offset [$upper getOffset]
-set m6_space  [$lower getSpacing]
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set dbu   [$block getDbUnitsPerMicron]
+    set upper [$tech findLayer M7]
+    set lower [$tech findLayer M6]
+    # The run moves by whole M7 pitches, from a track to a track
+    set m7_pitch [$upper getPitch]
+    set m6_space  [$lower getSpacing]
 
-# ------------------------------------------------------------------ markers
-set fh [open $drc]
-set report [read $fh]
-close $fh
-set markers [regexp -all -inline \
-    {srcs: inst:(u_slice_\S+) net:(\S+)\s+bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $report]
-set other [regexp -all {violation type:} $report]
-puts "edge_vias: [expr {[llength $markers] / 8}] slice shorts among $other markers in $drc"
+    # ------------------------------------------------------------------ markers
+    set fh [open $drc]
+    set report [read $fh]
+    close $fh
+    set markers [regexp -all -inline \
+        {srcs: inst:(u_slice_\S+) net:(\S+)\s+bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $report]
+    set other [regexp -all {violation type:} $report]
+    puts "edge_vias: [expr {[llength $markers] / 8}] slice shorts among $other markers in $drc"
 
-# A box of a slice's master in the top's coordinates
-proc master_to_top {inst x1 y1 x2 y2} {
-    set bbox [$inst getBBox]
-    set width  [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    set x [$bbox xMin]
-    set y [$bbox yMin]
-    switch -- [$inst getOrient] {
-        R0   { return [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]] }
-        MX   { return [list [expr {$x + $x1}] [expr {$y + $height - $y2}] [expr {$x + $x2}] [expr {$y + $height - $y1}]] }
-        MY   { return [list [expr {$x + $width - $x2}] [expr {$y + $y1}] [expr {$x + $width - $x1}] [expr {$y + $y2}]] }
-        R180 { return [list [expr {$x + $width - $x2}] [expr {$y + $height - $y2}] [expr {$x + $width - $x1}] [expr {$y + $height - $y1}]] }
-        default { error "edge_vias: orientation [$inst getOrient] of [$inst getName]" }
-    }
-}
-
-# ---------------------------------------------------------- wire round trip
-# A wire is decoded into a list of operations and encoded again from it;
-# a move rewrites the x of chosen points on the way.
-proc decode {wire} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set ops {}
-    while {1} {
-        set op [$decoder next]
-        switch -- $op {
-            0  { lappend ops [list path [$decoder getLayer] [$decoder getWireType]] }
-            1  { lappend ops [list junction [$decoder getJunctionValue] [$decoder getWireType]] }
-            2  { lappend ops [list short [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] }
-            3  { error "edge_vias: virtual wire in [[$wire getNet] getName]" }
-            4  { lappend ops [list point {*}[$decoder getPoint] [$decoder getJunctionId]] }
-            5  { error "edge_vias: point with extension in [[$wire getNet] getName]" }
-            6  { lappend ops [list via [$decoder getVia] [$decoder getJunctionId]] }
-            7  { lappend ops [list tech_via [$decoder getTechVia] [$decoder getJunctionId]] }
-            8  { lappend ops [list rect {*}[$decoder getRect]] }
-            9  { lappend ops [list iterm [$decoder getITerm]] }
-            10 { lappend ops [list bterm [$decoder getBTerm]] }
-            11 { lappend ops [list rule [$decoder getRule]] }
-            12 { break }
-            default { error "edge_vias: operation $op in [[$wire getNet] getName]" }
+    # A box of a slice's master in the top's coordinates
+    proc master_to_top {inst x1 y1 x2 y2} {
+        set bbox [$inst getBBox]
+        set width  [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        set x [$bbox xMin]
+        set y [$bbox yMin]
+        switch -- [$inst getOrient] {
+            R0   { return [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]] }
+            MX   { return [list [expr {$x + $x1}] [expr {$y + $height - $y2}] [expr {$x + $x2}] [expr {$y + $height - $y1}]] }
+            MY   { return [list [expr {$x + $width - $x2}] [expr {$y + $y1}] [expr {$x + $width - $x1}] [expr {$y + $y2}]] }
+            R180 { return [list [expr {$x + $width - $x2}] [expr {$y + $height - $y2}] [expr {$x + $width - $x1}] [expr {$y + $height - $y1}]] }
+            default { error "edge_vias: orientation [$inst getOrient] of [$inst getName]" }
         }
     }
-    return $ops
-}
 
-proc encode {wire ops} {
-    set encoder [odb::dbWireEncoder]
-    $encoder begin $wire
-    set ids [dict create]
-    set count [llength $ops]
-    for {set i 0} {$i < $count} {incr i} {
-        set op [lindex $ops $i]
-        set next [lindex $ops [expr {$i + 1}] 0]
-        set rule ""
-        if {$next eq "rule"} { set rule [lindex $ops [expr {$i + 1}] 1] }
+    # ---------------------------------------------------------- wire round trip
+    # A wire is decoded into a list of operations and encoded again from it;
+    # a move rewrites the x of chosen points on the way.
+    proc decode {wire} {
+        # The decoder gives a patch's corners only by reference, so patches are
+        # read from the wire's raw operations: a rectangle (14) with its first
+        # delta, then three operands (11) with the others
+        set rects {}
+        set length [$wire length]
+        for {set i 0} {$i < $length} {incr i} {
+            if {([$wire getOpcode $i] & 31) != 14} continue
+            set rect [list [$wire getData $i]]
+            for {set k 1} {$k <= 3} {incr k} {
+                if {([$wire getOpcode [expr {$i + $k}]] & 31) != 11} {
+                    error "edge_vias: patch in [[$wire getNet] getName] without its operands"
+                }
+                lappend rect [$wire getData [expr {$i + $k}]]
+            }
+            lappend rects $rect
+        }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set ops {}
+        while {1} {
+            set op [$decoder next]
+            switch -- $op {
+                0  { lappend ops [list path [$decoder getLayer] [$decoder getWireType]] }
+                1  { lappend ops [list junction [$decoder getJunctionValue] [$decoder getWireType]] }
+                2  { lappend ops [list short [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] }
+                3  { error "edge_vias: virtual wire in [[$wire getNet] getName]" }
+                4  { lappend ops [list point {*}[$decoder getPoint] [$decoder getJunctionId]] }
+                5  { error "edge_vias: point with extension in [[$wire getNet] getName]" }
+                6  { lappend ops [list via [$decoder getVia] [$decoder getJunctionId]] }
+                7  { lappend ops [list tech_via [$decoder getTechVia] [$decoder getJunctionId]] }
+                8  {
+                    if {![llength $rects]} { error "edge_vias: more patches decoded than read in [[$wire getNet] getName]" }
+                    lappend ops [list rect {*}[lindex $rects 0]]
+                    set rects [lrange $rects 1 end]
+                }
+                9  { lappend ops [list iterm [$decoder getITerm]] }
+                10 { lappend ops [list bterm [$decoder getBTerm]] }
+                11 { lappend ops [list rule [$decoder getRule]] }
+                12 {
+                    if {[llength $rects]} { error "edge_vias: [llength $rects] patches not decoded in [[$wire getNet] getName]" }
+                    break
+                }
+                default { error "edge_vias: operation $op in [[$wire getNet] getName]" }
+            }
+        }
+        return $ops
+    }
+
+    proc encode {wire ops} {
+        set encoder [odb::dbWireEncoder]
+        $encoder begin $wire
+        set ids [dict create]
+        set count [llength $ops]
+        for {set i 0} {$i < $count} {incr i} {
+            set op [lindex $ops $i]
+            set next [lindex $ops [expr {$i + 1}] 0]
+            set rule ""
+            if {$next eq "rule"} { set rule [lindex $ops [expr {$i + 1}] 1] }
+            switch -- [lindex $op 0] {
+                path {
+                    lassign $op - layer type
+                    if {$rule ne ""} { $encoder newPath $layer $type $rule } else { $encoder newPath $layer $type }
+                }
+                junction {
+                    lassign $op - old type
+                    if {![dict exists $ids $old]} { error "edge_vias: junction $old not yet laid" }
+                    if {$rule ne ""} { $encoder newPath [dict get $ids $old] $type $rule } else { $encoder newPath [dict get $ids $old] $type }
+                }
+                short {
+                    lassign $op - old layer type
+                    if {$rule ne ""} {
+                        $encoder newPathShort [dict get $ids $old] $layer $type $rule
+                    } else {
+                        $encoder newPathShort [dict get $ids $old] $layer $type
+                    }
+                }
+                point    { lassign $op - x y old; dict set ids $old [$encoder addPoint $x $y] }
+                via      { lassign $op - via old; dict set ids $old [$encoder addVia $via] }
+                tech_via { lassign $op - via old; dict set ids $old [$encoder addTechVia $via] }
+                rect     { lassign $op - x1 y1 x2 y2; $encoder addRect $x1 $y1 $x2 $y2 }
+                iterm    { $encoder addITerm [lindex $op 1] }
+                bterm    { $encoder addBTerm [lindex $op 1] }
+                rule     { }
+            }
+        }
+        $encoder end
+    }
+
+    # An operation without its junction numbers
+    proc plain {op} {
         switch -- [lindex $op 0] {
-            path {
-                lassign $op - layer type
-                if {$rule ne ""} { $encoder newPath $layer $type $rule } else { $encoder newPath $layer $type }
-            }
-            junction {
-                lassign $op - old type
-                if {![dict exists $ids $old]} { error "edge_vias: junction $old not yet laid" }
-                if {$rule ne ""} { $encoder newPath [dict get $ids $old] $type $rule } else { $encoder newPath [dict get $ids $old] $type }
-            }
-            short {
-                lassign $op - old layer type
-                if {$rule ne ""} {
-                    $encoder newPathShort [dict get $ids $old] $layer $type $rule
-                } else {
-                    $encoder newPathShort [dict get $ids $old] $layer $type
+            point    { return [lrange $op 0 2] }
+            via - tech_via { return [list [lindex $op 0] [[lindex $op 1] getName]] }
+            junction { return [list junction [lindex $op 2]] }
+            short    { return [list short [[lindex $op 2] getName] [lindex $op 3]] }
+            path     { return [list path [[lindex $op 1] getName] [lindex $op 2]] }
+            default  { return $op }
+        }
+    }
+
+    # The points of a decoded wire with their layer: a path's points are on its
+    # layer until a via takes them to the via's other layer
+    proc placed_points {ops} {
+        set rows {}
+        set layer ""
+        set ids [dict create]
+        set index 0
+        foreach op $ops {
+            switch -- [lindex $op 0] {
+                path { set layer [lindex $op 1] }
+                short { set layer [lindex $op 2] }
+                junction { set layer [dict get $ids [lindex $op 1]] }
+                point {
+                    lassign $op - x y id
+                    dict set ids $id $layer
+                    lappend rows [list $index $x $y $layer]
+                }
+                tech_via - via {
+                    set via [lindex $op 1]
+                    set bottom [$via getBottomLayer]
+                    set top [$via getTopLayer]
+                    set layer [expr {$layer eq $bottom ? $top : $bottom}]
+                    dict set ids [lindex $op 2] $layer
                 }
             }
-            point    { lassign $op - x y old; dict set ids $old [$encoder addPoint $x $y] }
-            via      { lassign $op - via old; dict set ids $old [$encoder addVia $via] }
-            tech_via { lassign $op - via old; dict set ids $old [$encoder addTechVia $via] }
-            rect     { lassign $op - x1 y1 x2 y2; $encoder addRect $x1 $y1 $x2 $y2 }
-            iterm    { $encoder addITerm [lindex $op 1] }
-            bterm    { $encoder addBTerm [lindex $op 1] }
-            rule     { }
+            incr index
         }
+        return $rows
     }
-    $encoder end
-}
 
-# The points of a decoded wire with their layer: a path's points are on its
-# layer until a via takes them to the via's other layer
-proc placed_points {ops} {
-    set rows {}
-    set layer ""
-    set ids [dict create]
-    set index 0
-    foreach op $ops {
-        switch -- [lindex $op 0] {
-            path { set layer [lindex $op 1] }
-            short { set layer [lindex $op 2] }
-            junction { set layer [dict get $ids [lindex $op 1]] }
-            point {
-                lassign $op - x y id
-                dict set ids $id $layer
-                lappend rows [list $index $x $y $layer]
+    # --------------------------------------------------------------------- fix
+    set moved 0
+    set fixed_boxes {}
+    foreach {- slice_name net_name x1 y1 x2 y2 layer_name} $markers {
+        if {$layer_name ne "M6"} { error "edge_vias: short on $layer_name, only M6 landings are handled" }
+        set slice [$block findInst $slice_name]
+        set net [$block findNet $net_name]
+        if {$slice eq "NULL" || $net eq "NULL"} { error "edge_vias: $slice_name or $net_name not in the database" }
+        set mx1 [expr {round($x1 * $dbu)}]
+        set my1 [expr {round($y1 * $dbu)}]
+        set mx2 [expr {round($x2 * $dbu)}]
+        set my2 [expr {round($y2 * $dbu)}]
+        # The slice's blockage on M6 that the marker touches
+        set edge ""
+        foreach obs [[$slice getMaster] getObstructions] {
+            if {[$obs getTechLayer] ne $lower} continue
+            lassign [master_to_top $slice [$obs xMin] [$obs yMin] [$obs xMax] [$obs yMax]] ox1 oy1 ox2 oy2
+            if {$mx2 < $ox1 || $mx1 > $ox2 || $my2 < $oy1 || $my1 > $oy2} continue
+            # The edge nearer the marker, and the way out of the blockage
+            if {abs($mx2 - $ox2) <= abs($mx1 - $ox1)} {
+                set edge [list $ox2 1]
+            } else {
+                set edge [list $ox1 -1]
             }
-            tech_via - via {
+        }
+        if {$edge eq ""} { error "edge_vias: marker of $net_name not on a blockage of $slice_name" }
+        lassign $edge edge_x way
+
+        # The net's M6-M7 via in the marker, and the M7 run through it
+        set wire [$net getWire]
+        set ops [decode $wire]
+        set points [placed_points $ops]
+        set via_x ""
+        set index 0
+        foreach op $ops {
+            if {[lindex $op 0] in {tech_via via}} {
                 set via [lindex $op 1]
-                set bottom [$via getBottomLayer]
-                set top [$via getTopLayer]
-                set layer [expr {$layer eq $bottom ? $top : $bottom}]
-                dict set ids [lindex $op 2] $layer
-            }
-        }
-        incr index
-    }
-    return $rows
-}
-
-# --------------------------------------------------------------------- fix
-set moved 0
-set fixed_boxes {}
-foreach {- slice_name net_name x1 y1 x2 y2 layer_name} $markers {
-    if {$layer_name ne "M6"} { error "edge_vias: short on $layer_name, only M6 landings are handled" }
-    set slice [$block findInst $slice_name]
-    set net [$block findNet $net_name]
-    if {$slice eq "NULL" || $net eq "NULL"} { error "edge_vias: $slice_name or $net_name not in the database" }
-    set mx1 [expr {round($x1 * $dbu)}]
-    set my1 [expr {round($y1 * $dbu)}]
-    set mx2 [expr {round($x2 * $dbu)}]
-    set my2 [expr {round($y2 * $dbu)}]
-    # The slice's blockage on M6 that the marker touches
-    set edge ""
-    foreach obs [[$slice getMaster] getObstructions] {
-        if {[$obs getTechLayer] ne $lower} continue
-        lassign [master_to_top $slice [$obs xMin] [$obs yMin] [$obs xMax] [$obs yMax]] ox1 oy1 ox2 oy2
-        if {$mx2 < $ox1 || $mx1 > $ox2 || $my2 < $oy1 || $my1 > $oy2} continue
-        # The edge nearer the marker, and the way out of the blockage
-        if {abs($mx2 - $ox2) <= abs($mx1 - $ox1)} {
-            set edge [list $ox2 1]
-        } else {
-            set edge [list $ox1 -1]
-        }
-    }
-    if {$edge eq ""} { error "edge_vias: marker of $net_name not on a blockage of $slice_name" }
-    lassign $edge edge_x way
-
-    # The net's M6-M7 via in the marker, and the M7 run through it
-    set wire [$net getWire]
-    set ops [decode $wire]
-    set points [placed_points $ops]
-    set via_x ""
-    set index 0
-    foreach op $ops {
-        if {[lindex $op 0] in {tech_via via}} {
-            set via [lindex $op 1]
-            if {[[$via getBottomLayer] getName] eq "M6" && [[$via getTopLayer] getName] eq "M7"} {
-                # A via's place is the point before it
-                set prior [lindex $ops [expr {$index - 1}]]
-                if {[lindex $prior 0] eq "point"} {
-                    lassign $prior - px py
-                    if {$py >= $my1 - 100 && $py <= $my2 + 100 && $px >= $mx1 - 200 && $px <= $mx2 + 200} {
-                        set via_x $px
-                        set via_y $py
-                        set via_master $via
+                if {[[$via getBottomLayer] getName] eq "M6" && [[$via getTopLayer] getName] eq "M7"} {
+                    # A via's place is the point before it
+                    set prior [lindex $ops [expr {$index - 1}]]
+                    if {[lindex $prior 0] eq "point"} {
+                        lassign $prior - px py
+                        if {$py >= $my1 - 100 && $py <= $my2 + 100 && $px >= $mx1 - 200 && $px <= $mx2 + 200} {
+                            set via_x $px
+                            set via_y $py
+                            set via_master $via
+                        }
                     }
                 }
             }
+            incr index
         }
-        incr index
-    }
-    if {$via_x eq ""} { error "edge_vias: no M6-M7 via of $net_name at the marker ($x1, $y1)" }
-    # The M6 landing's half width towards the blockage
-    set half 0
-    foreach box [$via_master getBoxes] {
-        if {[$box getTechLayer] eq $lower} {
-            set half [expr {max($half, $way > 0 ? -[$box xMin] : [$box xMax])}]
+        if {$via_x eq ""} { error "edge_vias: no M6-M7 via of $net_name at the marker ($x1, $y1)" }
+        # The M6 landing's half width towards the blockage
+        set half 0
+        foreach box [$via_master getBoxes] {
+            if {[$box getTechLayer] eq $lower} {
+                set half [expr {max($half, $way > 0 ? -[$box xMin] : [$box xMax])}]
+            }
         }
-    }
-    # M7 run: the points at via_x on M7 and M6 joined in one vertical span
-    set run_y {}
-    foreach row $points {
-        lassign $row index x y layer
-        if {$x == $via_x && [$layer getName] in {M6 M7}} { lappend run_y $y }
-    }
-    set low  [tcl::mathfunc::min {*}$run_y]
-    set high [tcl::mathfunc::max {*}$run_y]
-    # First M7 track out of the blockage whose landing keeps the M6 spacing
-    set need [expr {$way > 0 ? $edge_x + $m6_space + $half : $edge_x - $m6_space - $half}]
-    set track [expr {$way > 0 ? int(ceil(double($need - $m7_offset) / $m7_pitch)) : int(floor(double($need - $m7_offset) / $m7_pitch))}]
-    set new_x [expr {$m7_offset + $track * $m7_pitch}]
-    if {$new_x == $via_x} {
-        puts "edge_vias: $net_name on $slice_name: run already moved"
-        continue
-    }
-    puts [format "edge_vias: %s on %s: M7 run at x %.3f, y %.3f to %.3f um, to x %.3f (blockage edge %.3f)" \
-        $net_name $slice_name [expr {double($via_x) / $dbu}] [expr {double($low) / $dbu}] \
-        [expr {double($high) / $dbu}] [expr {double($new_x) / $dbu}] [expr {double($edge_x) / $dbu}]]
-    set changed 0
-    set new_ops {}
-    set index 0
-    set on_run [dict create]
-    foreach row $points {
-        lassign $row index x y layer
-        if {$x == $via_x && $y >= $low && $y <= $high && [$layer getName] in {M6 M7}} { dict set on_run $index 1 }
-    }
-    set index 0
-    foreach op $ops {
-        if {[dict exists $on_run $index]} {
-            lassign $op - x y id
-            lappend new_ops [list point $new_x $y $id]
-            incr changed
-        } else {
-            lappend new_ops $op
+        # M7 run: the points at via_x on M7 and M6 joined in one vertical span
+        set run_y {}
+        foreach row $points {
+            lassign $row index x y layer
+            if {$x == $via_x && [$layer getName] in {M6 M7}} { lappend run_y $y }
         }
-        incr index
-    }
-    encode $wire $new_ops
-    # The wire read back must be the one written
-    set again [decode $wire]
-    if {[llength $again] != [llength $new_ops]} { error "edge_vias: $net_name read back with [llength $again] operations, [llength $new_ops] written" }
-    foreach a $again b $new_ops {
-        if {[lrange $a 0 end-1] ne [lrange $b 0 end-1] && [lindex $a 0] ni {rect}} {
-            if {[lindex $a 0] ne "point" || [lrange $a 1 2] ne [lrange $b 1 2]} { error "edge_vias: $net_name read back as $a, written $b" }
+        set low  [tcl::mathfunc::min {*}$run_y]
+        set high [tcl::mathfunc::max {*}$run_y]
+        # First M7 track out of the blockage whose landing keeps the M6 spacing
+        set need [expr {$way > 0 ? $edge_x + $m6_space + $half : $edge_x - $m6_space - $half}]
+        set steps [expr {$way > 0 ? int(ceil(double($need - $via_x) / $m7_pitch)) : int(floor(double($need - $via_x) / $m7_pitch))}]
+        set new_x [expr {$via_x + $steps * $m7_pitch}]
+        if {$new_x == $via_x} {
+            puts "edge_vias: $net_name on $slice_name: run already moved"
+            continue
         }
+        puts [format "edge_vias: %s on %s: M7 run at x %.3f, y %.3f to %.3f um, to x %.3f (blockage edge %.3f)" \
+            $net_name $slice_name [expr {double($via_x) / $dbu}] [expr {double($low) / $dbu}] \
+            [expr {double($high) / $dbu}] [expr {double($new_x) / $dbu}] [expr {double($edge_x) / $dbu}]]
+        # The checker must see the short before the move, or its silence after
+        # it would prove nothing
+        set box [list [expr {min($via_x, $new_x) - 3 * $dbu}] [expr {$low - 3 * $dbu}] \
+                      [expr {max($via_x, $new_x) + 3 * $dbu}] [expr {$high + 3 * $dbu}]]
+        set file $out/reports/${fix_out}_before_$moved.rpt
+        drt::check_drc -box $box -output_file $file
+        set fh [open $file]
+        set count [regexp -all {violation type: Short} [read $fh]]
+        close $fh
+        if {!$count} { error "edge_vias: the checker sees no short around $net_name before the move" }
+        puts "edge_vias: check around $net_name before the move: $count shorts"
+        set changed 0
+        set new_ops {}
+        set index 0
+        set on_run [dict create]
+        foreach row $points {
+            lassign $row index x y layer
+            if {$x == $via_x && $y >= $low && $y <= $high && [$layer getName] in {M6 M7}} { dict set on_run $index 1 }
+        }
+        set index 0
+        foreach op $ops {
+            if {[dict exists $on_run $index]} {
+                lassign $op - x y id
+                lappend new_ops [list point $new_x $y $id]
+                incr changed
+            } else {
+                lappend new_ops $op
+            }
+            incr index
+        }
+        encode $wire $new_ops
+        # The wire read back must be the one written, up to junction numbers
+        set again [decode $wire]
+        if {[llength $again] != [llength $new_ops]} { error "edge_vias: $net_name read back with [llength $again] operations, [llength $new_ops] written" }
+        foreach a $again b $new_ops {
+            if {[plain $a] ne [plain $b]} { error "edge_vias: $net_name read back as [plain $a], written [plain $b]" }
+        }
+        incr moved
+        lappend fixed_boxes $box
+        puts "edge_vias: $net_name: $changed points moved"
     }
-    incr moved
-    lappend fixed_boxes [list [expr {min($via_x, $new_x) - 3 * $dbu}] [expr {$low - 3 * $dbu}] \
-                              [expr {max($via_x, $new_x) + 3 * $dbu}] [expr {$high + 3 * $dbu}]]
-    puts "edge_vias: $net_name: $changed points moved"
+    set fh [open $out/${fix_out}_boxes.txt w]
+    foreach box $fixed_boxes { puts $fh $box }
+    close $fh
+    puts "edge_vias: $moved runs moved"
+    save_stage ${fix_out}_moved
+    exit
 }
+if {$step ne "check"} { error "edge_vias: FLOW_FIX_STEP is move or check, not $step" }
 
 # ------------------------------------------------------------------- check
 # The router's checker on each moved run; any marker there stops the stage
+load_stage ${fix_out}_moved
+set block [ord::get_db_block]
+set fh [open $out/${fix_out}_boxes.txt]
+set fixed_boxes [split [string trim [read $fh]] \n]
+close $fh
 set markers_left 0
 set index 0
 foreach box $fixed_boxes {
     lassign $box bx1 by1 bx2 by2
     set file $out/reports/${fix_out}_check_$index.rpt
-    drt::check_drc -box [list [expr {double($bx1) / $dbu}] [expr {double($by1) / $dbu}] \
-                              [expr {double($bx2) / $dbu}] [expr {double($by2) / $dbu}]] -output_file $file
+    drt::check_drc -box [list $bx1 $by1 $bx2 $by2] -output_file $file
     set fh [open $file]
     set text [read $fh]
     close $fh
@@ -285,7 +344,7 @@ foreach box $fixed_boxes {
     incr index
 }
 if {$markers_left} { error "edge_vias: $markers_left markers around the moved runs" }
-puts "edge_vias: $moved runs moved, no marker around them"
+puts "edge_vias: [llength $fixed_boxes] moved runs checked, no marker around them"
 save_stage $fix_out
 
 # ------------------------------------------------------------- routed timing
