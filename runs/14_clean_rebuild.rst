@@ -65,3 +65,33 @@ The second round was stopped at 11:37 UTC, so that the top's sign-off run
 had the machine. The clone keeps 5_3_eco, and make resumes with the second
 round. Not run yet: the slice's second round, finish, GDS, views and
 sign-off, and every top stage.
+
+5. Slice complete
+=================
+
+The clone was set to commit 05fdf33 (slice stage inputs unchanged, so make
+kept 5_3_eco) and ``make signoff-slice FLOW_THREADS=6`` ran on cores 8 to
+13 beside the top's fifth ECO round. It finished the second ECO round,
+finish, GDS, the views (one session a corner) and the slice's sign-off::
+
+    5_4_eco_before wns  1.2  tns 0.0  hold 0.6  cells 517482  util 52.7
+    6_final        wns  1.4  tns 0.0  hold 2.8  cells 517396  util 52.7
+    6_final        loop wns 278.3 over 785 loop registers
+
+Sign-off of the rebuilt slice (build/signoff/sse_slice in the clone):
+SIGNOFF FAIL, 27 checks passed, one failed:
+
+- clocks: clock slew 61.186 ps at TT (limit 60 ps) at
+  g_bank[7].u_bank_read_reg.read_data[24]$_DFFE_PP_/CLK, 1 of 9,624 clock
+  pins, in func and scan.
+
+Figures of that run: setup +1.361 ps, hold +2.849 ps, 60,055 cells after
+synthesis, die 156.384 x 187.11 um, core 28,523.7 um2, utilization 52.7%,
+382,918 um of wire, no router violation, power 68.04 mW, lines 99.8% and
+branches 99.8% covered, mutants 93.3% (control 95.0%); drc passed on 61 of
+the die's 304 windows. This is the first time that make rebuilt the slice
+from a clean checkout to a complete sign-off run; it is one clock pin short
+of SIGNOFF PASS, and the slice that stands signed off is still run 11's.
+
+The top's stages then started in the clone (make top-gds at three threads
+on cores 12 to 14, from synthesis).
