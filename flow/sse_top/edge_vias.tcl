@@ -313,6 +313,54 @@ if {$step eq "move"} {
         lappend fixed_boxes $box
         puts "edge_vias: $net_name: $changed points moved"
     }
+    # ------------------------------------------------- hold by threshold
+    # A hold miss left by the last round (top_18: core_value[31] into
+    # core_value[0]'s scan input, -0.7 ps at FF, a wire with no cell on it)
+    # is mended without new cells or wires: the launching register takes
+    # the same cell in the regular-threshold flavour, whose layout and pins
+    # are the low-threshold cell's, so that its clock-to-output grows. A
+    # swap stands only if that endpoint's hold then passes and the paths
+    # that the register launches keep hold_swap_setup of setup slack.
+    set hold_swap_setup 5.0
+    set ::clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
+    source $rc_tcl
+    read_routed $out/$fix_in.spef {ss ff}
+    proc path_slack {args} {
+        set paths [find_timing_paths {*}$args]
+        if {![llength $paths]} { return inf }
+        return [sta::time_sta_ui [[lindex $paths 0] slack]]
+    }
+    set swapped 0
+    foreach path [find_timing_paths -path_delay min -corner ff -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+        set endpoint [get_full_name [get_property $path endpoint]]
+        set start [get_full_name [get_property $path startpoint]]
+        set inst_name [file dirname $start]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+        if {$inst eq "NULL"} { puts "edge_vias: hold miss at $endpoint from $start, not a register: left"; continue }
+        set old_master [$inst getMaster]
+        set name [$old_master getName]
+        if {![string match *_ASAP7_75t_L $name]} { puts "edge_vias: hold miss at $endpoint from $name: left"; continue }
+        set new_master [[ord::get_db] findMaster [string range $name 0 end-1]R]
+        if {$new_master eq "NULL"} { error "edge_vias: no regular-threshold twin of $name" }
+        set hold_before [path_slack -to $endpoint -path_delay min -corner ff]
+        $inst swapMaster $new_master
+        set hold_after  [path_slack -to $endpoint -path_delay min -corner ff]
+        set setup_after [path_slack -from $inst_name/CLK -path_delay max]
+        if {$hold_after >= 0 && $setup_after >= $hold_swap_setup} {
+            incr swapped
+            puts [format "edge_vias: %s to %s, hold at %s %.1f -> %.1f ps, setup from it %.1f ps" \
+                $inst_name [$new_master getName] $endpoint $hold_before $hold_after $setup_after]
+        } else {
+            $inst swapMaster $old_master
+            puts [format "edge_vias: %s kept (swap would give hold %.1f ps, setup %.1f ps)" $inst_name $hold_after $setup_after]
+        }
+    }
+    puts [format "edge_vias: %d registers swapped; hold at FF %.1f ps, setup at SS %.1f ps" $swapped \
+        [sta::worst_slack -min -corner ff] [sta::worst_slack -max]]
+
     set fh [open $out/${fix_out}_boxes.txt w]
     foreach box $fixed_boxes { puts $fh $box }
     close $fh
