@@ -55,3 +55,6 @@ top_16,sse_top (5_4_eco with the grid patch),final (6_final),-44.6,-140.3,4.9,0,
 top_17,sse_top (5_5_grid of top_16; leaf split by distance; port repeaters; skew lookup missed bracketed names),routed ECO round 3 (5_6_eco),-44.6,-107.2,-0.3,0,2,,,88.0,,top_17_eco_rounds.rst
 top_17,sse_top (5_6_eco; useful skew on 35 registers; slice edge strips closed around the shorts),routed ECO round 4 (5_7_eco),1.3,0.0,3.8,0,3,,,88.0,,top_17_eco_rounds.rst
 top_17,sse_top (5_7_eco),final (6_final),-10.2,-10.6,3.8,0,3,,,88.0,,top_17_eco_rounds.rst
+top_18,sse_top (5_7_eco; skew skips clock gates and the budgets' reference; SDC read again after skew; strips closed before global route on M6 and M7),routed ECO round 5 (5_8_eco),1.2,0.0,-0.7,0,2,,,88.0,,top_18_eco_round.rst
+top_18,sse_top (5_8_eco; M7 run of net2072 moved off slice a2_r1's blockage; core_value[31] to its RVT twin),routed fix (5_9_vias),1.2,0.0,1.9,0,0 in the moved run's window,,,88.0,,top_18_eco_round.rst
+top_18,sse_top (5_9_vias),final (6_final),1.2,0.0,1.9,0,,,,88.0,,top_18_eco_round.rst
