@@ -115,4 +115,50 @@ setup::
 6. Final and sign-off
 =====================
 
-(filled in by the sign-off run below)
+::
+
+    6_final    wns 1.2  tns 0.0  hold 1.9  cells 1041438  util 88.0  reg2reg 1.2
+    6_final    electrical: 0 slew or capacitance violations, clock pins over 50 ps 0, worst clock slew 48.9 ps
+
+The GDS was streamed by flow/lib/gds.py with the command that make
+top-gds runs. make top-gds itself, without -o on 6_final.odb, began to
+rebuild build/flowTopC from synthesis (its earlier stages predate later
+changes to flow/sse_top/setup.tcl) and was stopped in placement; the
+synthesis that it wrote again is the same file (md5 equal to a clean
+clone's synthesis of the same commit, 26,351 cells, the count of top_t17).
+
+The rows for the top's slack, routing and record were taken out of
+signoff/pending, and sign-off ran with --record on eleven jobs
+(run top_t18, build/top_final_c/sse_top.toml: signoff/sse_top.toml with
+build/flowTopC paths). A first start with the rows still in was stopped
+after 40 minutes, when slack had passed and so failed on its row.
+
+Checks of top_t18 as they reported, to 20:45 UTC::
+
+    PASS  design structure equiv bench crossings coverage placement gatesim
+    PASS  power        4 of 4     each sse_slice at 68.23 mW of its own run
+    PASS  mutants      2 of 2     survivors: last_held, next_write bit 1 (as before)
+    PASS  grid         7 of 7
+    PASS  electrical   13 of 13
+    PASS  parasitics   3 of 3
+    PASS  corners      11 of 11
+    PASS  slack        33 of 33   func and scan: SS setup +1.2 ps, hold +20.7 ps;
+                                  FF setup +311.6 ps, hold +5.0 ps; TT setup +203.9 ps, hold +11.3 ps
+    PASS  lvs          7 of 7
+    PASS  macros exceptions constrained clocks sdc rtl
+    PASS  ir           2 of 2     VDD 1.75 %, VSS 1.88 %
+    PASS  routing      6 of 6     no short, no marker
+
+drc had run 403 of its 576 windows at 20:43 UTC; goals, levels, faults and
+record had not reported. The verdict is not in this record.
+
+Flat timing on the sign-off outputs (make flat-timing
+FLAT_OUT_TOP=build/signoff/top_t18, 25 minutes)::
+
+    flat_timing SS: PASS  setup wns 1.2 tns 0.0  hold wns 9.6 tns 0.0 ps
+    flat_timing FF: PASS  setup wns 172.9 tns 0.0  hold wns 1.9 tns 0.0 ps
+    core_clk across top and slices: skew 225.9 ps (SS), 159.3 ps (FF)
+
+Scan shift (scripts/check_scan_shift.py on 6_final with the slice's
+6_final): PASS, 36 chains, 83,932 flops, lengths 725 to 2,406, 2,470 shift
+cycles, 46 minutes.

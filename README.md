@@ -13,12 +13,14 @@ top-8 sort and the APB register file. The kit is ASAP7 and the core clock is
 ![Top after placement (run top_12)](runs/top_12_placement.png)
 
 The slice is signed off (SIGNOFF PASS, 29 checks) on the layout of run 11
-and the frozen RTL. The top is not signed off yet. Its latest layout, run
-top_17 (top_16's database with four routed ECO rounds in all), has GDS and a
-complete sign-off run, top_t17. Hold, clocks, electrical, IR, LVS, power
-and every netlist check pass. It misses setup by 7.6 ps on one input path
-and keeps 2 router shorts against the slice abstract (see below). Its drc
-passes.
+and the frozen RTL. The top's latest layout is run top_18 (five routed ECO
+rounds on top_16's database and one routed-database fix stage,
+runs/top_18_eco_round.rst). Its sign-off run top_t18 (with --record) had,
+when this was written, passed every check that had finished: slack in both
+modes at SS, TT and FF (setup +1.2 ps, hold +5.0 ps), routing (no short,
+no marker), clocks, electrical, IR, LVS, power and every netlist, bench,
+coverage and mutant check. Its drc, goals, levels and record had not yet
+reported, so the top's verdict is not yet known (see Open items).
 
 ## Targets and results
 
@@ -27,10 +29,10 @@ measured figure and the run that made it. Runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 983.04 MHz (1.01725 ns) | slice +2.35 ps at sign-off (SS, 5% OCV, 30 ps uncertainty, extracted); top -7.6 ps at sign-off (func, SS, 1 of 14,349 endpoints, cand_ready into the queue), passes in scan | runs/11_grid.rst, runs/top_17_eco_rounds.rst |
+| Core clock | 983.04 MHz (1.01725 ns) | slice +2.35 ps at sign-off (SS, 5% OCV, 30 ps uncertainty, extracted); top +1.2 ps at sign-off in func and scan (SS); flat across both levels +1.2 ps (SS) | runs/11_grid.rst, runs/top_18_eco_round.rst |
 | Request-grant-advance loop | one cycle, room for two more gate levels | +108.8 ps before and +363.2 ps after restructuring, at placement; +216.6 ps after global route; revision B trial +192.6 ps at placement | runs/loop_restructuring.rst, runs/08_restructured_loop.rst |
-| Hold | >= 0 at SS and FF | slice +3.88 ps at sign-off (FF); top passes at sign-off in both modes at SS, TT and FF | runs/11_grid.rst, runs/top_17_eco_rounds.rst |
-| Power | recorded | slice 68.2 mW; top 551.3 mW, 545.9 mW of it in the slices (TT, workload) | runs/11_grid.rst, runs/top_17_eco_rounds.rst |
+| Hold | >= 0 at SS and FF | slice +3.88 ps at sign-off (FF); top +5.0 ps (FF), +20.7 ps (SS) at sign-off in both modes; flat +1.9 ps (FF), +9.6 ps (SS) | runs/11_grid.rst, runs/top_18_eco_round.rst |
+| Power | recorded | slice 68.2 mW; top 551 mW with the slices at 68.23 mW each (TT, workload, run top_t18) | runs/11_grid.rst, runs/top_18_eco_round.rst |
 | Throughput, `bench_max_lag_samples` | <= 16 | 5 (slice and top workload) | `signoff --only bench` on both levels |
 | `bench_grant_pct` | recorded | 99.68 | same |
 | Mutants caught | 26 of 30, and 14 of 20 in control | slice 27 and 19, top 28 and 18 | `signoff --only mutants` on both levels |
@@ -40,9 +42,9 @@ measured figure and the run that made it. Runs are recorded in `runs/`.
 | Slice utilization | 52% | 52.9% on the routed database (flow's figure) | runs/11_grid.rst |
 | Slice outline | portrait 1:1.2 | die 156.38 x 187.11 um, core 154.22 x 184.95 um | runs/02_synthesis_six_engines.rst |
 | Top outline | two rows of four slices, 12 um channels, 45 x 45 um PLL keep-out | die 715.4 x 394.7 um, channels 11.66 um, spine 11.88 um, keep-out clear | runs/top_03_placement.rst |
-| Static IR drop | slice 0.4%, top 2.1% | slice 0.30% (VDD) and 0.24% (VSS); top 1.73% (VDD) and 1.88% (VSS) with the bumps modelled, so 2.18% in all against 2.5% | runs/11_grid.rst, runs/top_17_eco_rounds.rst |
+| Static IR drop | slice 0.4%, top 2.1% | slice 0.30% (VDD) and 0.24% (VSS); top 1.75% (VDD) and 1.88% (VSS) with the bumps modelled (run top_t18), so 2.18% in all against 2.5% | runs/11_grid.rst, runs/top_18_eco_round.rst |
 | SLVT share | <= 28% of cells | 0% after synthesis | `make check-slvt` |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 29 checks passed; top (top_17, run top_t17, complete): SIGNOFF FAIL, 25 checks passed (drc, lvs, ir, clocks, electrical among them), slack and routing open, record without a row for the top, and clocks and electrical failed only on pending rows that the run made obsolete | runs/12_register_correspondence.rst, runs/top_17_eco_rounds.rst |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 29 checks passed; top (top_18, run top_t18 with --record): every check that had reported passed (slack, routing, clocks, electrical, ir, lvs, power, netlist and bench checks); drc, goals, levels and record still running when this was written, so no verdict yet | runs/12_register_correspondence.rst, runs/top_18_eco_round.rst |
 
 ## Tools
 
@@ -91,28 +93,23 @@ its figure:
   current RTL into a different netlist, and run 13 showed that netlist
   routed at -14.4 ps setup and -9.8 ps hold before its ECO, so the rebuild
   does not yet reproduce a closed slice.
-- The top is not signed off. Its sign-off run top_t17 on run top_17
-  (runs/top_17_eco_rounds.rst) is complete: hold in both modes, clocks,
-  electrical, static IR, LVS, power, the netlist checks (structure,
-  equiv, rtl, gatesim, crossings), bench, coverage and mutants pass. It
-  misses:
-  - setup by 7.6 ps at SS in func on one endpoint, cand_ready into
-    u_queue.fill[4] (12 gates from the port), whose register sits on a
-    queue leaf about 83 ps before the register that the port budgets count
-    from. The ECO took that reference before it added its useful-skew
-    stages, which moved it, so the round did not see this path fail;
-  - 2 router shorts on M6 against the slice abstract, in the strip that
-    the abstract leaves free about 1 um inside the east edges of slices
-    a1_r1 and a2_r1. Laid again in two rounds, the second with that strip
-    closed on M6, they came back at new places;
-  - the record check, since runs/signoff.csv holds no row for the top yet
-    (its figures are written by a complete run made with --record).
-
-  Its drc passes (576 of the die's 2,880 windows, as the command draws
-  them, 113 minutes at 14 jobs); the 457,730 markers there lie in the 19
-  rules that stock blocks break too. The pending rows of clocks and
-  electrical, which top_17 passes, were removed after the run, which
-  therefore reads SIGNOFF FAIL on those two rows and on record.
+- The top's verdict is not yet known. Its sign-off run top_t18 on run
+  top_18 (runs/top_18_eco_round.rst), started with --record at 18:33 UTC on
+  eleven jobs, had passed 30 checks by 20:45 UTC, among them slack (every
+  mode and corner: setup +1.2 ps at SS, hold +5.0 ps at FF), routing (no
+  short and no marker; the two M6 shorts of net2072 against slice a2_r1
+  were mended by flow/sse_top/edge_vias.tcl), clocks, electrical, ir, lvs
+  and power. Its drc had run 403 of its 576 windows, and goals, levels,
+  faults and record had not reported. The rows for the top's slack,
+  routing and record were taken out of signoff/pending before the run,
+  since a row under which nothing fails is itself a failure; a first run
+  started with them in (top_t18 partial, stopped after 40 minutes) failed
+  on the slack row alone.
+- The router still makes the shorts that edge_vias.tcl mends: every routed
+  round since top_16 left one or two on M6, where a top net drops from M7
+  over a slice onto M6 at the edge of the slice's blockage, each time at a
+  new place, also with that stretch closed to the router before global
+  routing. The cause in the router is not found.
 - The top's grid was rebuilt on the routed database of top_16
   (flow/sse_top/grid_patch.tcl: M8 and M9 at 2 um on a 6.2 um pair pitch,
   bumps closed to 35 um over the bank rows, jumpers for the spine's edge
@@ -124,29 +121,31 @@ its figure:
   and made the slice an empty dummy). flow/lib/gds.py now takes absolute
   LEF paths and stops on such a dummy; the sign-off run was made on the
   GDS streamed again.
-- Flat timing (scripts/flat_timing.tcl on the sign-off outputs of the slice
-  and of top_t17) fails at SS on setup by 3.9 ps, on the same cand_ready
-  path into u_queue.fill[4] that sign-off reports; hold at SS is +9.8 ps.
-  The FF corner did not run, since the target stops at the first failing
-  corner (on top_16 it passed: setup +172.8 ps, hold +4.6 ps). Clock skew
-  between top and slice registers is 201.3 ps at SS. Every loaded net is
-  annotated; 2,634 drivers without a load are not counted.
+- Flat timing (scripts/flat_timing.tcl, make flat-timing
+  FLAT_OUT_TOP=build/signoff/top_t18, on the sign-off outputs of the slice
+  and of top_t18) passes at both corners: SS setup +1.2 ps, hold +9.6 ps;
+  FF setup +172.9 ps, hold +1.9 ps. Clock skew between top and slice
+  registers is 225.9 ps at SS and 159.3 ps at FF. Every loaded net is
+  annotated; 2,634 drivers without a load are not counted. The target now
+  runs every corner and fails after the last if any failed.
 - The scan shift simulation (scripts/check_scan_shift.py) passes on the
-  slice's final netlist (4 chains of 2,406 flops) and on top_16 with the
-  slice netlists (36 chains, 83,932 flops, 2,470 shift cycles).
+  slice's final netlist (4 chains of 2,406 flops) and on top_18 with the
+  slice netlists (36 chains, 83,932 flops, 2,470 shift cycles, 46 minutes).
 - The slice is 60,081 cells against 27,000 planned (above the ceiling of
   54,000) at the smallest engine count allowed, and the top's own logic is
   26,053 cells against 17,000.
-- The top bench takes about 52 s for its four runs alone (66 s in the sign-off run of top_17), over the 40 s aim.
+- The top bench takes about 52 s for its four runs alone, over the 40 s aim.
 - Mutants that change only the grant or normalizer order survive the benches
   of both levels, because those orders show at the ports only as timing. The
   loop unit bench (`python3 tests/run_loop_tb.py`) catches them.
-- `make signoff` has not yet rebuilt both levels from a clean checkout. Its
-  first attempt (runs/14_clean_rebuild.rst) has taken the slice through
-  detailed route (74 minutes at six threads, no router violation) and the
-  first routed ECO round (+1.7 ps setup, -2.5 ps hold before it; +1.2 ps
-  and +0.6 ps after it). The second round was stopped so that the top's
-  sign-off had the machine, and the top has not been rebuilt.
+- `make signoff` has not yet rebuilt both levels from a clean checkout
+  (runs/14_clean_rebuild.rst). In a clean clone it rebuilt the slice to a
+  complete sign-off run: setup +1.4 ps, hold +2.8 ps, one clock pin at
+  61.2 ps of slew at TT against 60 (SIGNOFF FAIL on clocks alone). The
+  top's stages then ran there through global route (-93.4 ps, hold
+  -14.3 ps before the routed rounds) and were stopped in detailed route at
+  the end of the session. The chain that make now runs for the top ends
+  with five routed rounds and edge_vias.tcl (TOP_ECO_LAST = 5_9_vias).
 - Three mutants of the top's sign-off survived the benches. The scheduler's
   (rank, stuck enable for the winner's own place) is now caught: in the
   scheduler case sources 0 and 13 sit out the last occasion, where source
@@ -156,7 +155,7 @@ its figure:
   writer, which the top's sample rate never makes (at most 257 words in
   its four runs); the slice bench's burst and stale runs reach that case.
   This rests on simulation probes and the loop model, not on a proof, and
-  the new case has not yet been through a sign-off run of the top.
+  the new case passed bench, coverage and mutants in the sign-off run of top_18.
 
 ## RTL freeze
 
@@ -165,8 +164,9 @@ there). The slice's sign-off (run 11 layout, SIGNOFF PASS) and the top's
 runs from top_16 on are built from it. Any later RTL change needs a reason
 from a report, a review row or a failing test, named in its commit. The
 top's cand_ready path into the queue (12 gates) is left as it is: at the
-top's global route of top_16 it missed by 66 ps, and in top_17 it is the
-one miss left (-7.6 ps), which comes from its register's leaf standing
-83 ps before the budgets' reference. The combiner's sums, which missed by
+top's global route of top_16 it missed by 66 ps, in top_17 by 7.6 ps at
+sign-off, and in top_18 it meets the period, once its capture registers
+were clocked later by the routed ECO and the ECO read the port budgets'
+reference as sign-off reads it. The combiner's sums, which missed by
 up to 44.6 ps on register-tree skew, met the period in top_17 once their
 capture registers were clocked later by the routed ECO.
