@@ -3,8 +3,8 @@
 # =============================================================================
 
 TOP_BUILD    ?= build/sse_top
-TOP_THREADS  ?= 6
-TOP_CORES    ?= 0-5
+TOP_THREADS  ?= 8
+TOP_CORES    ?= 0-7
 SLICE_VIEWS  ?= build/sse_slice/views
 FLOW_HOME    ?= /opt/orfs/flow
 

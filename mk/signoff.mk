@@ -4,17 +4,29 @@
 
 SIGNOFF_OUT := build/signoff
 
-# Slice first, since the top takes its views and its sign-off verdict
-signoff-slice: finish
-	$(MAKE) views VIEW_STAGE=6_final
-	-signoff run signoff/sse_slice.toml --out $(SIGNOFF_OUT)/sse_slice
+# The slice's views come first, since the top is built on them. The slice's
+# sign-off run and the top's build then need nothing of each other, so that
+# make -j2 signoff runs them side by side. Jobs and cores are pinned, since a
+# run at another thread count gives another netlist and placement.
+SIGNOFF_JOBS  ?= 6
+SIGNOFF_CORES ?= 8-13
 
-signoff-top: signoff-slice
+# The slice is built at six threads here (the run that make signoff records),
+# the top at TOP_THREADS on TOP_CORES (flow_top.mk)
+signoff signoff-checks signoff-slice signoff-top slice-views: FLOW_THREADS = 6
+
+slice-views: finish
+	$(MAKE) views VIEW_STAGE=6_final
+
+signoff-slice: slice-views
+	-taskset -c $(SIGNOFF_CORES) signoff run signoff/sse_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sse_slice
+
+signoff-top: slice-views
 	$(MAKE) top-gds
-	-signoff run signoff/sse_top.toml --out $(SIGNOFF_OUT)/sse_top
+	-taskset -c $(SIGNOFF_CORES) signoff run signoff/sse_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sse_top
 
 # The project's own checks on the final databases and the sign-off views
-signoff-checks: signoff-top
+signoff-checks: signoff-slice signoff-top
 	$(MAKE) -k check-floorplan-slice check-floorplan-top CHECK_STAGE=6_final
 	$(MAKE) -k check-cells check-slvt check-scan-shift check-reset flat-timing
 
@@ -27,7 +39,7 @@ signoff: signoff-checks
 	@python3 -c 'import json, sys; sys.exit(any(json.load(open(p))["verdict"] != "PASS" for p in sys.argv[1:]))' \
 	    $(SIGNOFF_OUT)/sse_slice/report.json $(SIGNOFF_OUT)/sse_top/report.json
 
-.PHONY: signoff signoff-slice signoff-top signoff-checks
+.PHONY: signoff signoff-slice signoff-top signoff-checks slice-views
 
 # Bump sites of the top for static IR, from the built grid
 signoff/sse_top_bumps.toml: build/sse_top/2_floorplan.odb
