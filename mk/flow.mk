@@ -9,7 +9,7 @@ FLOW_THREADS ?= 8
 export FLOW_BLOCK FLOW_BUILD FLOW_THREADS
 
 B        := $(FLOW_BUILD)
-OPENROAD := openroad -no_init -threads $(FLOW_THREADS) -exit
+OPENROAD  = openroad -no_init -threads $(FLOW_THREADS) -exit
 KIT      := $(FLOW_HOME)/platforms/asap7
 
 flow_rtl    = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_DESIGN))

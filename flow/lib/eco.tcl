@@ -88,11 +88,15 @@ foreach inst [$block getInsts] {
     set leaf_net [[$inst findITerm Y] getNet]
     set sinks {}
     set worst 0.0
+    set worst_sink NULL
     foreach iterm [$leaf_net getITerms] {
         if {[$iterm isOutputSignal]} continue
         lappend sinks $iterm
         set slew [get_property [get_pins [$iterm getName]] slew_max]
-        set worst [expr {max($worst, $slew)}]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_sink $iterm
+        }
     }
     if {$worst <= $clock_slew_limit} continue
     set xs [lmap iterm $sinks { lindex [$iterm getAvgXY] 1 }]
@@ -100,7 +104,16 @@ foreach inst [$block getInsts] {
     set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
                     ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
     set ordered [lsort -integer -index 1 [lmap iterm $sinks { list $iterm [lindex [$iterm getAvgXY] $axis] }]]
-    set far [lmap pair [lrange $ordered [expr {[llength $ordered] / 2}] end] { lindex $pair 0 }]
+    # The half that moves is the one that holds the worst sink. (Run 14: the
+    # upper half of leaf 146 moved, and the lower half, with a bank's clock
+    # pin and the far read registers, kept 61.2 ps at TT on the first buffer.)
+    set half [expr {[llength $ordered] / 2}]
+    set lower [lmap pair [lrange $ordered 0 [expr {$half - 1}]] { lindex $pair 0 }]
+    if {$worst_sink in $lower} {
+        set far $lower
+    } else {
+        set far [lmap pair [lrange $ordered $half end] { lindex $pair 0 }]
+    }
     set suffix _split
     while {[$block findInst [$inst getName]$suffix] ne "NULL"} { append suffix _split }
     set split_net [odb::dbNet_create $block [$leaf_net getName]$suffix]
