@@ -58,3 +58,7 @@ top_17,sse_top (5_7_eco),final (6_final),-10.2,-10.6,3.8,0,3,,,88.0,,top_17_eco_
 top_18,sse_top (5_7_eco; skew skips clock gates and the budgets' reference; SDC read again after skew; strips closed before global route on M6 and M7),routed ECO round 5 (5_8_eco),1.2,0.0,-0.7,0,2,,,88.0,,top_18_eco_round.rst
 top_18,sse_top (5_8_eco; M7 run of net2072 moved off slice a2_r1's blockage; core_value[31] to its RVT twin),routed fix (5_9_vias),1.2,0.0,1.9,0,0 in the moved run's window,,,88.0,,top_18_eco_round.rst
 top_18,sse_top (5_9_vias),final (6_final),1.2,0.0,1.9,0,,,,88.0,,top_18_eco_round.rst
+15,sse_slice rev A E=6 (make from an empty build; six threads),global route,-18.4,-47.7,4.8,0,not routed,,68162,52.6,272.0,15_make_signoff.rst
+15,sse_slice rev A E=6 (make from an empty build; six threads),detailed route (timed in ECO round 1),1.7,0.0,-2.5,0,0,,517825,52.6,,15_make_signoff.rst
+15,sse_slice rev A E=6 (leaf split moves the half with the worst sink),ECO round 1 (timed in round 2),1.2,0.0,-5.9,0,0,,517470,52.7,,15_make_signoff.rst
+15,sse_slice rev A E=6 (leaf split moves the half with the worst sink),final after two ECO rounds (sign-off SIGNOFF PASS),1.4,0.0,4.9,0,0,9300,517420,52.7,278.3,15_make_signoff.rst

@@ -1,0 +1,108 @@
+=========================================
+Run 15: make signoff from an empty build
+=========================================
+
+1. Run
+======
+
+The machine was replaced between sessions, and with it every build folder:
+top_18's databases and the outputs of its sign-off run top_t18, whose drc,
+goals, levels, faults and record had not reported, are gone, so top_t18
+has no verdict. This run builds both levels again from the repository
+(commit 98b17d0 onwards) into an empty build folder, stage by stage along
+the chain that ``make -j2 signoff`` runs::
+
+    taskset -c 0-5 make route FLOW_THREADS=6
+    taskset -c 0-5 make slice-views              # six threads, signoff.mk
+    make top-gds                                  # eight threads, cores 0-7
+    signoff run signoff/sse_slice.toml -j 6 ...   # beside the top's build
+
+The slice is built at six threads, as in run 14, and the top at eight.
+
+2. Slice, synthesis to detailed route
+=====================================
+
+Every figure up to the detailed route equals run 14's (same RTL, same flow
+inputs, six threads), so the chain repeats exactly::
+
+    synth: 60063 cells
+    scan flops 9624, clock gates 25
+    floorplan: cells 8442 um2, macros 5618 um2, core 154.22 x 184.95 um, die 156.38 x 187.11 um
+    3_1_global wns -27.2  tns -129.3   hold -17.8  cells 63495  util 50.9
+    3_place    wns  -3.3  tns   -5.2   hold   5.1  cells 63789  util 51.0
+    4_cts      wns   0.3  tns    0.0   hold   4.8  cells 67999  util 52.6
+    5_1_grt    wns -18.4  tns  -47.7   hold   4.8  cells 68162  util 52.6
+
+The detailed route took 50 minutes on six cores (peak 23.4 GB) and left no
+violation. Synthesis to global route took 20 minutes.
+
+3. Slice clock slew
+===================
+
+Run 14's only miss at sign-off was the clock slew at
+g_bank[7].u_bank_read_reg.read_data[24]$_DFFE_PP_/CLK (61.2 ps at TT,
+limit 60). A probe on this run's 5_route (one corner loaded at a time,
+extracted parasitics) read that pin at 76.1 ps at SS and 64.9 ps at TT. Its
+leaf, clkbuf_leaf_146_core_clk_regs (BUFx12f, 21 sinks), also drives the
+clock pin of bank 3's SRAM, joined there as the nearest register's leaf;
+the buffer's own output slew was 53.5 ps at SS. The ECO's leaf split
+orders the sinks along the leaf's longer side and moved the upper half,
+while the worst sinks (the bank's clock pin and the far read registers)
+lay in the lower half and stayed on the first buffer.
+
+flow/lib/eco.tcl now moves the half that holds the worst sink. After the
+first round (5_3_eco) the same probe at TT reads:
+
+    worst register clock pin   54.3 ps  (g_engine[3] input_clk branch, not a leaf)
+    leaf 146                   under 43 ps
+
+The round split eight leaves (worst slews 50.2 to 76.1 ps at SS) and
+added 196 cells; its detailed route ended with no violation.
+
+4. Slice, second round, finish and sign-off
+===========================================
+
+::
+
+    5_3_eco_before wns 1.7  tns 0.0  hold -2.5  (5_route, as in run 14)
+    5_4_eco_before wns 1.2  tns 0.0  hold -5.9  (5_3_eco)
+    6_final        wns 1.4  tns 0.0  hold  4.9  cells 517420  util 52.7
+    6_final        loop wns 278.3 over 785 loop registers
+
+The second round split leaf 146's new half once more (52.7 ps at SS, 5 of
+10 sinks) and added 31 cells. The rounds took 30 and 25 minutes, finish,
+GDS and the three views (one session a corner) 15.
+
+Sign-off (signoff run signoff/sse_slice.toml -j 6, cores 8 to 13, 20
+minutes): SIGNOFF PASS, 29 checks passed; not applicable: frozen,
+antenna, rebuilt, levels, faults::
+
+    setup  func SS +1.361 ps   TT +227.8 ps   FF +270.6 ps
+    hold   func SS +10.3 ps    TT +8.6 ps     FF +4.903 ps
+    setup  scan SS +3724.0 ps (10 ns clock)
+    clock slew at TT 54.25 ps (limit 60), skew 44.5 ps, port skew 13.0 ps
+    clock latency at SS 289.8 ps
+    IR drop 0.333% (2.33 mV), power 68.03 mW (TT, workload)
+    60,055 cells after synthesis, 64,303 placed, die 156.384 x 187.11 um,
+    core 28,523.7 um2, utilization 52.7%, 382,868 um of wire, no router
+    violation
+    lines 99.8%, branches 99.8%, mutants 93.3% (control 95.0%)
+    drc on 61 of the die's 304 windows
+
+The rtl check again rests 16 of 29,517 compare points on random
+simulation (the bank read registers' pending and read tags, bit 14), as
+in run 11. This is the first slice built by make from the frozen RTL that
+passes sign-off, and it replaces run 11 as the signed-off slice. The same
+sign-off ran again with --record (build/signoff/sse_slice_rec), which
+wrote the slice's rows in runs/signoff.csv.
+
+The top's scan, floorplan and grid stages had first run on views written
+from the slice's 4_cts; the routed abstract's blockages differ from those
+(186.854 against 186.053 um tall), so those stages were deleted and run
+again on the final views before placement.
+
+.. image:: 15_final.png
+
+The slice's final layout (make picture STAGE=6_final): the eight SRAM
+banks in two columns on the upper part, the loop block's region across the
+middle gap, the engines below.
