@@ -103,6 +103,6 @@ again on the final views before placement.
 
 .. image:: 15_final.png
 
-The slice's final layout (make picture STAGE=6_final): the eight SRAM
-banks in two columns on the upper part, the loop block's region across the
-middle gap, the engines below.
+The slice's final layout (flow/lib/picture.py on 6_final.def): the eight
+SRAM banks stand in two rows of four across the north part, and the loop
+block's region (hatched) lies below them.
