@@ -1,15 +1,15 @@
 name,figure,value
 sse_slice,bench_grant_pct,99.68
 sse_slice,bench_max_lag_samples,5
-sse_slice,cell_area_um2,9362.05
+sse_slice,cell_area_um2,9300.07
 sse_slice,core_area_um2,28523.7
 sse_slice,die_area_um2,29261
 sse_slice,excepted_endpoints,0
 sse_slice,exceptions,4
-sse_slice,hold_slack_ns,0.003875
+sse_slice,hold_slack_ns,0.004903
 sse_slice,period_ns,1.01725
-sse_slice,power_mw,68.2314
-sse_slice,setup_slack_ns,0.002345
-sse_slice,synth_cells,60073
+sse_slice,power_mw,68.0267
+sse_slice,setup_slack_ns,0.001361
+sse_slice,synth_cells,60055
 sse_slice,timed_endpoints,39774
-sse_slice,wire_length_um,381258
+sse_slice,wire_length_um,382868
