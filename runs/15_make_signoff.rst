@@ -106,3 +106,21 @@ again on the final views before placement.
 The slice's final layout (flow/lib/picture.py on 6_final.def): the eight
 SRAM banks stand in two rows of four across the north part, and the loop
 block's region (hatched) lies below them.
+
+5. Slice, the project's checks
+==============================
+
+On run 15's slice (make check-floorplan-slice CHECK_STAGE=6_final,
+scripts/check_scan_shift.py, make check-cells check-slvt)::
+
+    utilization  PASS  52.7 %       band 47 .. 57 %
+    outline      PASS  156.38 x 187.11 um, height/width 1.1965
+    pins         PASS  69 pins, core_clk +0.01 um from the middle
+    macros       PASS  8 banks, streets 14.01 um
+    layers       PASS  signal M6, supply M6
+    scan         PASS  4 chains, 9624 flops, lengths 2406
+    scan shift   PASS  4 chains, 9624 flops, 2470 shift cycles (135 s)
+    cells        sse_slice 60055 (plan 27000), sse_top 26351 (plan 17000)
+    SLVT         0.0% of 64303 cells (limit 28%)
+
+check-slvt fails on the top, whose 6_final does not exist yet.

@@ -38,8 +38,8 @@ measured figure and the run that made it. Runs are recorded in `runs/`.
 | `bench_grant_pct` | recorded | 99.68 | same |
 | Mutants caught | 26 of 30, and 14 of 20 in control | slice 27 and 19, top 28 and 18 | `signoff --only mutants` on both levels |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff --only coverage` on both levels |
-| Slice cells | planned 27,000, ceiling 54,000 | 60,081 at E = 6 (over the ceiling) | runs/08_restructured_loop.rst |
-| Top own cells | planned 17,000, ceiling 34,000 | 26,053 | `make check-cells` on the top's synthesis |
+| Slice cells | planned 27,000, ceiling 54,000 | 60,055 at E = 6 (over the ceiling) | runs/15_make_signoff.rst (`make check-cells`) |
+| Top own cells | planned 17,000, ceiling 34,000 | 26,351 (run 15) | `make check-cells` on the top's synthesis |
 | Slice utilization | 52% | 52.7% (placed cells and macros over the core, sign-off's figure, run 15) | runs/15_make_signoff.rst |
 | Slice outline | portrait 1:1.2 | die 156.38 x 187.11 um, core 154.22 x 184.95 um (28,523.7 um2) | runs/02_synthesis_six_engines.rst, runs/15_make_signoff.rst |
 | Top outline | two rows of four slices, 12 um channels, 45 x 45 um PLL keep-out | die 715.4 x 394.7 um, channels 11.66 um, spine 11.88 um, keep-out clear | runs/top_03_placement.rst |
@@ -129,9 +129,9 @@ its figure:
 - The scan shift simulation (scripts/check_scan_shift.py) passes on the
   slice's final netlist (4 chains of 2,406 flops) and on top_18 with the
   slice netlists (36 chains, 83,932 flops, 2,470 shift cycles, 46 minutes).
-- The slice is 60,081 cells against 27,000 planned (above the ceiling of
+- The slice is 60,055 cells against 27,000 planned (above the ceiling of
   54,000) at the smallest engine count allowed, and the top's own logic is
-  26,053 cells against 17,000.
+  26,351 cells against 17,000 (run 15, make check-cells).
 - The top bench takes about 52 s for its four runs alone, over the 40 s aim.
 - Mutants that change only the grant or normalizer order survive the benches
   of both levels, because those orders show at the ports only as timing. The
