@@ -92,11 +92,15 @@ $(TOP_BUILD)/5_5_grid.odb: $(TOP_BUILD)/5_4_eco.odb flow/sse_top/grid_patch.tcl 
 	FLOW_PATCH_IN=5_4_eco FLOW_PATCH_OUT=5_5_grid $(TOP_OPENROAD) flow/sse_top/grid_patch.tcl > $(TOP_BUILD)/5_5_grid.log 2>&1
 	@grep -E '^(grid|power)' $(TOP_BUILD)/5_5_grid.log
 
-# A third round on the patched grid, which also lays again the nets that the
-# second round's detailed route left with a violation:
-# make top-final TOP_ECO_LAST=5_6_eco
-$(TOP_BUILD)/5_6_eco.odb: $(TOP_BUILD)/5_5_grid.odb $(TOP_ECO_INPUTS)
-	FLOW_ECO_IN=5_5_grid FLOW_ECO_OUT=5_6_eco FLOW_ECO_SPEF=$(TOP_BUILD)/5_4_eco.spef \
+# A third round, which also lays again the nets that the second round's
+# detailed route left with a violation. A build from scratch has the current
+# grid from its power stage, and the patch would find its edge-rail jumpers
+# (254, laid before routing) missing from pdngen's grid and stop, so the
+# round takes 5_4_eco; a database routed on an older grid takes the patched
+# one: make top-final TOP_ROUND3_IN=5_5_grid
+TOP_ROUND3_IN ?= 5_4_eco
+$(TOP_BUILD)/5_6_eco.odb: $(TOP_BUILD)/$(TOP_ROUND3_IN).odb $(TOP_ECO_INPUTS)
+	FLOW_ECO_IN=$(TOP_ROUND3_IN) FLOW_ECO_OUT=5_6_eco FLOW_ECO_SPEF=$(TOP_BUILD)/5_4_eco.spef \
 	    FLOW_ECO_DRC=$(TOP_BUILD)/reports/5_4_eco_drc.rpt $(TOP_OPENROAD) flow/sse_top/eco.tcl > $(TOP_BUILD)/5_6_eco.log 2>&1
 	@grep -E '^5_6_eco|^eco:' $(TOP_BUILD)/5_6_eco.log
 

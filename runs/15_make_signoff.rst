@@ -124,3 +124,17 @@ scripts/check_scan_shift.py, make check-cells check-slvt)::
     SLVT         0.0% of 64303 cells (limit 28%)
 
 check-slvt fails on the top, whose 6_final does not exist yet.
+
+6. Top chain: the grid patch on a fresh grid
+============================================
+
+The top's chain ran the grid patch (flow/sse_top/grid_patch.tcl, stage
+5_5_grid) between the second and third routed rounds, since top_16 had
+been routed on an older grid. A probe on this run's 5_1_grt
+(FLOW_PATCH_IN=5_1_grt, output discarded) stopped with "the rebuilt grid
+differs below M7 in 508 shapes": the power stage of a fresh build lays
+254 edge-rail jumpers (an M3 wire and a V2 via each) before routing, the
+patch takes every special wire up and lets pdngen build the grid again,
+and compares before laying the jumpers anew. The third round now takes
+5_4_eco unless TOP_ROUND3_IN=5_5_grid is given, which only a database
+routed on an older grid needs.
