@@ -138,3 +138,44 @@ patch takes every special wire up and lets pdngen build the grid again,
 and compares before laying the jumpers anew. The third round now takes
 5_4_eco unless TOP_ROUND3_IN=5_5_grid is given, which only a database
 routed on an older grid needs.
+
+7. Top, synthesis to detailed route
+===================================
+
+make top-gds (eight threads, cores 0 to 7) on run 15's slice views, from
+00:06 UTC::
+
+    place: 21497 cells of the central modules in the central region, 541 nets leave it
+    scan: 4 chains stitched over 6940 of 6940 flops, 186 scan port repeaters
+    3_place    wns  -17.2  tns  -130.6  hold   3.1  cells 39466  util 87.7
+    4_cts      wns  -39.4  tns  -497.0  hold   4.4  cells 46700  util 88.0
+    5_1_grt    wns  -93.1  tns -2019.2  hold -12.7  cells 47805  util 88.0
+    5_route    wns  -94.3  tns -1465.4  hold -35.7  cells 47805  util 88.0
+    5_route    electrical: 96 slew or capacitance violations, 53 clock pins
+               over 50 ps, worst clock slew 119.0 ps at
+               u_queue.write_pointer[1]$_SDFFE_PN0P_/CLK
+
+These follow top_16's figures on run 11's slice (placement -17.2 ps,
+global route -98.3 ps, detailed route -77.4 ps and hold -32.4 ps); the
+routed ECO rounds are what closed top_16 to top_18. The detailed route
+took 35.6 minutes (peak 22.0 GB) and left one violation::
+
+    Short  net724 against u_slice_a2_r1  M6  (541.749, 182.016) - (541.980, 182.048)
+
+This is the same kind of short as every round of top_16 to top_18 left,
+and at the same place as net2072's in top_18 (an M7 run at x = 541.776 um
+dropping onto M6 at slice a2_r1's blockage edge), so it is not placed at
+random: the M7 track at 541.776 um has a via landing that the router takes
+as clear of that blockage and the checker does not. The chain's rounds
+lay the net again and close the strip around the marker;
+edge_vias.tcl mends what the last round leaves.
+
+.. image:: 15_top_5_route.png
+
+The routed top (make top-image-5_route): two rows of four slices, the
+spine between them, the central block and, below it, the PLL keep-out
+(hatched).
+
+The first routed round (5_3_eco) started at 01:41 UTC. The session had
+to land before it ended, so this run stops at 5_route plus a round in
+progress; make top-gds resumes from the last saved stage.

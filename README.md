@@ -102,7 +102,12 @@ its figure:
   and goals, levels, faults and record had not reported. The machine was
   then replaced and the build folder with it, so top_t18 never ended and
   its row was never written. Run 15 builds the top again on the views of
-  run 15's slice: TOP_STATUS_PLACEHOLDER
+  run 15's slice: through detailed route it reads -94.3 ps setup and
+  -35.7 ps hold with one M6 short against slice a2_r1 (top_16 read
+  -77.4 ps and -32.4 ps there, before the routed rounds that closed it).
+  Its first routed round was running when this was written
+  (runs/15_make_signoff.rst, section 7), and its sign-off run is still
+  to come.
 - The router still makes the shorts that edge_vias.tcl mends: every routed
   round since top_16 left one or two on M6, where a top net drops from M7
   over a slice onto M6 at the edge of the slice's blockage, each time at a
