@@ -164,9 +164,9 @@ took 35.6 minutes (peak 22.0 GB) and left one violation::
 
 This is the same kind of short as every round of top_16 to top_18 left,
 and at the same place as net2072's in top_18 (an M7 run at x = 541.776 um
-dropping onto M6 at slice a2_r1's blockage edge), so it is not placed at
-random: the M7 track at 541.776 um has a via landing that the router takes
-as clear of that blockage and the checker does not. The chain's rounds
+dropping onto M6 at slice a2_r1's blockage edge). That suggests a fixed
+cause at that M7 track rather than chance, but the via and the blockage
+there have not been examined in this run. The chain's rounds
 lay the net again and close the strip around the marker;
 edge_vias.tcl mends what the last round leaves.
 
