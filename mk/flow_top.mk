@@ -77,13 +77,29 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/sse_top/route.tcl flow/s
 # nets that the detailed route before it left with a violation.
 TOP_ECO_INPUTS = flow/sse_top/eco.tcl flow/sse_top/port_buffers.tcl flow/sse_top/electrical.tcl
 
+# A round whose detailed route stops on pins without an access point
+# (DRT-1231) writes them to <round>_access.txt and is run again, up to three
+# times, from its saved placement with those pins' wires taken up; the
+# stopped session's log is kept as <round>_tryN.log.
+# $(call top_eco,ROUND,ENVIRONMENT)
+define top_eco
+rm -f $(TOP_BUILD)/$(1)_access.txt $(TOP_BUILD)/$(1)_try*.log
+$(2) $(TOP_OPENROAD) flow/sse_top/eco.tcl > $(TOP_BUILD)/$(1).log 2>&1 || \
+for attempt in 1 2 3; do \
+    test -s $(TOP_BUILD)/$(1)_access.txt || { tail -5 $(TOP_BUILD)/$(1).log; exit 1; }; \
+    mv $(TOP_BUILD)/$(1).log $(TOP_BUILD)/$(1)_try$$attempt.log; \
+    echo "$(1): detailed route stopped on pins without access, resumed ($$attempt)"; \
+    $(2) FLOW_ECO_RESUME=1 $(TOP_OPENROAD) flow/sse_top/eco.tcl > $(TOP_BUILD)/$(1).log 2>&1 && break; \
+    test $$attempt -lt 3 || { tail -5 $(TOP_BUILD)/$(1).log; exit 1; }; \
+done
+@grep -E '^$(1)|^eco:' $(TOP_BUILD)/$(1).log
+endef
+
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_route.odb $(TOP_ECO_INPUTS)
-	FLOW_ECO_IN=5_route FLOW_ECO_OUT=5_3_eco FLOW_ECO_DRC=$(TOP_BUILD)/reports/5_route_drc.rpt $(TOP_OPENROAD) flow/sse_top/eco.tcl > $(TOP_BUILD)/5_3_eco.log 2>&1
-	@grep -E '^5_3_eco|^eco:' $(TOP_BUILD)/5_3_eco.log
+	$(call top_eco,5_3_eco,FLOW_ECO_IN=5_route FLOW_ECO_OUT=5_3_eco FLOW_ECO_DRC=$(TOP_BUILD)/reports/5_route_drc.rpt)
 
 $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_ECO_INPUTS)
-	FLOW_ECO_IN=5_3_eco FLOW_ECO_OUT=5_4_eco FLOW_ECO_DRC=$(TOP_BUILD)/reports/5_3_eco_drc.rpt $(TOP_OPENROAD) flow/sse_top/eco.tcl > $(TOP_BUILD)/5_4_eco.log 2>&1
-	@grep -E '^5_4_eco|^eco:' $(TOP_BUILD)/5_4_eco.log
+	$(call top_eco,5_4_eco,FLOW_ECO_IN=5_3_eco FLOW_ECO_OUT=5_4_eco FLOW_ECO_DRC=$(TOP_BUILD)/reports/5_3_eco_drc.rpt)
 
 # A database routed on the grid before grid.tcl's (run top_16) gets the
 # current grid by a patch that may change only M8, M9 and the spine's edge
@@ -100,30 +116,22 @@ $(TOP_BUILD)/5_5_grid.odb: $(TOP_BUILD)/5_4_eco.odb flow/sse_top/grid_patch.tcl 
 # one: make top-final TOP_ROUND3_IN=5_5_grid
 TOP_ROUND3_IN ?= 5_4_eco
 $(TOP_BUILD)/5_6_eco.odb: $(TOP_BUILD)/$(TOP_ROUND3_IN).odb $(TOP_ECO_INPUTS)
-	FLOW_ECO_IN=$(TOP_ROUND3_IN) FLOW_ECO_OUT=5_6_eco FLOW_ECO_SPEF=$(TOP_BUILD)/5_4_eco.spef \
-	    FLOW_ECO_DRC=$(TOP_BUILD)/reports/5_4_eco_drc.rpt $(TOP_OPENROAD) flow/sse_top/eco.tcl > $(TOP_BUILD)/5_6_eco.log 2>&1
-	@grep -E '^5_6_eco|^eco:' $(TOP_BUILD)/5_6_eco.log
+	$(call top_eco,5_6_eco,FLOW_ECO_IN=$(TOP_ROUND3_IN) FLOW_ECO_OUT=5_6_eco FLOW_ECO_SPEF=$(TOP_BUILD)/5_4_eco.spef FLOW_ECO_DRC=$(TOP_BUILD)/reports/5_4_eco_drc.rpt)
 
 # A fourth round on the third's parasitics and router report:
 # make top-final TOP_ECO_LAST=5_7_eco
 $(TOP_BUILD)/5_7_eco.odb: $(TOP_BUILD)/5_6_eco.odb $(TOP_ECO_INPUTS)
-	FLOW_ECO_IN=5_6_eco FLOW_ECO_OUT=5_7_eco FLOW_ECO_DRC=$(TOP_BUILD)/reports/5_6_eco_drc.rpt \
-	    $(TOP_OPENROAD) flow/sse_top/eco.tcl > $(TOP_BUILD)/5_7_eco.log 2>&1
-	@grep -E '^5_7_eco|^eco:' $(TOP_BUILD)/5_7_eco.log
+	$(call top_eco,5_7_eco,FLOW_ECO_IN=5_6_eco FLOW_ECO_OUT=5_7_eco FLOW_ECO_DRC=$(TOP_BUILD)/reports/5_6_eco_drc.rpt)
 
 # A fifth round, for what the fourth's useful skew moved
 $(TOP_BUILD)/5_8_eco.odb: $(TOP_BUILD)/5_7_eco.odb $(TOP_ECO_INPUTS)
-	FLOW_ECO_IN=5_7_eco FLOW_ECO_OUT=5_8_eco FLOW_ECO_DRC=$(TOP_BUILD)/reports/5_7_eco_drc.rpt \
-	    $(TOP_OPENROAD) flow/sse_top/eco.tcl > $(TOP_BUILD)/5_8_eco.log 2>&1
-	@grep -E '^5_8_eco|^eco:' $(TOP_BUILD)/5_8_eco.log
+	$(call top_eco,5_8_eco,FLOW_ECO_IN=5_7_eco FLOW_ECO_OUT=5_8_eco FLOW_ECO_DRC=$(TOP_BUILD)/reports/5_7_eco_drc.rpt)
 
 # A round that repairs nothing and only lays again the nets that the fifth
 # round's detailed route left with a violation, with the slice-edge strips
 # at those markers closed before global routing
 $(TOP_BUILD)/5_9_eco.odb: $(TOP_BUILD)/5_8_eco.odb $(TOP_ECO_INPUTS)
-	FLOW_ECO_IN=5_8_eco FLOW_ECO_OUT=5_9_eco FLOW_ECO_ROUTE_ONLY=1 FLOW_ECO_DRC=$(TOP_BUILD)/reports/5_8_eco_drc.rpt \
-	    $(TOP_OPENROAD) flow/sse_top/eco.tcl > $(TOP_BUILD)/5_9_eco.log 2>&1
-	@grep -E '^5_9_eco|^eco:' $(TOP_BUILD)/5_9_eco.log
+	$(call top_eco,5_9_eco,FLOW_ECO_IN=5_8_eco FLOW_ECO_OUT=5_9_eco FLOW_ECO_ROUTE_ONLY=1 FLOW_ECO_DRC=$(TOP_BUILD)/reports/5_8_eco_drc.rpt)
 
 # The last router shorts against a slice's blockage, fixed on the routed
 # database by moving their M7 runs off it (edge_vias.tcl):

@@ -446,7 +446,10 @@ if {[catch {detailed_route -output_drc $out/reports/${eco_out}_drc.rpt -droute_e
     set fh [open $out/$eco_out.log]
     set text [read $fh]
     close $fh
-    set pins [dict create]
+    # A resumed session keeps the pins of the sessions before it
+    set found [dict create]
+    if {$resume} { foreach pin $pins { dict set found $pin 1 } }
+    set pins $found
     foreach {line pin} [regexp -all -inline -- {DRT-1231\] Pin (\S+) does not have access point} $text] { dict set pins $pin 1 }
     set fh [open $out/${eco_out}_access.txt w]
     puts $fh [join [dict keys $pins] \n]
