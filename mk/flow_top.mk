@@ -118,14 +118,18 @@ TOP_ROUND3_IN ?= 5_4_eco
 $(TOP_BUILD)/5_6_eco.odb: $(TOP_BUILD)/$(TOP_ROUND3_IN).odb $(TOP_ECO_INPUTS)
 	$(call top_eco,5_6_eco,FLOW_ECO_IN=$(TOP_ROUND3_IN) FLOW_ECO_OUT=5_6_eco FLOW_ECO_SPEF=$(TOP_BUILD)/5_4_eco.spef FLOW_ECO_DRC=$(TOP_BUILD)/reports/5_4_eco_drc.rpt)
 
-# A fourth round on the third's parasitics and router report:
-# make top-final TOP_ECO_LAST=5_7_eco
+# A fourth round with the clock tree frozen (FLOW_ECO_DATA_ONLY=1): setup and
+# hold repair on data paths, on the third round's routed parasitics, which
+# hold every clock edit of the rounds before. (Run 15: the second round's
+# repair timed its own split leaves and skew stages on wire-load estimates,
+# saw hold met, and the routed database read -57.5 ps at FF.)
 $(TOP_BUILD)/5_7_eco.odb: $(TOP_BUILD)/5_6_eco.odb $(TOP_ECO_INPUTS)
-	$(call top_eco,5_7_eco,FLOW_ECO_IN=5_6_eco FLOW_ECO_OUT=5_7_eco FLOW_ECO_DRC=$(TOP_BUILD)/reports/5_6_eco_drc.rpt)
+	$(call top_eco,5_7_eco,FLOW_ECO_IN=5_6_eco FLOW_ECO_OUT=5_7_eco FLOW_ECO_DATA_ONLY=1 FLOW_ECO_DRC=$(TOP_BUILD)/reports/5_6_eco_drc.rpt)
 
-# A fifth round, for what the fourth's useful skew moved
+# A fifth round, also with the clock tree frozen, for what the fourth left:
+# make top-final TOP_VIAS_IN=5_8_eco
 $(TOP_BUILD)/5_8_eco.odb: $(TOP_BUILD)/5_7_eco.odb $(TOP_ECO_INPUTS)
-	$(call top_eco,5_8_eco,FLOW_ECO_IN=5_7_eco FLOW_ECO_OUT=5_8_eco FLOW_ECO_DRC=$(TOP_BUILD)/reports/5_7_eco_drc.rpt)
+	$(call top_eco,5_8_eco,FLOW_ECO_IN=5_7_eco FLOW_ECO_OUT=5_8_eco FLOW_ECO_DATA_ONLY=1 FLOW_ECO_DRC=$(TOP_BUILD)/reports/5_7_eco_drc.rpt)
 
 # A round that repairs nothing and only lays again the nets that the fifth
 # round's detailed route left with a violation, with the slice-edge strips
@@ -134,11 +138,12 @@ $(TOP_BUILD)/5_9_eco.odb: $(TOP_BUILD)/5_8_eco.odb $(TOP_ECO_INPUTS)
 	$(call top_eco,5_9_eco,FLOW_ECO_IN=5_8_eco FLOW_ECO_OUT=5_9_eco FLOW_ECO_ROUTE_ONLY=1 FLOW_ECO_DRC=$(TOP_BUILD)/reports/5_8_eco_drc.rpt)
 
 # The last router shorts against a slice's blockage, fixed on the routed
-# database by moving their M7 runs off it (edge_vias.tcl):
+# database of the last round by moving their M7 runs off it (edge_vias.tcl):
 # make top-final TOP_ECO_LAST=5_9_vias
-$(TOP_BUILD)/5_9_vias.odb: $(TOP_BUILD)/5_8_eco.odb flow/sse_top/edge_vias.tcl
+TOP_VIAS_IN ?= 5_7_eco
+$(TOP_BUILD)/5_9_vias.odb: $(TOP_BUILD)/$(TOP_VIAS_IN).odb flow/sse_top/edge_vias.tcl
 	for step in move check; do \
-	    FLOW_FIX_STEP=$$step FLOW_FIX_IN=5_8_eco FLOW_FIX_OUT=5_9_vias FLOW_FIX_DRC=$(TOP_BUILD)/reports/5_8_eco_drc.rpt \
+	    FLOW_FIX_STEP=$$step FLOW_FIX_IN=$(TOP_VIAS_IN) FLOW_FIX_OUT=5_9_vias FLOW_FIX_DRC=$(TOP_BUILD)/reports/$(TOP_VIAS_IN)_drc.rpt \
 	        $(TOP_OPENROAD) flow/sse_top/edge_vias.tcl > $(TOP_BUILD)/5_9_vias_$$step.log 2>&1 || exit 1; \
 	done; cat $(TOP_BUILD)/5_9_vias_move.log $(TOP_BUILD)/5_9_vias_check.log > $(TOP_BUILD)/5_9_vias.log
 	@grep -E '^5_9_vias|^edge_vias:' $(TOP_BUILD)/5_9_vias.log

@@ -12,6 +12,7 @@ set eco_in  $::env(FLOW_ECO_IN)
 set eco_out $::env(FLOW_ECO_OUT)
 set resume  [expr {[info exists ::env(FLOW_ECO_RESUME)] && $::env(FLOW_ECO_RESUME)}]
 set route_only [expr {[info exists ::env(FLOW_ECO_ROUTE_ONLY)] && $::env(FLOW_ECO_ROUTE_ONLY)}]
+set data_only [expr {[info exists ::env(FLOW_ECO_DATA_ONLY)] && $::env(FLOW_ECO_DATA_ONLY)}]
 set db      [ord::get_db]
 
 proc routing_layers {} {
@@ -260,64 +261,75 @@ if {!$resume} {
     # A round with FLOW_ECO_ROUTE_ONLY=1 only lays again the nets that the
     # detailed route before it left with a violation, and repairs nothing.
     if {!$route_only} {
-        # ------------------------------------------------------- clock leaf split
-        # A leaf whose far sinks see more than the slew aim is split along its
-        # longer side, the far half going to a copy of the leaf buffer fed from
-        # the same parent net.
-        foreach inst [$block getInsts] {
-            if {![string match clkbuf_leaf_* [$inst getName]] && ![string match clkbuf_*__f_* [$inst getName]]} continue
-            set leaf_net [[$inst findITerm Y] getNet]
-            set sinks {}
-            set worst 0.0
-            foreach iterm [$leaf_net getITerms] {
-                if {[$iterm isOutputSignal]} continue
-                lappend sinks $iterm
-                set pin [get_pins [$iterm getName]]
-                set worst [expr {max($worst, [get_property $pin slew_max])}]
+        # A round with FLOW_ECO_DATA_ONLY=1 leaves the clock tree as it stands
+        # and repairs data paths only. The clock edits below (leaf split and
+        # skew stages) add nets that the routed parasitics do not hold, so
+        # repair in the same round times them on wire-load estimates and not
+        # the routed wire (run 15, round 5_4_eco: u_combiner.u_sort.ahead[5]
+        # behind a split leaf fed over a long wire and five skew stages,
+        # clocked 133 ps after its launch register; repair saw its hold met,
+        # the routed database read -57.5 ps at FF, with +114 ps of setup).
+        # A round on the routed parasitics with no clock edit sees them.
+        if {!$data_only} {
+            # ------------------------------------------------------- clock leaf split
+            # A leaf whose far sinks see more than the slew aim is split along its
+            # longer side, the far half going to a copy of the leaf buffer fed from
+            # the same parent net.
+            foreach inst [$block getInsts] {
+                if {![string match clkbuf_leaf_* [$inst getName]] && ![string match clkbuf_*__f_* [$inst getName]]} continue
+                set leaf_net [[$inst findITerm Y] getNet]
+                set sinks {}
+                set worst 0.0
+                foreach iterm [$leaf_net getITerms] {
+                    if {[$iterm isOutputSignal]} continue
+                    lappend sinks $iterm
+                    set pin [get_pins [$iterm getName]]
+                    set worst [expr {max($worst, [get_property $pin slew_max])}]
+                }
+                if {$worst <= $clock_slew_limit || [llength $sinks] < 2} continue
+                # The sinks farthest from the leaf buffer go to the copy. (Ordered
+                # along the sinks' longer side instead, a leaf that stands past its
+                # sinks kept its farthest one: u_queue.write_pointer[1], 111 um from
+                # its leaf, still saw 109 ps at sign-off of run top_16.)
+                lassign [[$inst findITerm Y] getAvgXY] - drive_x drive_y
+                set ordered [lsort -integer -index 1 [lmap iterm $sinks {
+                    lassign [$iterm getAvgXY] - x y
+                    list $iterm [expr {abs($x - $drive_x) + abs($y - $drive_y)}]
+                }]]
+                set far [lmap pair [lrange $ordered [expr {[llength $ordered] / 2}] end] { lindex $pair 0 }]
+                set suffix _split
+                while {[$block findInst [$inst getName]$suffix] ne "NULL"} { append suffix _split }
+                set split_net [odb::dbNet_create $block [$leaf_net getName]$suffix]
+                $split_net setSigType CLOCK
+                set split [odb::dbInst_create $block [$inst getMaster] [$inst getName]$suffix]
+                [$split findITerm A] connect [[$inst findITerm A] getNet]
+                [$split findITerm Y] connect $split_net
+                set sum_x 0
+                set sum_y 0
+                foreach iterm $far {
+                    lassign [$iterm getAvgXY] - x y
+                    incr sum_x $x
+                    incr sum_y $y
+                    $iterm disconnect
+                    $iterm connect $split_net
+                }
+                $split setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+                $split setPlacementStatus PLACED
+                lappend rerouted $leaf_net
+                puts [format "eco: %s split, %d of %d sinks moved, worst slew %.1f ps" [$inst getName] [llength $far] [llength $sinks] $worst]
             }
-            if {$worst <= $clock_slew_limit || [llength $sinks] < 2} continue
-            # The sinks farthest from the leaf buffer go to the copy. (Ordered
-            # along the sinks' longer side instead, a leaf that stands past its
-            # sinks kept its farthest one: u_queue.write_pointer[1], 111 um from
-            # its leaf, still saw 109 ps at sign-off of run top_16.)
-            lassign [[$inst findITerm Y] getAvgXY] - drive_x drive_y
-            set ordered [lsort -integer -index 1 [lmap iterm $sinks {
-                lassign [$iterm getAvgXY] - x y
-                list $iterm [expr {abs($x - $drive_x) + abs($y - $drive_y)}]
-            }]]
-            set far [lmap pair [lrange $ordered [expr {[llength $ordered] / 2}] end] { lindex $pair 0 }]
-            set suffix _split
-            while {[$block findInst [$inst getName]$suffix] ne "NULL"} { append suffix _split }
-            set split_net [odb::dbNet_create $block [$leaf_net getName]$suffix]
-            $split_net setSigType CLOCK
-            set split [odb::dbInst_create $block [$inst getMaster] [$inst getName]$suffix]
-            [$split findITerm A] connect [[$inst findITerm A] getNet]
-            [$split findITerm Y] connect $split_net
-            set sum_x 0
-            set sum_y 0
-            foreach iterm $far {
-                lassign [$iterm getAvgXY] - x y
-                incr sum_x $x
-                incr sum_y $y
-                $iterm disconnect
-                $iterm connect $split_net
-            }
-            $split setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-            $split setPlacementStatus PLACED
-            lappend rerouted $leaf_net
-            puts [format "eco: %s split, %d of %d sinks moved, worst slew %.1f ps" [$inst getName] [llength $far] [llength $sinks] $worst]
-        }
-        global_connect
+            global_connect
 
-        # ---------------------------------------------------------- useful skew
-        # A register whose setup miss comes from a capture clock earlier than
-        # the launch clock (run top_16: request_count[31] captured at 597 ps
-        # from a launch at 679 ps) gets its clock pin behind a short chain of
-        # clock buffers beside it, one stage at a time, while the paths that it
-        # launches keep skew_out_margin of setup slack at SS and the paths into
-        # it keep skew_hold_margin of hold slack at FF. Port registers are left
-        # on their leaves, since sign-off limits their skew.
-        useful_skew
+            # ---------------------------------------------------------- useful skew
+            # A register whose setup miss comes from a capture clock earlier than
+            # the launch clock (run top_16: request_count[31] captured at 597 ps
+            # from a launch at 679 ps) gets its clock pin behind a short chain of
+            # clock buffers beside it, one stage at a time, while the paths that it
+            # launches keep skew_out_margin of setup slack at SS and the paths into
+            # it keep skew_hold_margin of hold slack at FF. Port registers are left
+            # on their leaves, since sign-off limits their skew.
+            useful_skew
+        }
         port_repeaters
         global_connect
         # The port budgets count from the register clock pin nearest the
