@@ -322,11 +322,16 @@ if {$step eq "move"} {
     # swap stands only if that endpoint's hold then passes and the paths
     # that the register launches keep hold_swap_setup of setup slack.
     set hold_swap_setup 5.0
+    # The SDC is read after the parasitics, as sign-off reads it: the port
+    # budgets count from the register nearest the mean clock arrival, which
+    # the SDC finds when it is read (run 15's 6_final: read before the SPEF,
+    # it counted from another register and gave -82.9 ps on port paths that
+    # have +2.9 ps on the routed parasitics).
     set ::clock_tree_built 1
-    read_constraints
-    set_propagated_clock [all_clocks]
     source $rc_tcl
     read_routed $out/$fix_in.spef {ss ff}
+    read_constraints
+    set_propagated_clock [all_clocks]
     proc path_slack {args} {
         set paths [find_timing_paths {*}$args]
         if {![llength $paths]} { return inf }
@@ -360,6 +365,72 @@ if {$step eq "move"} {
     }
     puts [format "edge_vias: %d registers swapped; hold at FF %.1f ps, setup at SS %.1f ps" $swapped \
         [sta::worst_slack -min -corner ff] [sta::worst_slack -max]]
+
+    # ------------------------------------------------ setup by threshold
+    # A setup miss of a few picoseconds left by the last round (run 15:
+    # u_scheduler.rank[11][1], -1.1 ps at SS after the fourth round's
+    # route, where the round's repair had seen +2.2 ps) is mended without
+    # new cells or wires: the cells of the worst path into the endpoint
+    # take the same cell in the super-low-threshold flavour, whose layout
+    # and pins are the same, the slowest stage first, until the endpoint
+    # has setup_swap_margin. A swap stands only if the endpoint gains and
+    # the worst hold at FF stays at or above hold_floor (or, if already
+    # below, does not fall).
+    set setup_swap_margin 2.0
+    set setup_swap_limit  20.0
+    set hold_floor        0.0
+    set setup_swaps 0
+    set flavour_of {_ASAP7_75t_L _ASAP7_75t_R}
+    foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 0] {
+        set endpoint [get_full_name [get_property $path endpoint]]
+        set endpoint_inst [file dirname $endpoint]
+        set slack [path_slack -to $endpoint -path_delay max]
+        if {$slack >= 0} continue
+        if {$slack < -$setup_swap_limit} {
+            puts [format "edge_vias: setup miss at %s of %.1f ps, beyond the swap limit: left" $endpoint $slack]
+            continue
+        }
+        # The path's stages, each as the delay up to a cell's output pin
+        set stages {}
+        set last_arrival ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {$last_arrival ne "" && [get_property $pin direction] eq "output"} {
+                set inst_name [get_full_name [get_property $pin instance]]
+                if {$inst_name ne $endpoint_inst} { lappend stages [list [expr {$arrival - $last_arrival}] $inst_name] }
+            }
+            set last_arrival $arrival
+        }
+        foreach stage [lsort -real -decreasing -index 0 $stages] {
+            if {$slack >= $setup_swap_margin} break
+            set inst_name [lindex $stage 1]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+            if {$inst eq "NULL"} continue
+            set old_master [$inst getMaster]
+            set name [$old_master getName]
+            set suffix [string range $name end-11 end]
+            if {$suffix ni $flavour_of} continue
+            set new_master [[ord::get_db] findMaster "[string range $name 0 end-12]_ASAP7_75t_SL"]
+            if {$new_master eq "NULL"} continue
+            set hold_before [sta::worst_slack -min -corner ff]
+            $inst swapMaster $new_master
+            set slack_after [path_slack -to $endpoint -path_delay max]
+            set hold_after  [sta::worst_slack -min -corner ff]
+            if {$slack_after > $slack && $hold_after >= min($hold_floor, $hold_before)} {
+                incr setup_swaps
+                puts [format "edge_vias: %s to %s, setup at %s %.1f -> %.1f ps, hold at FF %.1f ps" \
+                    $inst_name [$new_master getName] $endpoint $slack $slack_after $hold_after]
+                set slack $slack_after
+            } else {
+                $inst swapMaster $old_master
+            }
+        }
+        if {$slack < 0} { puts [format "edge_vias: setup miss at %s left at %.1f ps" $endpoint $slack] }
+    }
+    puts [format "edge_vias: %d cells to the super-low threshold; setup at SS %.1f ps, hold at FF %.1f ps" $setup_swaps \
+        [sta::worst_slack -max] [sta::worst_slack -min -corner ff]]
 
     set fh [open $out/${fix_out}_boxes.txt w]
     foreach box $fixed_boxes { puts $fh $box }
@@ -397,11 +468,11 @@ save_stage $fix_out
 
 # ------------------------------------------------------------- routed timing
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 source $rc_tcl
 source flow/sse_top/electrical.tcl
 extract_routed $out/$fix_out.spef
 read_routed $out/$fix_out.spef {ss ff}
+read_constraints
+set_propagated_clock [all_clocks]
 report_stage $fix_out
 report_electrical $fix_out

@@ -22,5 +22,9 @@ write_verilog -include_pwr_gnd $out/6_final_pg.v
 # ------------------------------------------------------------------- reports
 extract_routed $out/6_final.spef
 read_routed $out/6_final.spef {ss ff}
+# The SDC is read again on the routed parasitics, as sign-off reads it, so
+# that the port budgets count from the same register
+read_constraints
+set_propagated_clock [all_clocks]
 report_stage 6_final
 report_electrical 6_final
