@@ -14,6 +14,12 @@
 source flow/lib/open.tcl
 source flow/lib/extract.tcl
 read_slice_views
+# The flow reads the L and R libraries only. The SL views are read as well,
+# so that a cell can take its SL twin (setup by threshold, below) and the
+# check step times such a cell.
+foreach corner {ss ff} tag {SS FF} {
+    foreach lib [cell_libs $tag {SL}] { read_liberty -corner $corner $lib }
+}
 
 set fix_in  $::env(FLOW_FIX_IN)
 set fix_out $::env(FLOW_FIX_OUT)
@@ -371,8 +377,8 @@ if {$step eq "move"} {
     # u_scheduler.rank[11][1], -1.1 ps at SS after the fourth round's
     # route, where the round's repair had seen +2.2 ps) is mended without
     # new cells or wires: the cells of the worst path into the endpoint
-    # take the same cell in the super-low-threshold flavour, whose layout
-    # and pins are the same, the slowest stage first, until the endpoint
+    # take the same cell in the next faster flavour (R to L, L to SL),
+    # whose layout and pins are the same, the slowest stage first, until the endpoint
     # has setup_swap_margin. A swap stands only if the endpoint gains and
     # the worst hold at FF stays at or above hold_floor (or, if already
     # below, does not fall).
@@ -381,10 +387,16 @@ if {$step eq "move"} {
     set hold_floor        0.0
     set setup_swaps 0
     set flavour_of {_ASAP7_75t_L _ASAP7_75t_R}
+    # A path object lasts only until the next timing query, so the
+    # endpoints are taken first and each path is found again by itself
+    set endpoints {}
     foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 0] {
-        set endpoint [get_full_name [get_property $path endpoint]]
+        lappend endpoints [get_full_name [get_property $path endpoint]]
+    }
+    foreach endpoint $endpoints {
         set endpoint_inst [file dirname $endpoint]
-        set slack [path_slack -to $endpoint -path_delay max]
+        set path [lindex [find_timing_paths -to $endpoint -path_delay max] 0]
+        set slack [sta::time_sta_ui [$path slack]]
         if {$slack >= 0} continue
         if {$slack < -$setup_swap_limit} {
             puts [format "edge_vias: setup miss at %s of %.1f ps, beyond the swap limit: left" $endpoint $slack]
@@ -397,7 +409,8 @@ if {$step eq "move"} {
             set pin [get_property $point pin]
             set arrival [get_property $point arrival]
             if {$last_arrival ne "" && [get_property $pin direction] eq "output"} {
-                set inst_name [get_full_name [get_property $pin instance]]
+                set pin_name [get_full_name $pin]
+                set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
                 if {$inst_name ne $endpoint_inst} { lappend stages [list [expr {$arrival - $last_arrival}] $inst_name] }
             }
             set last_arrival $arrival
@@ -410,9 +423,11 @@ if {$step eq "move"} {
             if {$inst eq "NULL"} continue
             set old_master [$inst getMaster]
             set name [$old_master getName]
+            # The next faster flavour: R to L, L to SL
             set suffix [string range $name end-11 end]
             if {$suffix ni $flavour_of} continue
-            set new_master [[ord::get_db] findMaster "[string range $name 0 end-12]_ASAP7_75t_SL"]
+            set faster [expr {$suffix eq "_ASAP7_75t_R" ? "_ASAP7_75t_L" : "_ASAP7_75t_SL"}]
+            set new_master [[ord::get_db] findMaster "[string range $name 0 end-12]$faster"]
             if {$new_master eq "NULL"} continue
             set hold_before [sta::worst_slack -min -corner ff]
             $inst swapMaster $new_master
@@ -429,7 +444,7 @@ if {$step eq "move"} {
         }
         if {$slack < 0} { puts [format "edge_vias: setup miss at %s left at %.1f ps" $endpoint $slack] }
     }
-    puts [format "edge_vias: %d cells to the super-low threshold; setup at SS %.1f ps, hold at FF %.1f ps" $setup_swaps \
+    puts [format "edge_vias: %d cells to a faster flavour; setup at SS %.1f ps, hold at FF %.1f ps" $setup_swaps \
         [sta::worst_slack -max] [sta::worst_slack -min -corner ff]]
 
     set fh [open $out/${fix_out}_boxes.txt w]

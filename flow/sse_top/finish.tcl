@@ -6,6 +6,10 @@ source flow/lib/open.tcl
 source flow/lib/extract.tcl
 source flow/sse_top/electrical.tcl
 read_slice_views
+# Cells that the fix stage moved to their SL twins are timed with the SL views
+foreach corner {ss ff} tag {SS FF} {
+    foreach lib [cell_libs $tag {SL}] { read_liberty -corner $corner $lib }
+}
 load_stage $::env(FLOW_FINAL_IN)
 set ::clock_tree_built 1
 read_constraints
