@@ -176,6 +176,112 @@ The routed top (make top-image-5_route): two rows of four slices, the
 spine between them, the central block and, below it, the PLL keep-out
 (hatched).
 
-The first routed round (5_3_eco) started at 01:41 UTC. The session had
-to land before it ended, so this run stops at 5_route plus a round in
-progress; make top-gds resumes from the last saved stage.
+The first routed round (5_3_eco) started at 01:41 UTC and was still
+running when that session ended; make top-gds took it up again in the next
+session (sections 8 and 9).
+
+8. Top, routed rounds
+=====================
+
+Each round reads the routed database and its extracted parasitics, repairs,
+and routes again the nets that it touched. Figures are the flow's (SS and
+FF loaded together, setup at SS, hold at FF), as each round reported them::
+
+    5_3_eco  wns  -65.9  tns  -896.2  hold  -38.5   (round 1)
+    5_4_eco  wns   -1.1  tns    -1.1  hold  -57.5   (round 2)
+    5_6_eco  wns   -7.8  tns    -8.3  hold  -84.9   (round 3)
+    5_7_eco  wns   -1.1  tns    -1.1  hold   +4.9   (round 4, clock tree frozen)
+
+Round 1 split 5 clock leaves, put 228 skew buffers before 128 registers,
+added 21 port repeaters, and in all added 941 cells, resized 25 and laid
+1,686 nets again. Its detailed route stopped after ten minutes on a pin
+without access point that the round had not touched::
+
+    [ERROR DRT-1231] Pin u_combiner.end_word\[41\]$_SDFFE_PP0P_/D does not have access point
+
+It was run again from its saved placement with that net's wire taken up
+(FLOW_ECO_RESUME=1), and routed clean (0 violations, 15 minutes). The
+make rules now do this by themselves, up to three times, and keep the
+stopped session's log (commit 05596a2). The router's short of 5_route
+(net724 against slice a2_r1) was laid again in this round and did not
+come back: no round of this run left a marker.
+
+Round 2 (129 skew buffers before 57 registers, two leaves split again, 95
+hold buffers) met setup in the flow's view but read hold -57.5 ps at FF
+after its route, and round 3 -84.9 ps. The worst path in round 2
+(a probe on 5_4_eco with full clock paths)::
+
+    launch  u_combiner.u_sort.valid[5] clock at 343.0 ps (FF)
+    capture u_combiner.u_sort.ahead[5] clock at 476.2 ps (FF), after
+            clkbuf_leaf_43_core_clk_regs_split_split (input slew 209.2 ps,
+            wire 69.5 ps from its parent) and five skew buffers
+    hold    -57.5 ps; setup at SS into the same register +114.1 ps
+
+The round's skew step had seen +45.7 ps of hold there and its hold
+repair saw every endpoint met (+5.0 ps): the split leaves and skew stages
+are new nets that the routed parasitics do not hold, and repair in the
+same round timed them on wire-load estimates (EST-0027), without the
+long wire from the parent to the split leaf. So each round that edits
+the clock left hold misses that only the next round's parasitics show.
+
+The fourth round now leaves the clock tree as it stands and repairs data
+paths only (FLOW_ECO_DATA_ONLY=1, commit 7de7706), on the third round's
+routed parasitics, which hold every clock edit before it. It found 6 hold
+endpoints (worst u_queue.fill[1]/SI, -84.9 ps), inserted 24 hold buffers
+and resized 3 cells for setup, laid 50 nets again, and its route left no
+marker: hold +4.9 ps at FF, setup -1.1 ps on u_scheduler.rank[11][1].
+
+Part of round 3's last step (after its database, parasitics and reports
+were saved) failed, since eco.tcl was edited while the round ran; the
+saved outputs are complete and round 4 was run on them. The edit does
+not change what a round without FLOW_ECO_DATA_ONLY does.
+
+9. Top, the port budgets' reference, fix stage and final
+========================================================
+
+The port budgets count from the register clock pin nearest the mean clock
+arrival (at_mean_arrival), found when the SDC is read. Read before the
+routed parasitics, as the fix stage and the final report did, it found
+u_scheduler.rank[6][1] (behind two skew stages) and gave -82.9 ps on
+port paths (fe_valid into the sample clock gate, cand_ready into
+u_queue.fill[4]); read after them, as sign-off reads it, it finds
+smp_valid and the same database reads -1.1 ps. A probe on 6_final with
+the SDC read after the SPEF::
+
+    reference pins: apb_clk shadow_length[21], core_clk smp_valid
+    setup  u_scheduler.rank[11][1]/D  -1.14 ps (the only miss)
+    hold   u_combiner.u_sort.ahead[5]/D  +4.88 ps (FF)
+
+The fix stage (flow/sse_top/edge_vias.tcl) and the final report now read
+the SDC after the parasitics (commit 7e96c14). The fix stage also mends a
+setup miss of a few ps by giving the slowest cells of its worst path the
+next faster flavour of the same cell (R to L, L to SL: same layout and
+pins, no new wire), kept only where the endpoint gains and hold at FF
+stays met (commit d2b04d1)::
+
+    edge_vias: 0 slice shorts among 0 markers in build/sse_top/reports/5_7_eco_drc.rpt
+    edge_vias: _40940_ to OR4x2_ASAP7_75t_SL, setup at u_scheduler.rank[11][1]$_SDFFCE_PN1P_/D -1.1 -> 2.6 ps, hold at FF 4.9 ps
+    5_9_vias   wns  2.6  tns  0.0  hold  4.9  cells 1040094  util 88.0
+    6_final    wns  2.6  tns  0.0  hold  4.9  cells 1040094  util 88.0
+    6_final    electrical: 0 slew or capacitance violations, clock pins over
+               50 ps 1, worst clock slew 59.6 ps at u_queue.write_pointer[1]/CLK
+
+Its first two starts stopped: a path object read after a later timing
+query (a crash in getProperty), and a swap to an SL cell whose Liberty the
+flow had not read (the flow reads L and R only). Both fix and finish
+stages now read the SL views.
+
+Times at eight threads: round 1, 24 minutes to its stop and 17 more
+resumed; rounds 2 and 3 about 25 and 28 minutes; round 4, 20 minutes; the
+fix stage, finish and GDS about 10 minutes once they ran through.
+
+.. image:: 15_top_6_final.png
+
+The final top (make top-image-6_final).
+
+The project's checks on 6_final::
+
+    check_floorplan sse_top: PASS  outline 715.39 x 394.74 um, 8 slices (R0 x4, MX x4),
+        channels max 11.664 um, spine 11.880 um, keep-out 45 x 45 um clear,
+        signal M7, supply M9, scan 36 chains over 6,940 top flops
+    check_slvt build/sse_top/6_final.odb: PASS  SLVT 0.0% of 36406 cells (LVT 26173, RVT 10232, SLVT 1)

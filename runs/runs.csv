@@ -62,3 +62,13 @@ top_18,sse_top (5_9_vias),final (6_final),1.2,0.0,1.9,0,,,,88.0,,top_18_eco_roun
 15,sse_slice rev A E=6 (make from an empty build; six threads),detailed route (timed in ECO round 1),1.7,0.0,-2.5,0,0,,517825,52.6,,15_make_signoff.rst
 15,sse_slice rev A E=6 (leaf split moves the half with the worst sink),ECO round 1 (timed in round 2),1.2,0.0,-5.9,0,0,,517470,52.7,,15_make_signoff.rst
 15,sse_slice rev A E=6 (leaf split moves the half with the worst sink),final after two ECO rounds (sign-off SIGNOFF PASS),1.4,0.0,4.9,0,0,9300,517420,52.7,278.3,15_make_signoff.rst
+15,sse_top (make from an empty build on run 15's slice views; eight threads),placement,-17.2,-130.6,3.1,,not routed,,39466,87.7,,15_make_signoff.rst
+15,sse_top (placement of run 15),clock tree,-39.4,-497.0,4.4,,not routed,,46700,88.0,,15_make_signoff.rst
+15,sse_top (clock tree of run 15),global route with repair,-93.1,-2019.2,-12.7,0,not routed,,47805,88.0,,15_make_signoff.rst
+15,sse_top (global route of run 15),detailed route,-94.3,-1465.4,-35.7,,1,,47805,88.0,,15_make_signoff.rst
+15,sse_top (routed run 15; resumed once after DRT-1231),routed ECO round 1 (5_3_eco),-65.9,-896.2,-38.5,,0,,1040766,88.0,,15_make_signoff.rst
+15,sse_top (5_3_eco),routed ECO round 2 (5_4_eco),-1.1,-1.1,-57.5,,0,,1040239,88.0,,15_make_signoff.rst
+15,sse_top (5_4_eco),routed ECO round 3 (5_6_eco),-7.8,-8.3,-84.9,,0,,1040133,88.0,,15_make_signoff.rst
+15,sse_top (5_6_eco; clock tree frozen; data paths repaired on routed parasitics),routed ECO round 4 (5_7_eco),-1.1,-1.1,4.9,,0,,1040094,88.0,,15_make_signoff.rst
+15,sse_top (5_7_eco; SDC read after the SPEF; _40940_ to its SL twin),routed fix (5_9_vias),2.6,0.0,4.9,,0,,1040094,88.0,,15_make_signoff.rst
+15,sse_top (5_9_vias),final (6_final),2.6,0.0,4.9,,0,,1040094,88.0,,15_make_signoff.rst
