@@ -222,6 +222,28 @@ def trace(modules, module, chain):
 # cells, since the three flavours share their functions. Taps, fillers and
 # decaps get empty modules, and the SRAM model loses its specify block,
 # which Icarus cannot parse.
+#
+# The kit's models have no delay, so a flop's output changes in the same time
+# step as its clock edge, some delta cycles later. A register whose clock
+# comes through more buffers than its predecessor's in the chain then sees
+# the predecessor's new output and takes two places in one shift (run 15's
+# top: chain 33 shifted as 2,071 flops where it holds 2,072, after the
+# routed rounds had put skew buffers on register clocks). The flops'
+# outputs therefore change FLOP_OUTPUT_DELAY after the edge; latches and
+# clock gates keep the kit's zero delay.
+FLOP_OUTPUT_DELAY = "0.01"
+FLOP_MODULE = re.compile(r"^module ((?:S?DFF|SDF)\w*) \(.*?^endmodule", re.M | re.S)
+
+
+def delayed_flop_outputs(text):
+    def delay(match):
+        body, count = re.subn(r"^(\s*)buf \((QN?), ", rf"\1buf #({FLOP_OUTPUT_DELAY}) (\2, ", match.group(0), flags=re.M)
+        if count != 1:
+            raise ValueError(f"kit model {match.group(1)} has {count} output buffers, not one")
+        return body
+    return FLOP_MODULE.sub(delay, text)
+
+
 def kit_models(work, modules):
     work.mkdir(parents=True, exist_ok=True)
     models = []
@@ -229,9 +251,10 @@ def kit_models(work, modules):
         source = KIT / name
         if not source.is_file():
             raise FileNotFoundError(f"no kit model {source}")
-        models.append(source)
         text = source.read_text()
-        for flavour in ("L", "SL"):
+        if "_SEQ_" in name:
+            text = delayed_flop_outputs(text)
+        for flavour in ("R", "L", "SL"):
             copy = work / name.replace("_RVT_", f"_{flavour}VT_")
             copy.write_text(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text))
             models.append(copy)
