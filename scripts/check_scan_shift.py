@@ -225,10 +225,11 @@ def trace(modules, module, chain):
 #
 # The kit's models have no delay, so a flop's output changes in the same time
 # step as its clock edge, some delta cycles later. A register whose clock
-# comes through more buffers than its predecessor's in the chain then sees
-# the predecessor's new output and takes two places in one shift (run 15's
-# top: chain 33 shifted as 2,071 flops where it holds 2,072, after the
-# routed rounds had put skew buffers on register clocks). The flops'
+# comes through more buffers than its predecessor's in the chain can then
+# see the predecessor's new output, and the bit takes two places in one
+# shift (run 15's top: chain 33 shifted as 2,071 flops where it holds
+# 2,072, after the routed rounds had put skew buffers on register clocks;
+# the flop pair was not traced). The flops'
 # outputs therefore change FLOP_OUTPUT_DELAY after the edge; latches and
 # clock gates keep the kit's zero delay.
 FLOP_OUTPUT_DELAY = "0.01"
