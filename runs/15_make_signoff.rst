@@ -285,3 +285,99 @@ The project's checks on 6_final::
         channels max 11.664 um, spine 11.880 um, keep-out 45 x 45 um clear,
         signal M7, supply M9, scan 36 chains over 6,940 top flops
     check_slvt build/sse_top/6_final.odb: PASS  SLVT 0.0% of 36406 cells (LVT 26173, RVT 10232, SLVT 1)
+
+10. Top, scan shift simulation
+==============================
+
+scripts/check_scan_shift.py on 6_final with the slice's 6_final (core 14,
+24 minutes) first failed on one chain::
+
+    chain 33 (2072 flops): 200 of 398 bits wrong
+    check_scan_shift build/sse_top/6_final.odb: FAIL  36 chains, 83932 flops, lengths 725..2406, 2470 shift cycles
+
+Compared again with other lengths, chain 33's output matches the shifted
+pattern exactly as a chain of 2,071 flops with no inversion (0 of 399
+bits wrong), one place short. The kit's models have no delay, so a flop's
+output changes in the time step of its clock edge; a register whose clock
+comes through more buffers than its predecessor's can then take the
+predecessor's new value, which puts one bit in two places in one shift.
+The routed rounds put skew buffers on register clocks, which top_18 had
+fewer of. The flop pair was not traced. Sign-off's hold in mode scan
+passes at every corner (+5.0 ps at FF), so this is the simulation's race
+and not the layout's.
+
+The script now gives the simulated flops' outputs a delay of 10 ps
+(latches and clock gates keep zero delay), commit a7f2490. Run again::
+
+    check_scan_shift build/sse_top/6_final.odb: PASS  36 chains, 83932 flops, lengths 725..2406, 2470 shift cycles (1499 s)
+
+Its test mode (make check-scan-shift-test, on the slice's 3_1_global)
+still fails the copy whose first chain flop has its scan enable tied low,
+and the missing netlist, and passes the clean netlist.
+
+11. Top, sign-off
+=================
+
+signoff run signoff/sse_top.toml -j 13 --record (cores 0 to 12, 05:03 to
+06:23 UTC, drc 4,657 s of it), on 6_final of section 9::
+
+    PASS  size design structure equiv bench crossings coverage gatesim grid
+          placement macros parasitics electrical constrained exceptions sdc
+          rtl levels goals                     (every item)
+    PASS  slack        33 of 33
+    PASS  corners      11 of 11
+    PASS  power        4 of 4    550.4 mW (TT, workload), each sse_slice at 68.03 mW
+    PASS  mutants      2 of 2    28 of 30 caught (1 set aside), control 20 of 20
+    FAIL  clocks       13 of 16
+          fail port_skew/func/SS/core_clk: 0.20894 ns (at most 0.050863), u_queue.fill[1]$_SDFFE_PN0P_/CLK at 0.8195, mean 0.6106; 20 of 203 port registers over
+          fail port_skew/func/TT/core_clk: 0.16316 ns (at most 0.050863), u_queue.fill[1]$_SDFFE_PN0P_/CLK at 0.6234, mean 0.4602; 12 of 203 port registers over
+          fail port_skew/func/FF/core_clk: 0.13538 ns (at most 0.050863), u_queue.fill[1]$_SDFFE_PN0P_/CLK at 0.512, mean 0.3767; 8 of 203 port registers over
+    PASS  lvs          7 of 7    (metal and vias traced to the cells' pins; no device deck)
+    PASS  ir           2 of 2    VDD 1.6819 %, VSS 1.8743 % (at most 2.1)
+    PASS  routing      6 of 6    0 opens, 0 shorts, 0 violations
+    PASS  drc          3 of 3    576 of the die's 2,880 windows
+    SIGNOFF FAIL sse_top (not signed off): 28 passed; failed: clocks
+
+Slack items (ns)::
+
+    setup/func/SS   0.002614  u_scheduler.remaining[0][6] to u_scheduler.rank[11][1]
+    setup/scan/SS   0.003524  read_select[3] to core_value[0]
+    setup/func/TT   0.17048   fe_valid to u_input.u_sample_gate.u_icg/ENA
+    setup/func/FF   0.25466   fe_valid to u_input.u_sample_gate.u_icg/ENA
+    hold/*/FF       0.001468  cand_ready to cand_data[11]
+    hold/*/SS       0.005315  u_combiner.end_word[52] to u_combiner.u_sort.g_slot[6].value[14]/SI
+    hold/*/TT       0.009869
+
+Clock slew at TT 51.8 ps (at most 60) on u_queue.write_pointer[1]. The
+port skew of apb_clk and of mode scan (10 ns test clock, at most 0.5 ns)
+passes.
+
+The clocks miss comes from the routed ECO's useful skew. Its test for a
+port register (flow/sse_top/eco.tcl, is_port_register) sees only a port
+or a port buffer on the register's own nets, and sign-off counts every
+register on a port path: the cand_ready paths end on u_queue.fill[1] to
+fill[4] through twelve gates, and those registers were put behind skew
+stages in rounds 1 to 3. The miss is listed in signoff/pending with its
+figures. Taking the test from the timing graph (registers that a path
+from an input port reaches, or that start a path to an output port) and
+giving the cand_ready paths their setup in another way is the next step;
+it was not run in this session.
+
+Flat timing (make flat-timing FLAT_OUT_TOP=build/signoff/sse_top
+FLAT_OUT_SLICE=build/signoff/sse_slice, core 13)::
+
+    flat_timing SS: unannotated drivers 0 with loads, 0 partially, 2810 without loads (not counted)
+    core_clk   top           6217        514.7        873.7
+    core_clk   slices       77056        514.3        696.0
+    core_clk   across                     skew        359.4
+    flat_timing SS: FAIL setup  setup wns -8.0 tns -14.5  hold wns 5.3 tns 0.0 ps
+    flat_timing FF: PASS  setup wns 153.6 tns 0.0  hold wns 4.9 tns 0.0 ps
+
+The SS misses are output budgets in mode func: a slice's scan_out through
+the top's repeaters to scan_out[16] (-8.0 ps) and scan_out[28] (-6.6 ps),
+timed against the flat mean clock arrival over the top's and the slices'
+registers (the slice register u_slice_a2_r1/beat_tag[79] as reference),
+which lies later than the top's own (+5.0 ps on the same output in the
+top's sign-off). Listed in signoff/pending as top_flat_timing.
+
+The row of runs/signoff.csv for sse_top is this run's (--record).
