@@ -363,6 +363,25 @@ from an input port reaches, or that start a path to an output port) and
 giving the cand_ready paths their setup in another way is the next step;
 it was not run in this session.
 
+A probe on 6_final after the sign-off run (SS, SDC read after the SPEF;
+it takes each register's late clock arrival, so its offsets run above
+sign-off's, which takes the midpoint of early and late, and its set of
+984 registers that start or end a port path is wider than sign-off's 203)
+gives the setup slack into the registers that stand behind skew stages::
+
+    register              clock after mean  stages  setup into it
+    u_queue.fill[4]            +108.3 ps        4       +16.5 ps
+    u_queue.fill[0]            +136.9 ps        5       +85.8 ps
+    u_queue.fill[2]            +153.2 ps        6       +93.2 ps
+    u_queue.fill[3]            +153.9 ps        6       +95.7 ps
+    u_queue.fill[1]            +263.2 ps       12      +150.9 ps
+    cand_data[*] (32 of them)   +56 to +136 ps  1 to 5  +52.7 to +150.2 ps
+
+Most of those stages could go within the limit. u_queue.fill[4] could
+not: its clock brought back within 50.9 ps of the mean would leave the
+cand_ready path into it (twelve gates) tens of ps short, so that path is
+the one to change.
+
 Flat timing (make flat-timing FLAT_OUT_TOP=build/signoff/sse_top
 FLAT_OUT_SLICE=build/signoff/sse_slice, core 13)::
 
