@@ -382,6 +382,28 @@ not: its clock brought back within 50.9 ps of the mean would leave the
 cand_ready path into it (twelve gates) tens of ps short, so that path is
 the one to change.
 
+An experiment round tried it (not in make's chain; eco.tcl with
+FLOW_ECO_DATA_ONLY=1 FLOW_ECO_UNSKEW=1, FLOW_ECO_IN=5_7_eco,
+FLOW_ECO_OUT=5_8u_eco, eight threads). The new unskew step takes skew
+stages off each register on a port path, the one nearest the register
+first, until its clock stands within 45 ps of the mean at every corner as
+sign-off's sdc.tcl measures it::
+
+    eco: unskew took 87 skew buffers off 20 port registers
+         (u_queue.fill[0] to fill[4], u_queue.read_pointer[3], 14 cand_data registers)
+    [INFO RSZ-0094] Found 6 endpoints with setup violations.
+       0* | ... | WNS -45.707 | ... | EnTNS -107.3 | 6 | u_queue.fill\[4\]$_SDFFE_PN0P_/D
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_34234_/Y' and net '_17323_'
+
+The 20 registers are as many as sign-off counts over the limit. With their
+stages off, the repair's view reads -45.7 ps on u_queue.fill[4] (six
+endpoints, -107.3 ps in all), and setup repair stopped in its first move
+with RSZ-0074 (a rebuffer on the cand_ready net could not build its tree
+from the incremental global route), so the round did not finish and
+nothing of it is kept. The layout that was signed off is 6_final of
+section 9. The cand_ready path needs about 46 ps, which no clock move
+within the port skew limit gives.
+
 Flat timing (make flat-timing FLAT_OUT_TOP=build/signoff/sse_top
 FLAT_OUT_SLICE=build/signoff/sse_slice, core 13)::
 

@@ -13,6 +13,7 @@ set eco_out $::env(FLOW_ECO_OUT)
 set resume  [expr {[info exists ::env(FLOW_ECO_RESUME)] && $::env(FLOW_ECO_RESUME)}]
 set route_only [expr {[info exists ::env(FLOW_ECO_ROUTE_ONLY)] && $::env(FLOW_ECO_ROUTE_ONLY)}]
 set data_only [expr {[info exists ::env(FLOW_ECO_DATA_ONLY)] && $::env(FLOW_ECO_DATA_ONLY)}]
+set unskew [expr {[info exists ::env(FLOW_ECO_UNSKEW)] && $::env(FLOW_ECO_UNSKEW)}]
 set db      [ord::get_db]
 
 proc routing_layers {} {
@@ -111,6 +112,72 @@ proc is_port_register {inst} {
         }
     }
     return 0
+}
+
+# Skew stages come off the registers on port paths whose clock stands
+# further than unskew_limit after the mean arrival at some corner, the stage
+# nearest the register first, as sign-off measures it (sdc.tcl's midpoint of
+# early and late). (Run 15: sign-off's port skew limit is 5% of the period,
+# 50.9 ps; u_queue.fill[1] stood 208.9 ps after the mean at SS, behind
+# stages that useful skew had put there, since its own port-register test
+# sees only a port or port buffer on the register's own nets.) A register on
+# a port path is one that a path from a core_clk input port ends on, or that
+# starts a path to an output port.
+set unskew_limit 45.0
+proc unskew_port_registers {} {
+    set block [ord::get_db_block]
+    set registers [dict create]
+    foreach port [get_ports -quiet *] {
+        set name [get_full_name $port]
+        if {[string match *_clk $name] || [string match *rst_n $name] || [string match scan_* $name]} continue
+        if {[get_property $port direction] ne "input"} continue
+        foreach path [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+            set pin [get_full_name [get_property $path endpoint]]
+            if {[string first / $pin] > 0} { dict set registers [string range $pin 0 [expr {[string last / $pin] - 1}]] 1 }
+        }
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+        set pin [get_full_name [get_property $path startpoint]]
+        if {[string first / $pin] > 0} { dict set registers [string range $pin 0 [expr {[string last / $pin] - 1}]] 1 }
+    }
+    lassign [::clock_arrival::measure core_clk] - - means
+    set removed 0
+    set moved 0
+    foreach name [dict keys $registers] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+        if {$inst eq "NULL"} continue
+        set clock_iterm [$inst findITerm CLK]
+        if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
+        set count 0
+        while {1} {
+            set net [$clock_iterm getNet]
+            set driver NULL
+            foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+            if {$driver eq "NULL" || ![string match skew_buffer_* [[$driver getInst] getName]]} break
+            set pin [get_pins $name/CLK]
+            set off 0.0
+            dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] core_clk] {
+                set off [expr {max($off, [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]])}]
+            }
+            if {$off <= $::unskew_limit} break
+            set buffer [$driver getInst]
+            set in_net [[$buffer findITerm A] getNet]
+            if {[llength [$net getITerms]] != 2} break
+            $clock_iterm disconnect
+            $clock_iterm connect $in_net
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            lappend ::rerouted $in_net
+            incr count
+            incr removed
+        }
+        if {$count} {
+            incr moved
+            puts [format "eco: unskew %s, %d stage(s) taken off" $name $count]
+        }
+    }
+    puts "eco: unskew took $removed skew buffers off $moved port registers"
 }
 
 proc useful_skew {} {
@@ -330,6 +397,7 @@ if {!$resume} {
             # on their leaves, since sign-off limits their skew.
             useful_skew
         }
+        if {$unskew} { unskew_port_registers }
         port_repeaters
         global_connect
         # The port budgets count from the register clock pin nearest the

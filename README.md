@@ -104,7 +104,10 @@ its figure:
   nets, while sign-off counts every register on a port path. The next
   step is to take that test from the timing graph (registers reached from
   an input port or reaching an output port) and to give the cand_ready
-  paths their setup by other means than clock delay. Every other check
+  paths their setup by other means than clock delay: with the stages off
+  those 20 registers (an experiment round, FLOW_ECO_UNSKEW=1) the path
+  into u_queue.fill[4] reads -45.7 ps, and that round's setup repair
+  stopped on RSZ-0074 (runs/15_make_signoff.rst, section 11). Every other check
   passed, among them slack (setup +2.6 ps at SS, hold +1.5 ps at FF),
   drc, lvs, routing, IR and power.
 - The routed rounds that edit the clock (leaf splits and skew stages)
