@@ -126,10 +126,14 @@ $(TOP_BUILD)/5_6_eco.odb: $(TOP_BUILD)/$(TOP_ROUND3_IN).odb $(TOP_ECO_INPUTS)
 $(TOP_BUILD)/5_7_eco.odb: $(TOP_BUILD)/5_6_eco.odb $(TOP_ECO_INPUTS)
 	$(call top_eco,5_7_eco,FLOW_ECO_IN=5_6_eco FLOW_ECO_OUT=5_7_eco FLOW_ECO_DATA_ONLY=1 FLOW_ECO_DRC=$(TOP_BUILD)/reports/5_6_eco_drc.rpt)
 
-# A fifth round, also with the clock tree frozen, for what the fourth left:
-# make top-final TOP_VIAS_IN=5_8_eco
+# A fifth round, also with the clock tree frozen, takes the skew stages off
+# the registers on port paths whose clock stands more than 45 ps after the
+# mean arrival (FLOW_ECO_UNSKEW=1), and repairs setup and hold again on the
+# fourth round's routed parasitics. (Run 15's sign-off found 20 of the 203
+# port registers of core_clk beyond its port skew limit, 5% of the period,
+# behind stages that the rounds' useful skew had put there.)
 $(TOP_BUILD)/5_8_eco.odb: $(TOP_BUILD)/5_7_eco.odb $(TOP_ECO_INPUTS)
-	$(call top_eco,5_8_eco,FLOW_ECO_IN=5_7_eco FLOW_ECO_OUT=5_8_eco FLOW_ECO_DATA_ONLY=1 FLOW_ECO_DRC=$(TOP_BUILD)/reports/5_7_eco_drc.rpt)
+	$(call top_eco,5_8_eco,FLOW_ECO_IN=5_7_eco FLOW_ECO_OUT=5_8_eco FLOW_ECO_DATA_ONLY=1 FLOW_ECO_UNSKEW=1 FLOW_ECO_DRC=$(TOP_BUILD)/reports/5_7_eco_drc.rpt)
 
 # A round that repairs nothing and only lays again the nets that the fifth
 # round's detailed route left with a violation, with the slice-edge strips
@@ -140,7 +144,7 @@ $(TOP_BUILD)/5_9_eco.odb: $(TOP_BUILD)/5_8_eco.odb $(TOP_ECO_INPUTS)
 # The last router shorts against a slice's blockage, fixed on the routed
 # database of the last round by moving their M7 runs off it (edge_vias.tcl):
 # make top-final TOP_ECO_LAST=5_9_vias
-TOP_VIAS_IN ?= 5_7_eco
+TOP_VIAS_IN ?= 5_8_eco
 $(TOP_BUILD)/5_9_vias.odb: $(TOP_BUILD)/$(TOP_VIAS_IN).odb flow/sse_top/edge_vias.tcl
 	for step in move check; do \
 	    FLOW_FIX_STEP=$$step FLOW_FIX_IN=$(TOP_VIAS_IN) FLOW_FIX_OUT=5_9_vias FLOW_FIX_DRC=$(TOP_BUILD)/reports/$(TOP_VIAS_IN)_drc.rpt \

@@ -151,22 +151,33 @@ proc unskew_port_registers {} {
         if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
         set count 0
         while {1} {
+            set pin [get_pins $name/CLK]
+            # The arrivals are read from the timing graph, which is brought up
+            # to date only by a timing query: without one, each stage taken
+            # off was judged on the arrival before the first (run 15's
+            # experiment round took every stage off the 20 registers, 87 in
+            # all, and left u_queue.fill[4] -45.7 ps short).
+            sta::worst_slack_cmd max
+            set off 0.0
+            # Registers of apb_clk are no concern of the core_clk mean
+            set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+            if {![dict exists $arrivals core_clk]} break
+            dict for {corner time} [dict get $arrivals core_clk] {
+                set off [expr {max($off, [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]])}]
+            }
+            if {$off <= $::unskew_limit} break
             set net [$clock_iterm getNet]
             set driver NULL
             foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
             if {$driver eq "NULL" || ![string match skew_buffer_* [[$driver getInst] getName]]} break
-            set pin [get_pins $name/CLK]
-            set off 0.0
-            dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] core_clk] {
-                set off [expr {max($off, [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]])}]
-            }
-            if {$off <= $::unskew_limit} break
+            if {[llength [$net getITerms]] != 2} break
             set buffer [$driver getInst]
             set in_net [[$buffer findITerm A] getNet]
-            if {[llength [$net getITerms]] != 2} break
             $clock_iterm disconnect
             $clock_iterm connect $in_net
             odb::dbInst_destroy $buffer
+            # A net taken out leaves the list of nets to route again
+            set ::rerouted [lsearch -all -inline -not -exact $::rerouted $net]
             odb::dbNet_destroy $net
             lappend ::rerouted $in_net
             incr count
@@ -174,7 +185,9 @@ proc unskew_port_registers {} {
         }
         if {$count} {
             incr moved
-            puts [format "eco: unskew %s, %d stage(s) taken off" $name $count]
+            puts [format "eco: unskew %s, %d stage(s) taken off, %.1f ps after the mean" $name $count $off]
+        } elseif {$off > $::unskew_limit} {
+            puts [format "eco: unskew %s left %.1f ps after the mean, behind no skew stage" $name $off]
         }
     }
     puts "eco: unskew took $removed skew buffers off $moved port registers"
@@ -427,7 +440,21 @@ if {!$resume} {
         }
 
         repair_design
-        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 600
+        # In a round that takes skew stages off, setup is not repaired here:
+        # every move of setup repair on the cand_ready paths re-estimates
+        # their nets from the incremental global route, which stopped on one
+        # of them (RSZ-0074 on _17323_, "found route to 1 pins, expected 7",
+        # with buffering left in and with it left out). The misses
+        # that the round leaves are listed, and the fix stage mends them by
+        # threshold swaps on the routed parasitics (edge_vias.tcl).
+        if {$unskew} {
+            foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 0] {
+                puts [format "eco: setup left to the fix stage at %s, %.1f ps" \
+                    [get_full_name [get_property $path endpoint]] [sta::time_sta_ui [$path slack]]]
+            }
+        } else {
+            repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 600
+        }
         legalize_new
         repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 

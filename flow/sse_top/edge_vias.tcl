@@ -391,58 +391,86 @@ if {$step eq "move"} {
     # endpoints are taken first and each path is found again by itself
     set endpoints {}
     foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 0] {
-        lappend endpoints [get_full_name [get_property $path endpoint]]
+        lappend endpoints [list [get_full_name [get_property $path endpoint]] $setup_swap_margin]
     }
-    foreach endpoint $endpoints {
+    # The outputs of the chains through the slices are timed across both
+    # levels against the mean arrival over the top's and the slices'
+    # registers, which stands about 13 ps from the top's own mean (run 15:
+    # flat timing read -8.0 ps at scan_out[16] and -6.6 ps at scan_out[28]
+    # in mode func at SS, where the top's own view read +5.0 ps). Their
+    # paths are top wire and repeaters only, so each chain output with less
+    # than chain_out_margin in the top's view gets its repeaters' faster
+    # flavour too, on the same terms.
+    set chain_out_margin 25.0
+    for {set chain 0} {$chain < 35} {incr chain} {
+        set port "scan_out\[$chain\]"
+        if {[path_slack -to [get_ports $port] -path_delay max] < $chain_out_margin} {
+            lappend endpoints [list $port $chain_out_margin]
+        }
+    }
+    # Each endpoint's worst path is found again after a pass, since a swap
+    # can leave another path into it the worst, up to setup_swap_passes
+    # times. A swap stands only if the total negative slack does not fall,
+    # so that no other endpoint is made to miss.
+    set setup_swap_passes 4
+    foreach item $endpoints {
+        lassign $item endpoint margin
         set endpoint_inst [file dirname $endpoint]
-        set path [lindex [find_timing_paths -to $endpoint -path_delay max] 0]
-        set slack [sta::time_sta_ui [$path slack]]
-        if {$slack >= 0} continue
+        set slack [path_slack -to $endpoint -path_delay max]
+        if {$slack >= $margin} continue
         if {$slack < -$setup_swap_limit} {
             puts [format "edge_vias: setup miss at %s of %.1f ps, beyond the swap limit: left" $endpoint $slack]
             continue
         }
-        # The path's stages, each as the delay up to a cell's output pin
-        set stages {}
-        set last_arrival ""
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            set arrival [get_property $point arrival]
-            if {$last_arrival ne "" && [get_property $pin direction] eq "output"} {
-                set pin_name [get_full_name $pin]
-                set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-                if {$inst_name ne $endpoint_inst} { lappend stages [list [expr {$arrival - $last_arrival}] $inst_name] }
+        for {set pass 0} {$pass < $setup_swap_passes && $slack < $margin} {incr pass} {
+            set path [lindex [find_timing_paths -to $endpoint -path_delay max] 0]
+            # The path's stages, each as the delay up to a cell's output pin
+            set stages {}
+            set last_arrival ""
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                set arrival [get_property $point arrival]
+                if {$last_arrival ne "" && [get_property $pin direction] eq "output"} {
+                    set pin_name [get_full_name $pin]
+                    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+                    if {$inst_name ne $endpoint_inst} { lappend stages [list [expr {$arrival - $last_arrival}] $inst_name] }
+                }
+                set last_arrival $arrival
             }
-            set last_arrival $arrival
-        }
-        foreach stage [lsort -real -decreasing -index 0 $stages] {
-            if {$slack >= $setup_swap_margin} break
-            set inst_name [lindex $stage 1]
-            set inst [$block findInst $inst_name]
-            if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
-            if {$inst eq "NULL"} continue
-            set old_master [$inst getMaster]
-            set name [$old_master getName]
-            # The next faster flavour: R to L, L to SL
-            set suffix [string range $name end-11 end]
-            if {$suffix ni $flavour_of} continue
-            set faster [expr {$suffix eq "_ASAP7_75t_R" ? "_ASAP7_75t_L" : "_ASAP7_75t_SL"}]
-            set new_master [[ord::get_db] findMaster "[string range $name 0 end-12]$faster"]
-            if {$new_master eq "NULL"} continue
-            set hold_before [sta::worst_slack -min -corner ff]
-            $inst swapMaster $new_master
-            set slack_after [path_slack -to $endpoint -path_delay max]
-            set hold_after  [sta::worst_slack -min -corner ff]
-            if {$slack_after > $slack && $hold_after >= min($hold_floor, $hold_before)} {
-                incr setup_swaps
-                puts [format "edge_vias: %s to %s, setup at %s %.1f -> %.1f ps, hold at FF %.1f ps" \
-                    $inst_name [$new_master getName] $endpoint $slack $slack_after $hold_after]
-                set slack $slack_after
-            } else {
-                $inst swapMaster $old_master
+            set pass_swaps 0
+            foreach stage [lsort -real -decreasing -index 0 $stages] {
+                if {$slack >= $margin} break
+                set inst_name [lindex $stage 1]
+                set inst [$block findInst $inst_name]
+                if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+                if {$inst eq "NULL"} continue
+                set old_master [$inst getMaster]
+                set name [$old_master getName]
+                # The next faster flavour: R to L, L to SL
+                set suffix [string range $name end-11 end]
+                if {$suffix ni $flavour_of} continue
+                set faster [expr {$suffix eq "_ASAP7_75t_R" ? "_ASAP7_75t_L" : "_ASAP7_75t_SL"}]
+                set new_master [[ord::get_db] findMaster "[string range $name 0 end-12]$faster"]
+                if {$new_master eq "NULL"} continue
+                set hold_before [sta::worst_slack -min -corner ff]
+                set tns_before  [sta::total_negative_slack -max]
+                $inst swapMaster $new_master
+                set slack_after [path_slack -to $endpoint -path_delay max]
+                set hold_after  [sta::worst_slack -min -corner ff]
+                set tns_after   [sta::total_negative_slack -max]
+                if {$slack_after > $slack && $hold_after >= min($hold_floor, $hold_before) && $tns_after >= $tns_before} {
+                    incr setup_swaps
+                    incr pass_swaps
+                    puts [format "edge_vias: %s to %s, setup at %s %.1f -> %.1f ps, hold at FF %.1f ps" \
+                        $inst_name [$new_master getName] $endpoint $slack $slack_after $hold_after]
+                    set slack $slack_after
+                } else {
+                    $inst swapMaster $old_master
+                }
             }
+            if {!$pass_swaps} break
         }
-        if {$slack < 0} { puts [format "edge_vias: setup miss at %s left at %.1f ps" $endpoint $slack] }
+        if {$slack < $margin} { puts [format "edge_vias: %s left at %.1f ps, short of its margin of %.1f ps" $endpoint $slack $margin] }
     }
     puts [format "edge_vias: %d cells to a faster flavour; setup at SS %.1f ps, hold at FF %.1f ps" $setup_swaps \
         [sta::worst_slack -max] [sta::worst_slack -min -corner ff]]
