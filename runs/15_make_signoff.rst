@@ -404,6 +404,13 @@ nothing of it is kept. The layout that was signed off is 6_final of
 section 9. The cand_ready path needs about 46 ps, which no clock move
 within the port skew limit gives.
 
+(Run 16 found this experiment at fault: its unskew step read each
+register's arrival without a timing update between the stages that it
+took off, so every stage went. With the update, 47 stages came off, the
+cand_ready path into u_queue.fill[4] was 13.8 ps short, and two cells in
+SLVT mended it; the top then passed sign-off. See
+runs/16_port_skew_round.rst.)
+
 Flat timing (make flat-timing FLAT_OUT_TOP=build/signoff/sse_top
 FLAT_OUT_SLICE=build/signoff/sse_slice, core 13)::
 

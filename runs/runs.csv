@@ -72,3 +72,6 @@ top_18,sse_top (5_9_vias),final (6_final),1.2,0.0,1.9,0,,,,88.0,,top_18_eco_roun
 15,sse_top (5_6_eco; clock tree frozen; data paths repaired on routed parasitics),routed ECO round 4 (5_7_eco),-1.1,-1.1,4.9,,0,,1040094,88.0,,15_make_signoff.rst
 15,sse_top (5_7_eco; SDC read after the SPEF; _40940_ to its SL twin),routed fix (5_9_vias),2.6,0.0,4.9,,0,,1040094,88.0,,15_make_signoff.rst
 15,sse_top (5_9_vias),final (6_final),2.6,0.0,4.9,,0,,1040094,88.0,,15_make_signoff.rst
+16,sse_top (run 15's 5_7_eco; clock tree frozen; 47 skew stages taken off 20 port registers; setup not repaired),routed ECO round 5 (5_8_eco),-13.8,-19.0,5.0,,0,,1040227,88.0,,16_port_skew_round.rst
+16,sse_top (5_8_eco; 13 cells to a faster flavour: fill[4] and fill[1] paths and chain outputs),routed fix (5_9_vias),2.6,0.0,5.0,,0,,1040227,88.0,,16_port_skew_round.rst
+16,sse_top (5_9_vias; SIGNOFF PASS),final (6_final),2.6,0.0,5.0,,0,,1040227,88.0,,16_port_skew_round.rst

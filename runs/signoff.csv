@@ -15,16 +15,16 @@ sse_slice,timed_endpoints,39774
 sse_slice,wire_length_um,382868
 sse_top,bench_grant_pct,99.68
 sse_top,bench_max_lag_samples,5
-sse_top,cell_area_um2,5750.51
+sse_top,cell_area_um2,5745.25
 sse_top,core_area_um2,272877
 sse_top,die_area_um2,282394
 sse_top,excepted_endpoints,2858
 sse_top,exceptions,23
-sse_top,hold_slack_ns,0.001468
+sse_top,hold_slack_ns,0.005009
 sse_top,max_delays_ns,1
 sse_top,period_ns,1.01725
-sse_top,power_mw,550.429
+sse_top,power_mw,550.31
 sse_top,setup_slack_ns,0.002614
 sse_top,synth_cells,26351
 sse_top,timed_endpoints,28979
-sse_top,wire_length_um,367948
+sse_top,wire_length_um,367892

@@ -10,19 +10,18 @@ SMTC window scheduler for 16 sources, the four-antenna peak combiner with its
 top-8 sort and the APB register file. The kit is ASAP7 and the core clock is
 983.04 MHz.
 
-![Top after placement (run top_12)](runs/top_12_placement.png)
+![Top after its final stage (run 16)](runs/16_top_6_final.png)
 
-The slice is signed off (SIGNOFF PASS, 29 checks, run 15) on a layout that
-make rebuilt from the frozen RTL into an empty build folder
-(runs/15_make_signoff.rst). In the same run make rebuilt the top on that
-slice's views to GDS (four routed ECO rounds and the routed-database fix
-stage), and its complete sign-off run (--record) ended SIGNOFF FAIL with
-28 checks passed and one failed: clocks, where 20 of the 203 port
-registers of core_clk stand more than 5% of the period from the mean
-clock arrival in mode func (u_queue.fill[1] 208.9 ps after it at SS),
-moved there by the routed ECO's useful skew. Slack, drc, lvs, routing,
-IR, power and every netlist, bench, coverage and mutant check passed.
-The miss is listed in signoff/pending (see Open items).
+Both levels are signed off. The slice passed sign-off (SIGNOFF PASS, 29
+checks, run 15) on a layout that make rebuilt from the frozen RTL into an
+empty build folder (runs/15_make_signoff.rst). The top, built by make on
+that slice's views, passed sign-off (SIGNOFF PASS, 29 checks, run 16,
+complete, with --record) after a fifth routed round that takes the skew
+stages off the registers on port paths (runs/16_port_skew_round.rst). Run
+15's top had failed one check, port skew in mode func, on those stages.
+Flat timing across both levels, the scan shift simulation and the
+floorplan and SLVT checks pass on run 16's top. What stays open is listed
+under Open items and in signoff/pending.
 
 ## Targets and results
 
@@ -31,10 +30,12 @@ measured figure and the run that made it. Runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 983.04 MHz (1.01725 ns) | slice +1.36 ps at sign-off (SS, 5% OCV, 30 ps uncertainty, extracted; run 15); top +2.6 ps in func and +3.5 ps in scan at sign-off (SS, run 15); flat across both levels -8.0 ps (SS, scan_out[16] in func against the flat mean arrival; run 15) | runs/15_make_signoff.rst |
+| Core clock | 983.04 MHz (1.01725 ns) | slice +1.36 ps at sign-off (SS, 5% OCV, 30 ps uncertainty, extracted; run 15); top +2.6 ps in func and +3.5 ps in scan at sign-off (SS, run 16); flat across both levels +2.6 ps at SS and +161.5 ps at FF (run 16 top with run 15 slice) | runs/15_make_signoff.rst, runs/16_port_skew_round.rst |
 | Request-grant-advance loop | one cycle, room for two more gate levels | +108.8 ps before and +363.2 ps after restructuring, at placement; +216.6 ps after global route; revision B trial +192.6 ps at placement | runs/loop_restructuring.rst, runs/08_restructured_loop.rst |
-| Hold | >= 0 at SS and FF | slice +4.90 ps at sign-off (FF, run 15); top +1.5 ps (FF), +5.3 ps (SS) at sign-off in both modes (run 15); flat +4.9 ps (FF), +5.3 ps (SS) | runs/15_make_signoff.rst |
-| Power | recorded | slice 68.0 mW (TT, workload, run 15); top 550.4 mW with the slices at 68.03 mW each (TT, workload, run 15) | runs/15_make_signoff.rst |
+| Hold | >= 0 at SS and FF | slice +4.90 ps at sign-off (FF, run 15); top +5.0 ps (FF), +5.3 ps (SS) at sign-off in both modes (run 16); flat +5.0 ps (FF), +5.3 ps (SS) (run 16) | runs/15_make_signoff.rst, runs/16_port_skew_round.rst |
+| Port register skew | within 5% of the period (50.9 ps) of the mean arrival | top 42.3 ps (SS), 42.7 ps (TT), 45.0 ps (FF), 0 of 203 port registers over in mode func (run 16; run 15: 208.9 ps) | runs/16_port_skew_round.rst |
+| Clock across levels | top's trunk balanced against the slices' insertion delay | SS: top registers 514.7 to 767.0 ps, slice registers 514.3 to 695.7 ps, 252.8 ps between the extremes; FF: 168.8 ps (run 16, make flat-timing) | runs/16_port_skew_round.rst |
+| Power | recorded | slice 68.0 mW (TT, workload, run 15); top 550.3 mW with the slices at 68.03 mW each (TT, workload, run 16) | runs/15_make_signoff.rst, runs/16_port_skew_round.rst |
 | Throughput, `bench_max_lag_samples` | <= 16 | 5 (slice and top workload) | `signoff --only bench` on both levels |
 | `bench_grant_pct` | recorded | 99.68 | same |
 | Mutants caught | 26 of 30, and 14 of 20 in control | slice 27 and 19, top 28 and 18 | `signoff --only mutants` on both levels |
@@ -43,10 +44,10 @@ measured figure and the run that made it. Runs are recorded in `runs/`.
 | Top own cells | planned 17,000, ceiling 34,000 | 26,351 (run 15) | `make check-cells` on the top's synthesis |
 | Slice utilization | 52% | 52.7% (placed cells and macros over the core, sign-off's figure, run 15) | runs/15_make_signoff.rst |
 | Slice outline | portrait 1:1.2 | die 156.38 x 187.11 um, core 154.22 x 184.95 um (28,523.7 um2) | runs/02_synthesis_six_engines.rst, runs/15_make_signoff.rst |
-| Top outline | two rows of four slices, 12 um channels, 45 x 45 um PLL keep-out | die 715.4 x 394.7 um, channels 11.66 um, spine 11.88 um, keep-out clear (make check-floorplan-top on run 15's 6_final) | runs/top_03_placement.rst, runs/15_make_signoff.rst |
-| Static IR drop | slice 0.4%, top 2.1% | slice 0.33% (worse rail, run 15; run 11: 0.30% VDD, 0.24% VSS); top 1.68% (VDD) and 1.87% (VSS) with the bumps modelled (run 15), so 2.20% in all against 2.5% | runs/11_grid.rst, runs/15_make_signoff.rst |
-| SLVT share | <= 28% of cells | 0% after synthesis; top 6_final 1 SLVT cell of 36,406 (0.0%, run 15) | `make check-slvt` |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 29 checks passed (run 15, rebuilt by make); top: SIGNOFF FAIL, 28 checks passed, clocks failed on port skew in mode func (run 15, complete, with --record) | runs/15_make_signoff.rst |
+| Top outline | two rows of four slices, 12 um channels, 45 x 45 um PLL keep-out | die 715.4 x 394.7 um, channels 11.66 um, spine 11.88 um, keep-out clear (make check-floorplan-top on run 15's and run 16's 6_final) | runs/top_03_placement.rst, runs/15_make_signoff.rst |
+| Static IR drop | slice 0.4%, top 2.1% | slice 0.33% (worse rail, run 15; run 11: 0.30% VDD, 0.24% VSS); top 1.68% (VDD) and 1.87% (VSS) with the bumps modelled (run 16; the same in run 15), so 2.20% in all against 2.5% | runs/11_grid.rst, runs/16_port_skew_round.rst |
+| SLVT share | <= 28% of cells | 0% after synthesis; top 6_final 9 SLVT cells of 36,362 (0.0%, run 16) | `make check-slvt` |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 29 checks passed (run 15, rebuilt by make); top: SIGNOFF PASS, 29 checks passed (run 16, complete, with --record; run 15 failed port skew in mode func) | runs/15_make_signoff.rst, runs/16_port_skew_round.rst |
 
 ## Tools
 
@@ -85,31 +86,35 @@ KLayout and Python 3.11 with NumPy, with the ASAP7 platform under
 
 ## Open items
 
-The design is not signed off. What is open stands in `signoff/pending` with
-its figure:
+Both levels pass sign-off (slice run 15, top run 16). What is open below
+is not a sign-off failure; the targets that the specification sets and
+sign-off does not judge, and are missed, stand in `signoff/pending` with
+their figures:
 
 - The slice that stands signed off is run 15's, which make rebuilt from the
   frozen RTL into an empty build folder. Run 11's layout, signed off
   before, came from the RTL before run 12, and a rebuild by make did not
   reproduce it; run 14's rebuild failed sign-off on one clock pin (61.2 ps
   at TT against 60), which flow/lib/eco.tcl's leaf split now mends.
-- The top is not signed off. Its sign-off run of run 15 (complete, with
-  --record, 80 minutes on thirteen jobs) failed one check, clocks: in
-  mode func, 20 of the 203 port registers of core_clk stand more than 5%
-  of the period (50.9 ps) from the mean clock arrival at SS, 12 at TT and
-  8 at FF; the worst is u_queue.fill[1], 208.9 ps after the mean at SS.
-  The routed ECO's useful skew put clock buffers before them (the
-  cand_ready paths into u_queue.fill and others), since its own test of a
-  port register sees only a port or a port buffer on the register's own
-  nets, while sign-off counts every register on a port path. The next
-  step is to take that test from the timing graph (registers reached from
-  an input port or reaching an output port) and to give the cand_ready
-  paths their setup by other means than clock delay: with the stages off
-  those 20 registers (an experiment round, FLOW_ECO_UNSKEW=1) the path
-  into u_queue.fill[4] reads -45.7 ps, and that round's setup repair
-  stopped on RSZ-0074 (runs/15_make_signoff.rst, section 11). Every other check
-  passed, among them slack (setup +2.6 ps at SS, hold +1.5 ps at FF),
-  drc, lvs, routing, IR and power.
+- The top's port skew is met by taking skew stages off again: the first
+  three routed rounds' useful skew still puts stages before registers on
+  port paths, since its own test of a port register sees only a port or a
+  port buffer on the register's own nets, and the fifth round
+  (FLOW_ECO_UNSKEW=1) takes them off until each register's clock is
+  within 45 ps of the mean (run 16: 47 stages off 20 registers; sign-off
+  then read 45.0 ps at worst against 50.9). Taking the useful-skew test
+  from the timing graph would save the round; it changes the first rounds
+  and has not been run.
+- In the fifth round setup is not repaired: setup repair stopped on
+  RSZ-0074 (a cand_ready net whose tree the incremental global route could
+  not give), with and without its buffering moves. The round's three setup
+  misses (u_queue.fill[4] -14.2 ps at worst) were mended in the fix stage
+  by four cells in their SLVT flavour (two on the fill[4] path); a larger
+  miss there would stay, since the fix stage stops at 20 ps.
+- Run 16 kept run 15's first four routed rounds. The edits to eco.tcl
+  since change only what a round does with FLOW_ECO_UNSKEW=1, so the four
+  rounds' outputs were touched, not rebuilt; a build from empty runs them
+  with the current file.
 - The routed rounds that edit the clock (leaf splits and skew stages)
   time those edits on wire-load estimates within the round, so each left
   hold misses that only the next round's parasitics showed (run 15: -57.5
@@ -134,17 +139,18 @@ its figure:
   LEF paths and stops on such a dummy; the sign-off run was made on the
   GDS streamed again.
 - Flat timing (scripts/flat_timing.tcl, make flat-timing on the sign-off
-  outputs of both levels of run 15) fails at SS: setup -8.0 ps on a
-  slice's scan_out through the top to scan_out[16] (and -6.6 ps to
-  scan_out[28]) in mode func, where the flat mean clock arrival over the
-  top's and the slices' registers lies later than the top's own; hold +5.3
-  ps. FF passes (setup +153.6 ps, hold +4.9 ps). Clock skew between top
-  and slice registers is 359.4 ps at SS. Every loaded net is annotated;
-  2,810 drivers without a load are not counted.
+  outputs of run 16's top and run 15's slice) passes: setup +2.6 ps and
+  hold +5.3 ps at SS, setup +161.5 ps and hold +5.0 ps at FF. Run 15's top
+  had failed it at SS (-8.0 ps at scan_out[16] in mode func), since the
+  flat mean arrival over both levels' registers lies about 13 ps later
+  than the top's own; the fix stage now gives each chain output through
+  the slices 25 ps in the top's view (scan_out[16] +29.0 ps at sign-off).
+  The registers of the two levels span 252.8 ps at SS. Every loaded net
+  is annotated; 2,810 drivers without a load are not counted.
 - The scan shift simulation (scripts/check_scan_shift.py) passes on the
-  slice's final netlist (4 chains of 2,406 flops) and on run 15's top with
-  the slice netlists (36 chains, 83,932 flops, 2,470 shift cycles, 25
-  minutes). Its first run on that top failed chain 33, which shifted as
+  slice's final netlist (4 chains of 2,406 flops) and on run 16's top with
+  the slice netlists (36 chains, 83,932 flops, 2,470 shift cycles, 23
+  minutes). Its first run on run 15's top failed chain 33, which shifted as
   2,071 of its 2,072 flops, since the kit's models have no delay; the
   simulated flops' outputs now change 10 ps after the edge.
 - The slice is 60,055 cells against 27,000 planned (above the ceiling of
@@ -163,7 +169,10 @@ its figure:
   clock tree; the fix stage reads the SDC after the parasitics and may give
   a path's cells a faster flavour. Stages already built were kept where a
   change leaves what they do unchanged (commits 05596a2 to d2b04d1, listed
-  in runs/15_make_signoff.rst).
+  in runs/15_make_signoff.rst). Run 16 added the fifth round and the fix
+  stage's chain-output margin, on run 15's fourth round. `make -j2
+  signoff` has not yet run as one unbroken invocation; a full chain takes
+  longer than one working session on this machine.
 - Three mutants of the top's sign-off survived the benches. The scheduler's
   (rank, stuck enable for the winner's own place) is now caught: in the
   scheduler case sources 0 and 13 sit out the last occasion, where source
@@ -175,7 +184,8 @@ its figure:
   This rests on simulation probes and the loop model, not on a proof, and
   the new case passed bench, coverage and mutants in the sign-off run of top_18.
   Run 15's top sign-off drew the same two survivors (28 of 30 caught, one
-  reset mutant set aside by the tool; control 20 of 20).
+  reset mutant set aside by the tool; control 20 of 20), and so did run
+  16's.
 
 ## RTL freeze
 
@@ -192,7 +202,9 @@ sign-off, and in top_18 it meets the period, once its capture registers
 were clocked later by the routed ECO and the ECO read the port budgets'
 reference as sign-off reads it. In run 15 those later clocks (up to
 208.9 ps after the mean arrival on u_queue.fill[1]) broke sign-off's port
-skew, so this path is the first candidate for an RTL change, with that
-report as its reason; it was not changed in this run. The combiner's sums, which missed by
+skew. Run 16 took those stages off to within the limit and met the
+path's setup with two of its cells in SLVT (+8.1 ps into u_queue.fill[4]
+in the fix stage), so the RTL stays frozen at 37a41d1 and both levels'
+sign-off runs are built from it. The combiner's sums, which missed by
 up to 44.6 ps on register-tree skew, met the period in top_17 once their
 capture registers were clocked later by the routed ECO.
