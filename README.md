@@ -126,7 +126,7 @@ their figures:
   drops from M7 over a slice onto M6 at the blockage's edge, and
   edge_vias.tcl mended the last. Run 15's detailed route left one (net724
   against slice a2_r1, at net2072's place in top_18); its first round laid
-  it again, and no later round left a marker.
+  it again, and no later round of run 15 or run 16 left a marker.
 - The top's grid was rebuilt on the routed database of top_16
   (flow/sse_top/grid_patch.tcl: M8 and M9 at 2 um on a 6.2 um pair pitch,
   bumps closed to 35 um over the bank rows, jumpers for the spine's edge
