@@ -170,9 +170,14 @@ their figures:
   a path's cells a faster flavour. Stages already built were kept where a
   change leaves what they do unchanged (commits 05596a2 to d2b04d1, listed
   in runs/15_make_signoff.rst). Run 16 added the fifth round and the fix
-  stage's chain-output margin, on run 15's fourth round. `make -j2
-  signoff` has not yet run as one unbroken invocation; a full chain takes
-  longer than one working session on this machine.
+  stage's chain-output margin, on run 15's fourth round. Run 17 is `make
+  -j2 signoff` as one command on a clean clone: every stage output of the
+  slice and of the top up to its second routed round equals run 15's byte
+  for byte, and the slice's sign-off in the chain passed (SIGNOFF PASS).
+  The chain is longer than one working session on this machine, so it was
+  interrupted at the top's third round and is to be given again in the
+  same folder; the top's remaining rounds, its sign-off and the project's
+  checks have not yet run in it (runs/17_clean_make_signoff.rst).
 - Three mutants of the top's sign-off survived the benches. The scheduler's
   (rank, stuck enable for the winner's own place) is now caught: in the
   scheduler case sources 0 and 13 sit out the last occasion, where source
