@@ -77,3 +77,4 @@ top_18,sse_top (5_9_vias),final (6_final),1.2,0.0,1.9,0,,,,88.0,,top_18_eco_roun
 16,sse_top (5_9_vias; SIGNOFF PASS),final (6_final),2.6,0.0,5.0,,0,,1040227,88.0,,16_port_skew_round.rst
 17,sse_slice (make -j2 signoff on a clean clone; every stage equal to run 15),final (sign-off SIGNOFF PASS),1.4,0.0,4.9,0,0,9300,517420,52.7,278.3,17_clean_make_signoff.rst
 17,sse_top (make -j2 signoff on a clean clone; equal to run 15 up to here; chain interrupted at the third round),routed ECO round 2 (5_4_eco),-1.1,-1.1,-57.5,,,,1040239,88.0,,17_clean_make_signoff.rst
+17,sse_top (make -j2 signoff given again; rounds 3 to 5 and the fix stage equal to run 16),final (6_final; sign-off SIGNOFF PASS; checks pass),2.6,0.0,5.0,,0,,1040227,88.0,,17_clean_make_signoff.rst

@@ -20,8 +20,11 @@ complete, with --record) after a fifth routed round that takes the skew
 stages off the registers on port paths (runs/16_port_skew_round.rst). Run
 15's top had failed one check, port skew in mode func, on those stages.
 Flat timing across both levels, the scan shift simulation and the
-floorplan and SLVT checks pass on run 16's top. What stays open is listed
-under Open items and in signoff/pending.
+floorplan and SLVT checks pass on run 16's top. `make -j2 signoff` on a
+clean clone rebuilt both levels byte for byte, passed sign-off at both and
+ran the project's checks, which passed (run 17,
+runs/17_clean_make_signoff.rst). What stays open is listed under Open
+items and in signoff/pending.
 
 ## Targets and results
 
@@ -47,7 +50,7 @@ measured figure and the run that made it. Runs are recorded in `runs/`.
 | Top outline | two rows of four slices, 12 um channels, 45 x 45 um PLL keep-out | die 715.4 x 394.7 um, channels 11.66 um, spine 11.88 um, keep-out clear (make check-floorplan-top on run 15's and run 16's 6_final) | runs/top_03_placement.rst, runs/15_make_signoff.rst |
 | Static IR drop | slice 0.4%, top 2.1% | slice 0.33% (worse rail, run 15; run 11: 0.30% VDD, 0.24% VSS); top 1.68% (VDD) and 1.87% (VSS) with the bumps modelled (run 16; the same in run 15), so 2.20% in all against 2.5% | runs/11_grid.rst, runs/16_port_skew_round.rst |
 | SLVT share | <= 28% of cells | 0% after synthesis; top 6_final 9 SLVT cells of 36,362 (0.0%, run 16) | `make check-slvt` |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 29 checks passed (run 15, rebuilt by make); top: SIGNOFF PASS, 29 checks passed (run 16, complete, with --record; run 15 failed port skew in mode func) | runs/15_make_signoff.rst, runs/16_port_skew_round.rst |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 29 checks passed (run 15); top: SIGNOFF PASS, 29 checks passed (run 16 with --record; run 15 failed port skew in mode func); `make -j2 signoff` on a clean clone repeated both byte for byte, SIGNOFF PASS at both levels (slice 29, top 30 checks with the record check against run 16) and every project check passing (run 17) | runs/15_make_signoff.rst, runs/16_port_skew_round.rst, runs/17_clean_make_signoff.rst |
 
 ## Tools
 
@@ -160,24 +163,13 @@ their figures:
 - Mutants that change only the grant or normalizer order survive the benches
   of both levels, because those orders show at the ports only as timing. The
   loop unit bench (`python3 tests/run_loop_tb.py`) catches them.
-- `make signoff`'s chain has now run from an empty build folder to both
-  sign-off runs (run 15), target by target over two sessions: the slice to
-  SIGNOFF PASS, the top to GDS and a complete sign-off run. The top's part
-  needed changes on the way, each in the make rules or flow files that a
-  new build runs: a routed round resumes by itself when its detailed route
-  stops on a pin without access (DRT-1231); the fourth round freezes the
-  clock tree; the fix stage reads the SDC after the parasitics and may give
-  a path's cells a faster flavour. Stages already built were kept where a
-  change leaves what they do unchanged (commits 05596a2 to d2b04d1, listed
-  in runs/15_make_signoff.rst). Run 16 added the fifth round and the fix
-  stage's chain-output margin, on run 15's fourth round. Run 17 is `make
-  -j2 signoff` as one command on a clean clone: every stage output of the
-  slice and of the top up to its second routed round equals run 15's byte
-  for byte, and the slice's sign-off in the chain passed (SIGNOFF PASS).
-  The chain is longer than one working session on this machine, so it was
-  interrupted at the top's third round and is to be given again in the
-  same folder; the top's remaining rounds, its sign-off and the project's
-  checks have not yet run in it (runs/17_clean_make_signoff.rst).
+- `make -j2 signoff` has run as one command on a clean clone (run 17,
+  given twice in the same folder, since the chain takes about 9.5 hours
+  and is longer than one working session here). Every stage output equals
+  that of the runs recorded before (slice run 15, top run 16) byte for
+  byte, both levels gave SIGNOFF PASS and the project's checks passed. The
+  top's first routed round stops on a pin without access (DRT-1231) and is
+  resumed by make's rule, once, in every build so far.
 - Three mutants of the top's sign-off survived the benches. The scheduler's
   (rank, stuck enable for the winner's own place) is now caught: in the
   scheduler case sources 0 and 13 sit out the last occasion, where source
