@@ -21,21 +21,23 @@ sys.path.insert(0, str(ROOT / "model"))
 import loop  # noqa: E402
 
 CASES = ROOT / "tests" / "cases" / "loop"
+RTL = ROOT / "rtl"
 WORK = ROOT / "build" / "loop_bench"
 KIND = {"--": 0, "WR": 1}
 
 
-def engines_of_package():
-    text = (ROOT / "rtl" / "sse_pkg.sv").read_text()
+def engines_of_package(rtl):
+    text = (rtl / "sse_pkg.sv").read_text()
     return int(re.search(r"ENGINES\s*=\s*(\d+)", text).group(1))
 
 
-def rtl_files():
+def rtl_files(rtl):
     design = ROOT / "designs" / "sse_slice.json"
     if design.exists():
         files = [ROOT / name for name in json.loads(design.read_text())["files"]]
+        files = [rtl / path.name if path.parent == RTL else path for path in files]
         return [path for path in files if path.exists()]
-    return sorted(path for path in (ROOT / "rtl").glob("sse_*.sv") if not path.name.startswith("sse_top"))
+    return sorted(path for path in rtl.glob("sse_*.sv") if not path.name.startswith("sse_top"))
 
 
 def bank_field(text):
@@ -93,12 +95,14 @@ def write_case(name, engines, revision, corrupt=False):
     return prefix
 
 
-def build():
+def build(rtl):
+    # Another RTL copy builds in a folder of its own, so the two never share objects
+    objects = WORK / ("obj" if rtl == RTL else "obj-" + rtl.parent.name)
     command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "--timescale", "1ns/1ps",
-               "--top-module", "sse_loop_tb", "--Mdir", str(WORK / "obj"), "-o", "sse_loop_tb"]
-    command += [str(path) for path in rtl_files()] + [str(ROOT / "tb" / "sse_loop_tb.sv")]
+               "--top-module", "sse_loop_tb", "--Mdir", str(objects), "-o", "sse_loop_tb"]
+    command += [str(path) for path in rtl_files(rtl)] + [str(ROOT / "tb" / "sse_loop_tb.sv")]
     subprocess.run(command, check=True, cwd=ROOT, stdout=subprocess.DEVNULL)
-    return WORK / "obj" / "sse_loop_tb"
+    return objects / "sse_loop_tb"
 
 
 def run(binary, prefix):
@@ -115,14 +119,18 @@ def main():
     parser.add_argument("cases", nargs="*", help="case names (default: every case)")
     parser.add_argument("--corrupt", action="store_true", help="corrupt one trace line; the run must fail")
     parser.add_argument("--revision", choices=("A", "B"), default="A", help="arbiter revision of the traces")
+    parser.add_argument("--rtl", type=Path, default=RTL, help="RTL folder to build on (default: rtl/)")
     args = parser.parse_args()
 
-    engines = engines_of_package()
+    rtl = args.rtl.resolve()
+    if not (rtl / "sse_loop_block.sv").is_file():
+        raise SystemExit(f"{args.rtl}: no sse_loop_block.sv")
+    engines = engines_of_package(rtl)
     names = args.cases or sorted(path.name[:-len("_stim.txt")] for path in CASES.glob("*_stim.txt"))
     if args.corrupt:
         names = names[:1]
     WORK.mkdir(parents=True, exist_ok=True)
-    binary = build()
+    binary = build(rtl)
 
     failures = 0
     for name in names:
