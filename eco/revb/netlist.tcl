@@ -225,8 +225,8 @@ foreach engine $engines {
     set refused   [add_net ${prefix}urgent_refused]
     set next      [add_net ${prefix}urgent_next]
     set urgent_n  [add_net ${prefix}urgent_n]
-    add_cell NOR3x1_ASAP7_75t_L ${prefix}urgent_refused [list A $busy_n B $granted C $request_n Y $refused]
-    add_cell AND3x1_ASAP7_75t_L ${prefix}urgent_next    [list A $reset B $refused C $grant_n Y $next]
+    add_cell NOR3x1_ASAP7_75t_L ${prefix}u_urgent_refused [list A $busy_n B $granted C $request_n Y $refused]
+    add_cell AND3x1_ASAP7_75t_L ${prefix}u_urgent_next    [list A $reset B $refused C $grant_n Y $next]
     dict set urgent_flops $engine [add_cell $flop_master [string map {stat_grant urgent} [$grant_flop getName]] \
         [list D $next QN $urgent_n]]
     dict set urgent_outputs $engine $urgent_n
@@ -242,18 +242,18 @@ foreach bank $banks {
     set absent {}
     foreach {first second} $engines {
         set net [add_net ${prefix}urgent_absent\\\[[llength $absent]\\\]]
-        add_cell OA22x2_ASAP7_75t_L ${prefix}urgent_absent\\\[[llength $absent]\\\] [list \
+        add_cell OA22x2_ASAP7_75t_L ${prefix}u_urgent_absent\\\[[llength $absent]\\\] [list \
             A1 [[[dict get $requests $bank $first] findITerm QN] getNet]  A2 [dict get $urgent_outputs $first] \
             B1 [[[dict get $requests $bank $second] findITerm QN] getNet] B2 [dict get $urgent_outputs $second] Y $net]
         lappend absent $net
     }
     set present [add_net ${prefix}urgent_present]
-    add_cell NAND3x1_ASAP7_75t_L ${prefix}urgent_present [list A [lindex $absent 0] B [lindex $absent 1] C [lindex $absent 2] Y $present]
+    add_cell NAND3x1_ASAP7_75t_L ${prefix}u_urgent_present [list A [lindex $absent 0] B [lindex $absent 1] C [lindex $absent 2] Y $present]
 
     foreach engine $engines {
         set request_n [[[dict get $requests $bank $engine] findITerm QN] getNet]
         set eligible_n [add_net ${prefix}eligible_n\\\[$engine\\\]]
-        add_cell AO21x1_ASAP7_75t_L ${prefix}eligible_n\\\[$engine\\\] [list \
+        add_cell AO21x1_ASAP7_75t_L ${prefix}u_eligible_n\\\[$engine\\\] [list \
             A1 [dict get $urgent_outputs $engine] A2 $present B $request_n Y $eligible_n]
         foreach load [dict get $moved_loads $bank $engine] {
             $load disconnect
@@ -270,8 +270,8 @@ foreach bank $banks {
             set shut [add_net ${prefix}shut_out\\\[$engine\\\]]
             $output disconnect
             $output connect $left
-            add_cell NOR2x1_ASAP7_75t_L ${prefix}shut_out\\\[$engine\\\] [list A $request_n B $eligible Y $shut]
-            add_cell OR2x2_ASAP7_75t_L ${prefix}request_kept\\\[$engine\\\] [list A $left B $shut Y $term_net]
+            add_cell NOR2x1_ASAP7_75t_L ${prefix}u_shut_out\\\[$engine\\\] [list A $request_n B $eligible Y $shut]
+            add_cell OR2x2_ASAP7_75t_L ${prefix}u_request_kept\\\[$engine\\\] [list A $left B $shut Y $term_net]
             incr held_count
         }
     }
@@ -574,11 +574,18 @@ set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
 global_route -allow_congestion
 
 # ------------------------------------------------------------ detailed route
+# The detailed router's writer stops on a cut die (signal 11 in
+# dbITerm::setAccessPoint after all 64 iterations), so the die is restored
+# first. Its workers follow the global router's cell grid, which covers only
+# the window. Ten iterations are run, since the count stood between 130 and
+# 250 from the seventh iteration to the sixty-fourth.
+$block setDieArea $die
+
 # A pin without an access point (DRT-1231) stops the router. That net's wire
 # is taken up as well and the route is run again.
 set log_file $out/logs/$eco_out.log
 set route_attempts 0
-while {[catch {detailed_route -output_drc $out/reports/${eco_out}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+while {[catch {detailed_route -output_drc $out/reports/${eco_out}_drc.rpt -droute_end_iter 10 -verbose 1} message]} {
     incr route_attempts
     set fh [open $log_file]
     set text [read $fh]
@@ -601,7 +608,6 @@ while {[catch {detailed_route -output_drc $out/reports/${eco_out}_drc.rpt -drout
 }
 
 # ------------------------------------------------------------------ restore
-$block setDieArea $die
 foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
 foreach item $held {
     lassign $item net wire
