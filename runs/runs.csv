@@ -78,3 +78,5 @@ top_18,sse_top (5_9_vias),final (6_final),1.2,0.0,1.9,0,,,,88.0,,top_18_eco_roun
 17,sse_slice (make -j2 signoff on a clean clone; every stage equal to run 15),final (sign-off SIGNOFF PASS),1.4,0.0,4.9,0,0,9300,517420,52.7,278.3,17_clean_make_signoff.rst
 17,sse_top (make -j2 signoff on a clean clone; equal to run 15 up to here; chain interrupted at the third round),routed ECO round 2 (5_4_eco),-1.1,-1.1,-57.5,,,,1040239,88.0,,17_clean_make_signoff.rst
 17,sse_top (make -j2 signoff given again; rounds 3 to 5 and the fix stage equal to run 16),final (6_final; sign-off SIGNOFF PASS; checks pass),2.6,0.0,5.0,,0,,1040227,88.0,,17_clean_make_signoff.rst
+revb_01,sse_slice rev B (ECO on run 15's 6_final; pin loads only on new nets),netlist ECO before routing,1.4,0.0,-0.8,,not routed,,68503,52.8,198.1,revb_01_netlist_eco.rst
+revb_01,sse_slice rev B (window route with the die cut; writer stopped on signal 11 after 64 iterations),detailed route (lost),,,,,130,,,,,revb_01_netlist_eco.rst

@@ -51,6 +51,7 @@ measured figure and the run that made it. Runs are recorded in `runs/`.
 | Static IR drop | slice 0.4%, top 2.1% | slice 0.33% (worse rail, run 15; run 11: 0.30% VDD, 0.24% VSS); top 1.68% (VDD) and 1.87% (VSS) with the bumps modelled (run 16; the same in run 15), so 2.20% in all against 2.5% | runs/11_grid.rst, runs/16_port_skew_round.rst |
 | SLVT share | <= 28% of cells | 0% after synthesis; top 6_final 9 SLVT cells of 36,362 (0.0%, run 16) | `make check-slvt` |
 | Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 29 checks passed (run 15); top: SIGNOFF PASS, 29 checks passed (run 16 with --record; run 15 failed port skew in mode func); `make -j2 signoff` on a clean clone repeated both byte for byte, SIGNOFF PASS at both levels (slice 29, top 30 checks with the record check against run 16) and every project check passing (run 17) | runs/15_make_signoff.rst, runs/16_port_skew_round.rst, runs/17_clean_make_signoff.rst |
+| Revision B ECO | at most 2% of slice cells added or moved; floorplan, pins and clock tree frozen | 120 cells added, 0 moved (0.19%); equivalent to the patched RTL's synthesis and frozen items unchanged (`signoff --only frozen,equiv` on the placed ECO database); not routed yet, so not signed off | runs/revb_01_netlist_eco.rst |
 
 ## Tools
 
