@@ -6,8 +6,8 @@ REVB_START   := build/sse_slice
 REVB_BUILD   := build/sse_slice_revb
 REVB_RTL     := build/revb/rtl
 REVB_DESIGN  := designs/sse_slice_revb.json
-REVB_THREADS := 3
-REVB_CORES   := 12-14
+REVB_THREADS := 6
+REVB_CORES   ?= 9-14
 
 # The ECO reruns the router over the whole slice, so threads are pinned for
 # the same reason as in the flow: another count gives another layout.
@@ -40,11 +40,21 @@ $(REVB_BUILD)/reva.%: FORCE
 	@cmp -s $(REVB_START)/6_final.$* $@ || cp $(REVB_START)/6_final.$* $@
 
 # ----------------------------------------------------------------- ECO
-# finish.tcl takes the stage 5_4_eco, so the ECO's database goes by that name
-$(REVB_BUILD)/5_4_eco.odb: $(REVB_BUILD)/reva.odb $(REVB_BUILD)/reva.spef eco/revb/netlist.tcl $(revb_common)
-	FLOW_ECO_IN=reva FLOW_ECO_OUT=5_4_eco $(revb_openroad) eco/revb/netlist.tcl \
+# The netlist ECO and its route give 5_3_eco. Drivers of nets near the slew
+# limit on that route's extracted parasitics then take their SLVT twins,
+# which gives 5_4_eco, the stage that finish.tcl takes.
+$(REVB_BUILD)/5_3_eco.odb: $(REVB_BUILD)/reva.odb $(REVB_BUILD)/reva.spef eco/revb/netlist.tcl $(revb_common)
+	FLOW_ECO_IN=reva FLOW_ECO_OUT=5_3_eco $(revb_openroad) eco/revb/netlist.tcl \
+	    > $(@D)/logs/5_3_eco.log 2>&1 || (tail -20 $(@D)/logs/5_3_eco.log; false)
+	@grep -E '^revb:|^5_3_eco|Number of violations' $(@D)/logs/5_3_eco.log | tail -12
+
+$(REVB_BUILD)/5_3_eco.spef: $(REVB_BUILD)/5_3_eco.odb flow/lib/spef.tcl flow/lib/extract.tcl
+	FLOW_SPEF_STAGE=5_3_eco $(revb_openroad) flow/lib/spef.tcl > $(@D)/logs/spef_5_3_eco.log 2>&1 || (tail -20 $(@D)/logs/spef_5_3_eco.log; false)
+
+$(REVB_BUILD)/5_4_eco.odb: $(REVB_BUILD)/5_3_eco.odb $(REVB_BUILD)/5_3_eco.spef eco/revb/flavor.tcl $(revb_common)
+	FLOW_ECO_IN=5_3_eco FLOW_ECO_OUT=5_4_eco $(revb_openroad) eco/revb/flavor.tcl \
 	    > $(@D)/logs/5_4_eco.log 2>&1 || (tail -20 $(@D)/logs/5_4_eco.log; false)
-	@grep -E '^revb:|^5_4_eco|Number of violations' $(@D)/logs/5_4_eco.log | tail -12
+	@grep -E '^flavor:|^5_4_eco' $(@D)/logs/5_4_eco.log | tail -12
 
 $(REVB_BUILD)/6_final.odb: $(REVB_BUILD)/5_4_eco.odb flow/lib/finish.tcl $(revb_common)
 	$(revb_openroad) flow/lib/finish.tcl > $(@D)/logs/finish.log 2>&1 || (tail -20 $(@D)/logs/finish.log; false)
@@ -55,13 +65,58 @@ $(REVB_BUILD)/6_final.gds: $(REVB_BUILD)/6_final.odb flow/lib/gds.py
 	    -rd lefs="$(flow_lefs)" -rd gds_files="$(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
 	    > $(@D)/logs/gds.log 2>&1 || (tail -20 $(@D)/logs/gds.log; false)
 
+# ---------------------------------------------------------------------- views
+# Abstract and Liberty of revision B, each corner in a session of its own,
+# as for revision A. The top's revision B is signed off on these views.
+REVB_VIEWS := $(REVB_BUILD)/views
+$(REVB_VIEWS)/sse_slice_SS.lib: $(REVB_BUILD)/6_final.odb flow/lib/abstract.tcl flow/lib/abstract_clip.py $(revb_common)
+	@mkdir -p $(@D)
+	for corner in SS TT FF; do \
+	    FLOW_CORNER=$$corner FLOW_VIEW_STAGE=6_final $(revb_openroad) flow/lib/abstract.tcl \
+	        > $(REVB_BUILD)/logs/views_$$corner.log 2>&1 || { tail -20 $(REVB_BUILD)/logs/views_$$corner.log; exit 1; }; \
+	    grep '^views:' $(REVB_BUILD)/logs/views_$$corner.log; \
+	done
+
+# ------------------------------------------------------------------- top
+# Revision B's top is revision A's database, copied, streamed again with
+# revision B's slice GDS. The two slice abstracts must agree but for the
+# SLVT implant that revision B's cells bring.
+REVB_TOP := build/sse_top_revb
+$(REVB_TOP)/6_final.odb: build/sse_top/6_final.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(REVB_TOP)/6_final.gds: $(REVB_TOP)/6_final.odb $(REVB_BUILD)/6_final.gds $(REVB_VIEWS)/sse_slice_SS.lib build/sse_top/6_final.def \
+                         flow/lib/gds.py eco/revb/same_abstract.py
+	python3 eco/revb/same_abstract.py build/sse_slice/views/sse_slice.lef $(REVB_VIEWS)/sse_slice.lef
+	klayout -zz -r flow/lib/gds.py -rd def=build/sse_top/6_final.def -rd map=$(KIT)/KLayout/asap7.lyt -rd out=$@ -rd top=sse_top \
+	    -rd lefs="$(filter-out %/sse_slice.lef,$(TOP_LEFS)) $(REVB_VIEWS)/sse_slice.lef" \
+	    -rd gds_files="$(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(REVB_BUILD)/6_final.gds" \
+	    > $(REVB_TOP)/gds.log 2>&1 || (tail -20 $(REVB_TOP)/gds.log; false)
+
 # ------------------------------------------------------------------ sign-off
-# make signoff builds revision A first and then signs off revision B beside it
-signoff-revb: finish
+# make signoff builds revision A first and then signs off revision B beside
+# it: the slice, and the top with revision B's slice views. The top's layout
+# is revision A's.
+signoff-revb: signoff-checks
 	$(MAKE) revb
-	-taskset -c $(REVB_CORES) signoff run signoff/sse_slice_revb.toml -j $(REVB_THREADS) --out $(SIGNOFF_OUT)/sse_slice_revb
-	@python3 -c 'import json, sys; print("sse_slice_revb: " + json.load(open(sys.argv[1]))["verdict"])' \
-	    $(SIGNOFF_OUT)/sse_slice_revb/report.json
+	-taskset -c $(SIGNOFF_CORES) signoff run signoff/sse_slice_revb.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sse_slice_revb
+	-taskset -c $(SIGNOFF_CORES) signoff run signoff/sse_top_revb.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sse_top_revb
+	$(MAKE) -k checks-revb
+	@for level in sse_slice_revb sse_top_revb; do \
+	    python3 -c 'import json, sys; print(sys.argv[2] + ": " + json.load(open(sys.argv[1]))["verdict"])' \
+	        $(SIGNOFF_OUT)/$$level/report.json $$level; \
+	done
+	@python3 -c 'import json, sys; sys.exit(any(json.load(open(p))["verdict"] != "PASS" for p in sys.argv[1:]))' \
+	    $(SIGNOFF_OUT)/sse_slice_revb/report.json $(SIGNOFF_OUT)/sse_top_revb/report.json
+
+# The project's own checks on revision B
+checks-revb:
+	$(MAKE) -k check-floorplan-slice check-slvt check-scan-shift CHECK_SLICE=$(REVB_BUILD) CHECK_STAGE=6_final
+	python3 scripts/check_cells.py $(REVB_BUILD)/1_synth.v
+	python3 scripts/check_reset.py sse_slice --design designs/sse_slice_revb.json
+	python3 scripts/check_reset.py sse_top --design designs/sse_top_revb.json
+	$(MAKE) flat-timing FLAT_OUT_SLICE=$(SIGNOFF_OUT)/sse_slice_revb FLAT_OUT_TOP=$(SIGNOFF_OUT)/sse_top_revb
 
 signoff: signoff-revb
 
@@ -70,6 +125,8 @@ revb-rtl:    $(REVB_RTL).stamp
 revb-synth:  $(REVB_BUILD)/1_synth.v
 revb-eco:    $(REVB_BUILD)/5_4_eco.odb
 revb-finish: $(REVB_BUILD)/6_final.odb $(REVB_BUILD)/6_final.gds
-revb:        revb-synth revb-finish
+revb-views:  $(REVB_VIEWS)/sse_slice_SS.lib
+revb-top:    $(REVB_TOP)/6_final.odb $(REVB_TOP)/6_final.gds
+revb:        revb-synth revb-finish revb-views revb-top
 
-.PHONY: revb revb-rtl revb-synth revb-eco revb-finish signoff-revb
+.PHONY: revb revb-rtl revb-synth revb-eco revb-finish revb-views revb-top signoff-revb checks-revb

@@ -454,146 +454,33 @@ foreach net [dict values $touched] {
 }
 puts "revb: $added cells added, $resized resized, [dict size $touched] nets to route again"
 
-# ----------------------------------------------------------- routing window
-# The detailed router holds a quarter of its workers in memory at once,
-# about 19 GB over the whole slice, so only a window around the touched
-# nets is routed. For that route every other signal net is set special and
-# its wire is detached, with obstructions standing in for its shapes inside
-# the window. The die is cut to the window, which the global router's cell
-# grid and so the detailed router's workers follow.
-set dbu    [$block getDbUnitsPerMicron]
-set margin [expr {round(5.0 * $dbu)}]
-set die    [$block getDieArea]
-set window [list [$die xMax] [$die yMax] [$die xMin] [$die yMin]]
-foreach net [dict values $touched] {
-    foreach iterm [$net getITerms] {
-        set box [[$iterm getInst] getBBox]
-        lassign $window x1 y1 x2 y2
-        set window [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
-                         [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
-    }
-}
-lassign $window x1 y1 x2 y2
-set window [list [expr {max($x1 - $margin, [$die xMin])}] [expr {max($y1 - $margin, [$die yMin])}] \
-                 [expr {min($x2 + $margin, [$die xMax])}] [expr {min($y2 + $margin, [$die yMax])}]]
-lassign $window x1 y1 x2 y2
-puts [format "revb: routing window %.1f %.1f to %.1f %.1f um, %.0f%% of the die" \
-          [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}] \
-          [expr {100.0 * ($x2 - $x1) * ($y2 - $y1) / ([$die dx] * [$die dy])}]]
-
-# Boxes of a routed wire, as {layer x1 y1 x2 y2}
-proc wire_boxes {wire} {
-    set boxes {}
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set layer NULL
-    set width 0
-    set point {}
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-            set layer [$decoder getLayer]
-            set width [$layer getWidth]
-            set point {}
-        } elseif {$op == $odb::dbWireDecoder_RULE} {
-            set width [[$decoder getRule] getWidth]
-        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-            if {$op == $odb::dbWireDecoder_POINT} {
-                lassign [$decoder getPoint] x y
-                set ext [expr {$width / 2}]
-            } else {
-                lassign [$decoder getPoint_ext] x y ext
-            }
-            if {[llength $point]} {
-                lassign $point px py pext
-                set half [expr {$width / 2}]
-                set reach [expr {max($ext, $pext)}]
-                if {$py == $y && $px != $x} {
-                    lappend boxes [list $layer [expr {min($px, $x) - $reach}] [expr {$y - $half}] [expr {max($px, $x) + $reach}] [expr {$y + $half}]]
-                } elseif {$px == $x && $py != $y} {
-                    lappend boxes [list $layer [expr {$x - $half}] [expr {min($py, $y) - $reach}] [expr {$x + $half}] [expr {max($py, $y) + $reach}]]
-                }
-            }
-            set point [list $x $y $ext]
-        } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
-            set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
-            lassign $point x y
-            foreach box [$via getBoxes] {
-                lappend boxes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-            }
-            set layer [expr {[[$via getBottomLayer] getName] eq [$layer getName] ? [$via getTopLayer] : [$via getBottomLayer]}]
-            set width [$layer getWidth]
-            set point [list $x $y [expr {$width / 2}]]
-        } elseif {$op == $odb::dbWireDecoder_RECT} {
-            # The decoder returns a patch's offsets only through reference
-            # arguments, which Tcl lacks, so they are read from the wire's
-            # own entries: a RECT entry holds dx1 and the next three dy1,
-            # dx2 and dy2, at the point where the patch stands.
-            if {![info exists patches]} {
-                set patches {}
-                for {set i 0} {$i < [$wire length]} {incr i} {
-                    if {([$wire getOpcode $i] & 0x1F) != 14} continue
-                    lassign [$wire getCoord $i] x y
-                    lappend patches [list $x $y [$wire getData $i] [$wire getData [expr {$i + 1}]] \
-                                         [$wire getData [expr {$i + 2}]] [$wire getData [expr {$i + 3}]]]
-                }
-            }
-            lassign [lindex $patches 0] x y dx1 dy1 dx2 dy2
-            set patches [lrange $patches 1 end]
-            lappend boxes [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
-        }
-    }
-    return $boxes
-}
-
-set held        {}
-set obstructions {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
-    catch {$net clearGuides}
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach box [wire_boxes $wire] {
-            lassign $box layer bx1 by1 bx2 by2
-            if {$bx2 <= $x1 || $bx1 >= $x2 || $by2 <= $y1 || $by1 >= $y2} continue
-            lappend obstructions [odb::dbObstruction_create $block $layer $bx1 $by1 $bx2 $by2]
-        }
-        $wire detach
-    }
-    $net setSpecial
-    lappend held [list $net $wire]
-}
-puts "revb: [llength $held] nets held, [llength $obstructions] obstructions in the window"
-$block setDieArea [odb::new_Rect $x1 $y1 $x2 $y2]
-
 # ------------------------------------------------------------ global route
+# The guides are not stored in the database, so the whole slice is routed
+# globally again, as in the flow's routed ECO rounds.
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
-# Each obstruction takes whole tracks of its cell from the global router,
-# which then reports congestion that the held wires do not cause. The
-# guides are only a start for the detailed router, so the route goes on.
-global_route -allow_congestion
+global_route
 
 # ------------------------------------------------------------ detailed route
-# The detailed router's writer stops on a cut die (signal 11 in
-# dbITerm::setAccessPoint after all 64 iterations), so the die is restored
-# first. Its workers follow the global router's cell grid, which covers only
-# the window. Ten iterations are run, since the count stood between 130 and
-# 250 from the seventh iteration to the sixty-fourth.
-$block setDieArea $die
-
+# The whole slice is given to the router, which keeps the untouched wires
+# where they are legal. It held about 23 GB at six threads in the flow's
+# routed ECO of revision A, so it runs where that much memory is free.
 # A pin without an access point (DRT-1231) stops the router. That net's wire
 # is taken up as well and the route is run again.
 set log_file $out/logs/$eco_out.log
 set route_attempts 0
-while {[catch {detailed_route -output_drc $out/reports/${eco_out}_drc.rpt -droute_end_iter 10 -verbose 1} message]} {
+while {[catch {detailed_route -output_drc $out/reports/${eco_out}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
     incr route_attempts
     set fh [open $log_file]
     set text [read $fh]
     close $fh
+    set pins [dict create]
+    foreach {line pin} [regexp -all -inline -- {DRT-1231\] Pin (\S+) does not have access point} $text] { dict set pins $pin 1 }
     set cleared 0
-    foreach {line pin} [regexp -all -inline -- {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    foreach pin [dict keys $pins] {
         set split [string last / $pin]
         set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} [string range $pin 0 [expr {$split - 1}]]]] }
         if {$inst eq "NULL"} continue
         set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
@@ -606,17 +493,6 @@ while {[catch {detailed_route -output_drc $out/reports/${eco_out}_drc.rpt -drout
     puts "revb: detailed route stopped ($message), wires of $cleared nets at pins without access taken up"
     if {$cleared == 0 || $route_attempts >= 4} { error "revb: detailed route failed: $message" }
 }
-
-# ------------------------------------------------------------------ restore
-foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
-foreach item $held {
-    lassign $item net wire
-    $net clearSpecial
-    if {$wire eq "NULL"} continue
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    $wire attach $net
-}
-puts "revb: [llength $held] nets restored"
 save_stage ${eco_out}_droute
 
 # --------------------------------------------------------------------- fill
