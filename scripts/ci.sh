@@ -56,6 +56,11 @@ step slice_bench     signoff run signoff/sse_slice.toml --only lock,design,bench
 step top_bench       signoff run signoff/sse_top.toml --only lock,design,bench,coverage,mutants --out $LOG/top_bench
 step reset_xstate    make -s check-reset
 
+# ------------------------------------------------------------ revision B
+step revb_patch      make -s revb-rtl
+step revb_loop       python3 tests/run_loop_tb.py --revision B --rtl build/revb/rtl
+step revb_bench      signoff run signoff/sse_slice_revb.toml --only lock,design,bench --out $LOG/revb_bench
+
 wait $flow
 cat $LOG/flow.out
 if [ -f $LOG/flow.count ]; then

@@ -17,9 +17,12 @@ gds   = "build/sse_top_revb/6_final.gds"
 [[macro]]
 name = "fakeram_256x64"
 
+# The top was laid out on revision A's abstract, which equals revision B's
+# but for the SLVT implant obstructions that revision B's cells bring
+# (eco/revb/same_abstract.py holds the two to that in make).
 [[macro]]
 name = "sse_slice"
-lef  = "build/sse_slice_revb/views/sse_slice.lef"
+lef  = "build/sse_slice/views/sse_slice.lef"
 gds  = "build/sse_slice_revb/6_final.gds"
 lib  = { slow = "build/sse_slice_revb/views/sse_slice_SS.lib", fast = "build/sse_slice_revb/views/sse_slice_FF.lib", typical = "build/sse_slice_revb/views/sse_slice_TT.lib" }
 
