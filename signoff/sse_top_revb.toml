@@ -19,11 +19,13 @@ name = "fakeram_256x64"
 
 # The top was laid out on revision A's abstract, which equals revision B's
 # but for the SLVT implant obstructions that revision B's cells bring
-# (eco/revb/same_abstract.py holds the two to that in make).
+# (eco/revb/same_abstract.py holds the two to that in make). The slice's
+# own revision B sign-off run is named, since the levels check reads it.
 [[macro]]
 name = "sse_slice"
 lef  = "build/sse_slice/views/sse_slice.lef"
 gds  = "build/sse_slice_revb/6_final.gds"
+report = "build/signoff/sse_slice_revb/report.json"
 lib  = { slow = "build/sse_slice_revb/views/sse_slice_SS.lib", fast = "build/sse_slice_revb/views/sse_slice_FF.lib", typical = "build/sse_slice_revb/views/sse_slice_TT.lib" }
 
 [[mode]]
