@@ -13,6 +13,21 @@ sse_slice,setup_slack_ns,0.001361
 sse_slice,synth_cells,60055
 sse_slice,timed_endpoints,39774
 sse_slice,wire_length_um,382868
+sse_slice_revb,bench_grant_pct,99.68
+sse_slice_revb,bench_max_lag_samples,5
+sse_slice_revb,cell_area_um2,9314.56
+sse_slice_revb,core_area_um2,28523.7
+sse_slice_revb,die_area_um2,29261
+sse_slice_revb,eco_changed_pct,0.186269
+sse_slice_revb,excepted_endpoints,0
+sse_slice_revb,exceptions,4
+sse_slice_revb,hold_slack_ns,0.004874
+sse_slice_revb,period_ns,1.01725
+sse_slice_revb,power_mw,68.0422
+sse_slice_revb,setup_slack_ns,0.001386
+sse_slice_revb,synth_cells,60157
+sse_slice_revb,timed_endpoints,39798
+sse_slice_revb,wire_length_um,383897
 sse_top,bench_grant_pct,99.68
 sse_top,bench_max_lag_samples,5
 sse_top,cell_area_um2,5745.25
@@ -28,3 +43,18 @@ sse_top,setup_slack_ns,0.002614
 sse_top,synth_cells,26351
 sse_top,timed_endpoints,28979
 sse_top,wire_length_um,367892
+sse_top_revb,bench_grant_pct,99.68
+sse_top_revb,bench_max_lag_samples,5
+sse_top_revb,cell_area_um2,5745.25
+sse_top_revb,core_area_um2,272877
+sse_top_revb,die_area_um2,282394
+sse_top_revb,excepted_endpoints,2858
+sse_top_revb,exceptions,23
+sse_top_revb,hold_slack_ns,0.005009
+sse_top_revb,max_delays_ns,1
+sse_top_revb,period_ns,1.01725
+sse_top_revb,power_mw,6.09669
+sse_top_revb,setup_slack_ns,0.002614
+sse_top_revb,synth_cells,26351
+sse_top_revb,timed_endpoints,28979
+sse_top_revb,wire_length_um,367892
