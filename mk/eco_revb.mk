@@ -20,6 +20,7 @@ revb_common   = flow/lib/asap7.tcl flow/lib/open.tcl flow/lib/extract.tcl flow/s
 # --------------------------------------------------------------- patched RTL
 # apply.sh writes its copy to the rtl folder under the folder it is given
 $(REVB_RTL).stamp: eco/revb/apply.sh eco/revb/rtl.patch $(wildcard rtl/*.sv)
+	@mkdir -p $(dir $(REVB_RTL))
 	eco/revb/apply.sh $(dir $(REVB_RTL)) > $(REVB_RTL).log 2>&1 || (cat $(REVB_RTL).log; false)
 	@touch $@
 
