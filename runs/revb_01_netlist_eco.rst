@@ -154,3 +154,92 @@ The table gives the flow's stage report for each stage.
 The loop slack falls from +278.3 to +79.3 ps because the eligible request
 now stands between each bank_request register and its arbiter. It stays
 inside one cycle at the slow corner.
+
+5. Sign-off
+===========
+
+Slice. ``signoff run signoff/sse_slice_revb.toml -j 6 --record`` on the
+final database gave SIGNOFF PASS, 29 checks passed (record not applicable
+in this first recorded run). Frozen passed 7 of 7 (the six urgent
+registers are the only clock tree changes that the table allows) and the
+goal eco_changed_pct read 0.186% against at most 2%: 120 cells added, 0
+moved, 0 removed and 1 resized (the INVx1 of dispatch_offset[7]; the two
+swapped urgent registers are new cells). Equivalence to the patched RTL's
+synthesis passed 6 of 6, and the bench, coverage, mutants, gatesim and rtl
+checks ran on the patched RTL. The table compares it with revision A's
+sign-off (run 17).
+
+============================  ==============  ==============
+Figure                        revision A      revision B
+============================  ==============  ==============
+setup SS (func)               +1.361 ps       +1.386 ps
+setup SS (scan)               +3724.0 ps      +3724.1 ps
+hold FF (both modes)          +4.903 ps       +4.874 ps
+hold SS                       +10.3 ps        +10.1 ps
+synthesized cells             60,055          60,157
+placed cells                  64,303          64,423
+utilization                   52.72%          52.77%
+power (TT, workload)          68.03 mW        68.04 mW
+static IR drop                0.333%          0.333%
+DRC violations                0               0
+============================  ==============  ==============
+
+Top. Revision B's top was judged with signoff/sse_top_revb.toml, whose
+database is revision A's and whose slice instances take revision B's
+GDS, timing views and sign-off run. Its first run named revision B's
+abstract and failed one item of macros, since the top's database holds
+revision A's abstract::
+
+    fail lef/sse_slice: 2 differences from the LEF that the layout was made with: the obstructions on SLVTN, the obstructions on SLVTP
+
+The configuration now names revision A's abstract, which
+eco/revb/same_abstract.py holds equal to revision B's but for those
+implant layers. The second run passed 29 checks and failed levels (``no
+run of its own has judged this GDS``), because the slice's run was looked
+for under the slice's own name; the macro entry now names the revision B
+run. The third run (``signoff run signoff/sse_top_revb.toml -j 14
+--record``, 84 minutes) passed::
+
+    SIGNOFF PASS sse_top_revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Frozen passed 16 of 16 (ports, netlist, pins, pin order, outline,
+placement, clock tree and M1 to M9 against revision A's final DEF) and
+levels passed on the slice's revision B run. The top's slack, port skew
+and hold figures equal revision A's (setup +2.6 ps func and +3.5 ps scan
+at SS, hold +5.3 ps at SS and +5.0 ps at FF, port skew 45.0 ps), since the
+slice views' port arcs barely move. The small changes are power (550.43
+mW against 550.31), static IR drop on the worse rail (1.875% against
+1.874%) and setup at TT and FF (+103.9 and +153.1 ps against +104.1 and
++153.3).
+
+6. Project checks
+=================
+
+The project's checks were run on revision B by hand with the commands
+that ``make checks-revb`` gives:
+
+- check_floorplan (slice, 6_final): PASS, 52.8% utilization, outline and
+  pins unchanged, chains of 2,406, 2,412, 2,406 and 2,406 flops.
+- check_slvt: 3 SLVT cells of 64,423 in the slice.
+- check_cells: 60,157 cells in the slice's revision B synthesis.
+- check_reset: PASS at both levels on the patched RTL (no unknown control
+  output after reset).
+- check_scan_shift: slice PASS (4 chains, 9,630 flops, 2,476 shift
+  cycles); top with the revision B slices PASS (36 chains, 83,980 flops,
+  2,476 shift cycles, 27 minutes).
+- flat timing on the two revision B sign-off runs: PASS, SS setup +2.6 ps
+  and hold +5.3 ps, FF setup +163.5 ps and hold +4.9 ps (revision A: FF
+  setup +161.5 ps, hold +5.0 ps). The core clock's 77,104 slice registers
+  span 514.6 to 695.9 ps at SS.
+
+7. What is left
+===============
+
+Both revisions pass sign-off at the slice and the top. make signoff now
+runs revision B after revision A's checks (make signoff-revb), but that
+whole chain has not been run from a clean checkout with revision B in it: the stages above were made by the same
+make targets in a work folder, except the top's GDS, which was streamed by
+hand with the commands of make revb-top, since make would have rebuilt
+the top there from newer RTL time stamps. Revision B's second routed
+round (repair_design on extracted parasitics) was not finished for want of
+memory; the SLVT swaps stand in for it.

@@ -80,3 +80,6 @@ top_18,sse_top (5_9_vias),final (6_final),1.2,0.0,1.9,0,,,,88.0,,top_18_eco_roun
 17,sse_top (make -j2 signoff given again; rounds 3 to 5 and the fix stage equal to run 16),final (6_final; sign-off SIGNOFF PASS; checks pass),2.6,0.0,5.0,,0,,1040227,88.0,,17_clean_make_signoff.rst
 revb_01,sse_slice rev B (ECO on run 15's 6_final; pin loads only on new nets),netlist ECO before routing,1.4,0.0,-0.8,,not routed,,68503,52.8,198.1,revb_01_netlist_eco.rst
 revb_01,sse_slice rev B (window route with the die cut; writer stopped on signal 11 after 64 iterations),detailed route (lost),,,,,130,,,,,revb_01_netlist_eco.rst
+revb_01,sse_slice rev B (netlist ECO and whole-slice route; 24 pins over the slew limit at sign-off),routed ECO (5_3_eco),1.4,0.0,4.9,,0,,517053,52.8,72.6,revb_01_netlist_eco.rst
+revb_01,sse_slice rev B (3 drivers to SLVT twins; SIGNOFF PASS),final (6_final),1.4,0.0,5.0,,0,9314.6,517053,52.8,79.3,revb_01_netlist_eco.rst
+revb_01,sse_top rev B (revision A's layout with revision B's slice; SIGNOFF PASS),final (6_final),2.6,0.0,5.0,,0,,1040227,88.0,,revb_01_netlist_eco.rst

@@ -53,7 +53,7 @@ sse_top_revb,exceptions,23
 sse_top_revb,hold_slack_ns,0.005009
 sse_top_revb,max_delays_ns,1
 sse_top_revb,period_ns,1.01725
-sse_top_revb,power_mw,6.09669
+sse_top_revb,power_mw,550.434
 sse_top_revb,setup_slack_ns,0.002614
 sse_top_revb,synth_cells,26351
 sse_top_revb,timed_endpoints,28979

@@ -23,7 +23,9 @@ Flat timing across both levels, the scan shift simulation and the
 floorplan and SLVT checks pass on run 16's top. `make -j2 signoff` on a
 clean clone rebuilt both levels byte for byte, passed sign-off at both and
 ran the project's checks, which passed (run 17,
-runs/17_clean_make_signoff.rst). What stays open is listed under Open
+runs/17_clean_make_signoff.rst). Revision B, the arbiter ECO, passes
+sign-off at the slice and at the top, and the project's checks pass on it
+(runs/revb_01_netlist_eco.rst). What stays open is listed under Open
 items and in signoff/pending.
 
 ## Targets and results
@@ -51,7 +53,7 @@ measured figure and the run that made it. Runs are recorded in `runs/`.
 | Static IR drop | slice 0.4%, top 2.1% | slice 0.33% (worse rail, run 15; run 11: 0.30% VDD, 0.24% VSS); top 1.68% (VDD) and 1.87% (VSS) with the bumps modelled (run 16; the same in run 15), so 2.20% in all against 2.5% | runs/11_grid.rst, runs/16_port_skew_round.rst |
 | SLVT share | <= 28% of cells | 0% after synthesis; top 6_final 9 SLVT cells of 36,362 (0.0%, run 16) | `make check-slvt` |
 | Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 29 checks passed (run 15); top: SIGNOFF PASS, 29 checks passed (run 16 with --record; run 15 failed port skew in mode func); `make -j2 signoff` on a clean clone repeated both byte for byte, SIGNOFF PASS at both levels (slice 29, top 30 checks with the record check against run 16) and every project check passing (run 17) | runs/15_make_signoff.rst, runs/16_port_skew_round.rst, runs/17_clean_make_signoff.rst |
-| Revision B ECO | at most 2% of slice cells added or moved; floorplan, pins and clock tree frozen | 120 cells added, 0 moved (0.19%); equivalent to the patched RTL's synthesis and frozen items unchanged (`signoff --only frozen,equiv` on the placed ECO database); not routed yet, so not signed off | runs/revb_01_netlist_eco.rst |
+| Revision B ECO | at most 2% of slice cells added or moved; floorplan, pins and clock tree frozen; both revisions signed off at slice and top | 120 cells added, 0 moved (0.19%); slice revision B SIGNOFF PASS (setup +1.39 ps SS, hold +4.87 ps FF, frozen 7 of 7); top revision B SIGNOFF PASS, 30 checks (revision A's layout with revision B's slice; setup +2.6 ps SS, hold +5.0 ps FF, IR 1.875%, frozen 16 of 16); flat timing SS +2.6/+5.3 ps, FF +163.5/+4.9 ps | runs/revb_01_netlist_eco.rst |
 
 ## Tools
 
@@ -70,7 +72,8 @@ KLayout and Python 3.11 with NumPy, with the ASAP7 platform under
 | `make place` | Slice through synthesis, scan, floorplan, power grid and placement |
 | `make top-place` | Top through the same stages on the slice views |
 | `make checks` | The project's own checks on the built databases |
-| `make -j2 signoff` | Both levels from the RTL to GDS, their sign-off runs and the project's checks (the slice's sign-off beside the top's build) |
+| `make -j2 signoff` | Both levels from the RTL to GDS, their sign-off runs and the project's checks (the slice's sign-off beside the top's build), then revision B and its sign-off runs and checks |
+| `make revb`, `make checks-revb` | Revision B of the slice and the top, and the project's checks on them |
 | `signoff run signoff/sse_slice.toml` | Sign-off of the slice (and `sse_top.toml` for the top) |
 
 ## Layout of the repository
@@ -171,6 +174,13 @@ their figures:
   byte, both levels gave SIGNOFF PASS and the project's checks passed. The
   top's first routed round stops on a pin without access (DRT-1231) and is
   resumed by make's rule, once, in every build so far.
+- Revision B's stages were made by the make targets of eco_revb.mk in a
+  work folder, not yet by one `make signoff` from a clean checkout; the
+  top's revision B GDS was streamed by hand with that recipe's commands.
+  Its slew repair swaps three drivers to SLVT instead of a second routed
+  round with repair_design, which ran out of memory beside another run.
+  The top's revision B is judged on revision A's abstract, which differs
+  from revision B's only in SLVT implant obstructions.
 - Three mutants of the top's sign-off survived the benches. The scheduler's
   (rank, stuck enable for the winner's own place) is now caught: in the
   scheduler case sources 0 and 13 sit out the last occasion, where source
@@ -184,6 +194,23 @@ their figures:
   Run 15's top sign-off drew the same two survivors (28 of 30 caught, one
   reset mutant set aside by the tool; control 20 of 20), and so did run
   16's.
+
+## Revision B
+
+Revision B is the one functional ECO of the bank arbiter: an engine that
+its bank refused in the two cycles before takes priority over the rotating
+pointer. The frozen RTL stays as it is. eco/revb/rtl.patch is applied to a
+copy (build/revb/rtl) for synthesis, the benches and equivalence, and
+eco/revb/netlist.tcl puts the change into revision A's routed slice: one
+urgent register for each engine, the eligible-request gates of each bank,
+and the new registers stitched into scan chain 1 on existing clock leaves.
+The whole slice is then routed again, and eco/revb/flavor.tcl gives the
+three drivers that broke the slew limit their SLVT twins. The top keeps
+revision A's layout; its GDS takes revision B's slice. `make revb` builds
+both, `make checks-revb` runs the project's checks on them, and `make
+signoff` signs off revision B after revision A (signoff/sse_slice_revb.toml
+and signoff/sse_top_revb.toml, each with a frozen table against revision
+A). Figures are in runs/revb_01_netlist_eco.rst.
 
 ## RTL freeze
 
