@@ -96,20 +96,32 @@ $(REVB_TOP)/6_final.gds: $(REVB_TOP)/6_final.odb $(REVB_BUILD)/6_final.gds $(REV
 	    > $(REVB_TOP)/gds.log 2>&1 || (tail -20 $(REVB_TOP)/gds.log; false)
 
 # ------------------------------------------------------------------ sign-off
-# make signoff builds revision A first and then signs off revision B beside
-# it: the slice, and the top with revision B's slice views. The top's layout
-# is revision A's.
-signoff-revb: signoff-checks
-	$(MAKE) revb
-	-taskset -c $(SIGNOFF_CORES) signoff run signoff/sse_slice_revb.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sse_slice_revb
-	-taskset -c $(SIGNOFF_CORES) signoff run signoff/sse_top_revb.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sse_top_revb
-	$(MAKE) -k checks-revb
-	@for level in sse_slice_revb sse_top_revb; do \
-	    python3 -c 'import json, sys; print(sys.argv[2] + ": " + json.load(open(sys.argv[1]))["verdict"])' \
-	        $(SIGNOFF_OUT)/$$level/report.json $$level; \
-	done
-	@python3 -c 'import json, sys; sys.exit(any(json.load(open(p))["verdict"] != "PASS" for p in sys.argv[1:]))' \
-	    $(SIGNOFF_OUT)/sse_slice_revb/report.json $(SIGNOFF_OUT)/sse_top_revb/report.json
+# In make signoff, revision B's synthesis runs beside revision A's slice, and
+# its routed ECO beside the top's stages up to global route. The rest of its
+# slice and both of its sign-off runs follow beside the top's build. Its top
+# is revision A's layout, streamed with revision B's slice.
+revb-netlist:
+	$(timed) revb_synth $(MAKE) revb-synth
+
+revb-route: slice-views
+	$(timed) revb_route $(MAKE) $(REVB_BUILD)/5_3_eco.odb
+
+revb-slice: revb-route revb-netlist
+	$(timed) revb_slice_to_views $(MAKE) revb-finish revb-views
+
+signoff-slice-revb: revb-slice signoff-slice
+	-$(timed) signoff_slice_revb taskset -c $(SLICE_SIGNOFF_CORES) signoff run signoff/sse_slice_revb.toml -j $(SLICE_SIGNOFF_JOBS) \
+	    --out $(SIGNOFF_OUT)/sse_slice_revb
+
+revb-top-build: top-build revb-slice
+	$(timed) revb_top_gds $(MAKE) revb-top
+
+signoff-top-revb: revb-top-build signoff-slice-revb
+	-$(timed) signoff_top_revb taskset -c $(TOPB_SIGNOFF_CORES) signoff run signoff/sse_top_revb.toml -j $(TOP_SIGNOFF_JOBS) \
+	    --out $(SIGNOFF_OUT)/sse_top_revb
+
+signoff-checks-revb: signoff-slice-revb signoff-top-revb
+	$(timed) checks_b $(MAKE) -k checks-revb
 
 # The project's own checks on revision B
 checks-revb:
@@ -118,8 +130,6 @@ checks-revb:
 	python3 scripts/check_reset.py sse_slice --design designs/sse_slice_revb.json
 	python3 scripts/check_reset.py sse_top --design designs/sse_top_revb.json
 	$(MAKE) flat-timing FLAT_OUT_SLICE=$(SIGNOFF_OUT)/sse_slice_revb FLAT_OUT_TOP=$(SIGNOFF_OUT)/sse_top_revb
-
-signoff: signoff-revb
 
 # ------------------------------------------------------------------- targets
 revb-rtl:    $(REVB_RTL).stamp
@@ -130,4 +140,5 @@ revb-views:  $(REVB_VIEWS)/sse_slice_SS.lib
 revb-top:    $(REVB_TOP)/6_final.odb $(REVB_TOP)/6_final.gds
 revb:        revb-synth revb-finish revb-views revb-top
 
-.PHONY: revb revb-rtl revb-synth revb-eco revb-finish revb-views revb-top signoff-revb checks-revb
+.PHONY: revb revb-rtl revb-synth revb-eco revb-finish revb-views revb-top revb-netlist revb-route revb-slice \
+        signoff-slice-revb revb-top-build signoff-top-revb signoff-checks-revb checks-revb

@@ -1,45 +1,67 @@
 # =============================================================================
-# signoff.mk : every level from a clean checkout to sign-off
+# signoff.mk : both revisions from a clean checkout to sign-off
 # =============================================================================
 
 SIGNOFF_OUT := build/signoff
+CHAIN_TIMES := build/chain_times.csv
+timed        = python3 scripts/timed.py $(CHAIN_TIMES)
 
-# The slice's views come first, since the top is built on them. The slice's
-# sign-off run and the top's build then need nothing of each other, so that
-# make -j2 signoff runs them side by side. Jobs and cores are pinned, since a
-# run at another thread count gives another netlist and placement.
-SIGNOFF_JOBS  ?= 6
-SIGNOFF_CORES ?= 8-13
+# Layout thread counts are pinned, since another count gives another netlist
+# and placement: slice six threads, top TOP_THREADS on TOP_CORES (flow_top.mk),
+# revision B's slice REVB_THREADS on REVB_CORES (eco_revb.mk). Sign-off jobs
+# only change the run time.
+SLICE_SIGNOFF_JOBS  ?= 6
+SLICE_SIGNOFF_CORES ?= 8-13
+TOP_SIGNOFF_JOBS    ?= 7
+TOP_SIGNOFF_CORES   ?= 0-6
+TOPB_SIGNOFF_CORES  ?= 7-13
 
-# The slice is built at six threads here (the run that make signoff records),
-# the top at TOP_THREADS on TOP_CORES (flow_top.mk)
-signoff signoff-checks signoff-slice signoff-top slice-views: FLOW_THREADS = 6
+# The chain, for make -j3 signoff:
+#   slice build and views, with revision B's synthesis beside it
+#   top up to global route, beside revision B's routed ECO (the two detailed
+#     routes, 22 and 25 GB, never run together)
+#   top from detailed route to GDS, beside the slice's sign-off and then the
+#     rest of revision B's slice and its sign-off
+#   both tops' sign-off side by side, then the project's checks and handoff
+signoff signoff-checks signoff-slice signoff-top slice-build slice-views top-prep top-build: FLOW_THREADS = 6
 
-slice-views: finish
-	$(MAKE) views VIEW_STAGE=6_final
+slice-build:
+	$(timed) slice_build $(MAKE) finish
 
-signoff-slice: slice-views
-	-taskset -c $(SIGNOFF_CORES) signoff run signoff/sse_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sse_slice
+slice-views: slice-build
+	$(timed) slice_views $(MAKE) views VIEW_STAGE=6_final
 
-signoff-top: slice-views
-	$(MAKE) top-gds
-	-taskset -c $(SIGNOFF_CORES) signoff run signoff/sse_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sse_top
+top-prep: slice-views
+	$(timed) top_to_global_route $(MAKE) top-grt
+
+top-build: top-prep revb-route
+	$(timed) top_route_to_gds $(MAKE) top-gds
+
+signoff-slice: slice-views revb-route
+	-$(timed) signoff_slice taskset -c $(SLICE_SIGNOFF_CORES) signoff run signoff/sse_slice.toml -j $(SLICE_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sse_slice
+
+signoff-top: top-build signoff-slice
+	-$(timed) signoff_top taskset -c $(TOP_SIGNOFF_CORES) signoff run signoff/sse_top.toml -j $(TOP_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sse_top
 
 # The project's own checks on the final databases and the sign-off views
 signoff-checks: signoff-slice signoff-top
-	$(MAKE) -k check-floorplan-slice check-floorplan-top CHECK_STAGE=6_final
-	$(MAKE) -k check-cells check-slvt check-scan-shift check-reset flat-timing
+	$(timed) checks_a $(MAKE) -k check-floorplan-slice check-floorplan-top check-cells check-slvt check-scan-shift \
+	    check-reset flat-timing CHECK_STAGE=6_final
 
-# A level that fails sign-off does not stop the others; the verdicts decide the exit status
-signoff: signoff-checks
-	@for level in sse_slice sse_top; do \
+# A configuration that fails sign-off does not stop the others; the verdicts
+# of all four decide the exit status
+SIGNOFF_CONFIGS := sse_slice sse_top sse_slice_revb sse_top_revb
+
+signoff: signoff-checks signoff-checks-revb
+	$(timed) handoff $(MAKE) handoff
+	@for config in $(SIGNOFF_CONFIGS); do \
 	    python3 -c 'import json, sys; print(sys.argv[2] + ": " + json.load(open(sys.argv[1]))["verdict"])' \
-	        $(SIGNOFF_OUT)/$$level/report.json $$level; \
+	        $(SIGNOFF_OUT)/$$config/report.json $$config; \
 	done
 	@python3 -c 'import json, sys; sys.exit(any(json.load(open(p))["verdict"] != "PASS" for p in sys.argv[1:]))' \
-	    $(SIGNOFF_OUT)/sse_slice/report.json $(SIGNOFF_OUT)/sse_top/report.json
+	    $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_OUT)/$(config)/report.json)
 
-.PHONY: signoff signoff-slice signoff-top signoff-checks slice-views
+.PHONY: signoff signoff-slice signoff-top signoff-checks slice-build slice-views top-prep top-build
 
 # Bump sites of the top for static IR, from the built grid
 signoff/sse_top_bumps.toml: build/sse_top/2_floorplan.odb

@@ -246,7 +246,7 @@ def main():
     if top != args.level:
         print(f"check_reset {args.level}: FAIL, the design description is for {top}")
         return 1
-    work = ROOT / "build" / "checks" / "reset" / top
+    work = ROOT / "build" / "checks" / "reset" / (Path(args.design).stem if args.design else top)
     if args.test:
         return run_tests(top, files, work / "test")
     return simulate(top, files, work)

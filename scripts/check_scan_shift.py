@@ -432,7 +432,9 @@ def main():
     parser.add_argument("--block", action="append", default=[])
     parser.add_argument("--test", action="store_true")
     args = parser.parse_args()
-    work = ROOT / "build" / "checks" / "scan_shift" / Path(args.netlist).parent.name
+    # One folder per netlist and block views, so that two revisions can run side by side
+    name = "_".join([Path(args.netlist).parent.name] + [Path(block).parent.name for block in args.block])
+    work = ROOT / "build" / "checks" / "scan_shift" / name
     if args.test:
         return run_tests(args.netlist, args.block, work / "test")
     return simulate(args.netlist, args.block, work)

@@ -12,7 +12,7 @@ set flat_corner    $::env(FLAT_CORNER)
 set flat_slice_out $::env(FLAT_SLICE)
 set flat_top_out   $::env(FLAT_TOP)
 set flat_sdc       [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/sse_top.func.sdc"}]
-set flat_reports   build/checks/flat
+set flat_reports   build/checks/flat/[file tail $flat_top_out]
 file mkdir $flat_reports
 
 proc fail {message} {

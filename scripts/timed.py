@@ -1,0 +1,35 @@
+#!/usr/bin/env python3
+# =============================================================================
+# timed.py : run a command, log its time and peak memory
+# =============================================================================
+import csv
+import resource
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+if len(sys.argv) < 5 or sys.argv[3] != "--":
+    sys.exit("usage: timed.py LOG NAME -- COMMAND ...")
+log = Path(sys.argv[1])
+name = sys.argv[2]
+command = sys.argv[4:]
+
+start = time.time()
+code = subprocess.call(command)
+end = time.time()
+
+# ru_maxrss of the children is that of the largest process waited for, in kB
+peak_mb = resource.getrusage(resource.RUSAGE_CHILDREN).ru_maxrss / 1024.0
+
+log.parent.mkdir(parents=True, exist_ok=True)
+new = not log.exists()
+with log.open("a", newline="") as handle:
+    writer = csv.writer(handle)
+    if new:
+        writer.writerow(["part", "start_utc", "end_utc", "minutes", "peak_process_gb", "exit"])
+    writer.writerow([name,
+                     time.strftime("%Y-%m-%d %H:%M:%S", time.gmtime(start)),
+                     time.strftime("%Y-%m-%d %H:%M:%S", time.gmtime(end)),
+                     "%.1f" % ((end - start) / 60.0), "%.1f" % (peak_mb / 1024.0), code])
+sys.exit(code)
