@@ -9,11 +9,11 @@ import sys
 import time
 from pathlib import Path
 
-if len(sys.argv) < 5 or sys.argv[3] != "--":
-    sys.exit("usage: timed.py LOG NAME -- COMMAND ...")
+if len(sys.argv) < 4:
+    sys.exit("usage: timed.py LOG NAME COMMAND ...")
 log = Path(sys.argv[1])
 name = sys.argv[2]
-command = sys.argv[4:]
+command = sys.argv[3:]
 
 start = time.time()
 code = subprocess.call(command)
