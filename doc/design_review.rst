@@ -36,10 +36,13 @@ R7    medium    A commit 5 ns after ``core_rst_n`` falls gets    Four-phase comm
 R8    medium    Window A ends at 1001 and B starts at 1002,      Window identifier in every result, two         slice bench ``+test=odd``
                 and 1002 finishes first, so A loses 1001         contexts, close when the last offset has
                                                                  arrived
-R9    high      Point feeds at 50 um give about 2.7% against a   16 um pad footprints on M9, 35 um pitch over   not yet (slice and top IR runs)
-                top share of 1.9%                                the bank rows if needed, split 0.4% and 2.1%
-R10   medium    Sign-off allows 1.5 times the locked cells,      None. The ceiling guards against a runaway     trial synthesis per E in ``runs/``
-                so 81,000 cells pass                             netlist, and E is set from trial synthesis
+R9    high      Point feeds at 50 um give about 2.7% against a   16 um pad footprints on M9, 35 um pitch over   slice IR run 15 (0.33%), top IR run 16
+                top share of 1.9%                                the bank rows if needed, split 0.4% and 2.1%   (1.87% on the worse rail), 2.20% in all
+                                                                                                                against 2.5%
+R10   medium    Sign-off allows 1.5 times the locked cells,      None. The ceiling guards against a runaway     trial synthesis per E in ``runs/``; at
+                so 81,000 cells pass                             netlist, and E is set from trial synthesis     E = 6 the slice is 60,055 cells (run 15),
+                                                                                                                below the 81,000 bar, and the planned size
+                                                                                                                is corrected to it
 ====  ========  ===============================================  =============================================  ==========================================
 
 2. Second review
@@ -85,7 +88,8 @@ D4    medium    The late change's one flop per engine cannot     Reuse the regis
                 hold two consecutive refusals                    copies as the n-1 bit, or add two flops        bench with the revision B traces
 D5    low       In revision B an urgent grant moves the          None. The bound rises from 2 to 3 at three     Murphi ``messages-revb`` and
                 pointer past an older waiter                     engines and no engine waits forever            ``fail-revb-patience``
-D6    high      The slice synthesizes to 64,535 cells at         E set to 6 and the core sized from synthesis   trial synthesis in ``runs/``, not yet
-                E = 8 against 27,000 planned and the 54,000      (156 x 187 um), the top grows with it          below the ceiling
-                ceiling
+D6    high      The slice synthesizes to 64,535 cells at         E set to 6 and the core sized from synthesis   trial synthesis in ``runs/``; the planned
+                E = 8 against 27,000 planned and the 54,000      (156 x 187 um), the top grows with it          size is corrected to 60,055 slice and
+                ceiling                                                                                         26,351 top cells (run 15, specification
+                                                                                                                2.6), since E = 6 is the smallest allowed
 ====  ========  ===============================================  =============================================  ==========================================

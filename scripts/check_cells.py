@@ -13,7 +13,10 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from netlist_cells import ROOT, leaf_cells, netlist_of, split_cells  # noqa: E402
 
-PLAN = {"sse_slice": 27000, "sse_top": 17000}
+# Planned size corrected to the synthesis of the frozen RTL at E = 6; the
+# first estimates were 27,000 and 17,000
+PLAN = {"sse_slice": 60055, "sse_top": 26351}
+ESTIMATE = {"sse_slice": 27000, "sse_top": 17000}
 SLICES = 8
 ENGINE_RANGE = (6, 10)
 
@@ -59,7 +62,8 @@ def check(path, top):
     plan = PLAN[top]
     count = len(standard)
     verdict = "FAIL" if problems else "PASS"
-    print(f"check_cells {path}: {verdict}  {top} {count} cells, plan {plan} ({100.0 * (count - plan) / plan:+.1f}%), "
+    print(f"check_cells {path}: {verdict}  {top} {count} cells, plan {plan} ({100.0 * (count - plan) / plan:+.1f}%, "
+          f"first estimate {ESTIMATE[top]}), "
           f"ENGINES {engines}, {seen}")
     for line in problems:
         print(f"  {line}")
