@@ -12,7 +12,71 @@ specification. Both revisions have the same outline, pins, macros and clock
 tree. The port list and the register map are given in the interface
 specification.
 
-2. Clocks
+2. Revisions
+============
+
+Revision B changes one rule of the bank arbiter. An engine that its bank
+refused in the two cycles before takes priority over the rotating pointer in
+the next cycle, and among several such engines at one bank the pointer order
+decides. The search results of both revisions are the same for every
+stimulus, but the grant sequence, and so the timing of the peak records, is
+not. Revision B must wait for the customer's requalification of search timing
+against its grant sequence, so both revisions ship, and the chip team selects
+one by the GDS and views it takes. The two revisions differ as listed below
+(sign-off runs 15 and 16 for revision A, revb_01 for revision B).
+
+==============================  =====================  =====================
+Figure                          Revision A             Revision B
+==============================  =====================  =====================
+Slice cells after synthesis     60,055                 60,157
+Slice cells placed              64,303                 64,423
+Cells added, moved by the ECO   none                   120 added, 0 moved
+Loop slack (SS, flow report)    +278.3 ps              +79.3 ps
+Slice setup (SS, func)          +1.361 ps              +1.386 ps
+Slice hold (FF)                 +4.903 ps              +4.874 ps
+Top setup (SS, func / scan)     +2.6 / +3.5 ps         +2.6 / +3.5 ps
+Top hold (SS / FF)              +5.3 / +5.0 ps         +5.3 / +5.0 ps
+Slice power (TT, workload)      68.03 mW               68.04 mW
+Top power (TT, workload)        550.31 mW              550.43 mW
+Static IR drop, top             1.874%                 1.875%
+==============================  =====================  =====================
+
+Revision B keeps revision A's floorplan, macros, pins and clock tree. Its six
+new registers (one per engine) join existing clock leaves and scan chain 1 of
+each slice, so each slice's chain 1 is six flops longer. The top's layout is
+revision A's, with revision B's slice in its GDS.
+
+3. Hand-off views
+=================
+
+``make handoff`` collects the views of both revisions from the signed-off
+databases into ``build/handoff/reva`` and ``build/handoff/revb``, one folder
+per level, with ``MANIFEST.txt`` listing every file with its size, SHA-256,
+source, the commit and the sign-off run that judged it. The files are
+listed below.
+
+=============================  ==============================================================
+File                           Contents
+=============================  ==============================================================
+``<level>.gds``                final layout; the top's holds its slices' layout
+``<level>.v``                  final netlist, with scan chains, clock tree and repair cells
+``<level>_synth.v``            netlist after synthesis, before scan insertion
+``<level>_<corner>.spef``      parasitics that sign-off extracted, per corner (SS, TT, FF)
+``<level>.func.sdc``           constraints of mode ``func``
+``<level>.scan.sdc``           constraints of mode ``scan``
+``sse_slice.lef``              slice abstract for placement and routing
+``sse_slice_<corner>.lib``     slice timing and power model at SS, TT and FF
+=============================  ==============================================================
+
+The kit's extraction has one RC corner, so the three SPEF files of a level
+are the same. The top's revision B netlist is revision A's, because the top's
+layout is not changed. Revision B's slice abstract differs from revision A's
+only in the SLVT implant obstructions of its three repair cells
+(``eco/revb/same_abstract.py`` holds that in the build), and the top's
+revision B was signed off on revision A's abstract with revision B's Liberty
+views and GDS.
+
+4. Clocks
 =========
 
 The clocks are listed below. Setup uncertainty is 30 ps and hold uncertainty
@@ -31,17 +95,31 @@ synchronizer or a register held still by a synchronized handshake, and the
 crossings are bounded to 1.0 ns. ``frame_pulse`` must be synchronous to
 ``core_clk``.
 
-3. Resets
+The slice's clock tree is in its abstract. Its insertion delay from the
+``core_clk`` pin to the register clock pins, as the Liberty views give it, is
+listed below. The top's trunk is balanced against these figures.
+
+========  ====================  ====================
+Corner    Revision A (ps)       Revision B (ps)
+========  ====================  ====================
+SS        205.3 to 268.9        205.7 to 269.1
+TT        157.3 to 203.5        157.5 to 203.5
+FF        130.2 to 167.6        130.3 to 167.6
+========  ====================  ====================
+
+5. Resets
 =========
 
 ``core_rst_n`` and ``apb_rst_n`` are active low and may be asserted
 asynchronously. Each is synchronized inside the top, so assertion and release
 reach the logic two to three clock edges later. Either reset may be applied
 alone, and the chip's reset sequence does not need to order them. The
-configuration must be committed again after every core reset. ``scan_mode`` = 1 holds both
-synchronizers inactive.
+configuration must be committed again after every core reset.
+``scan_mode`` = 1 holds both synchronizers inactive. Inside the top every
+flop but the four clearing flops of the two synchronizers has a synchronous
+reset, and each slice takes its reset already synchronized.
 
-4. Ports and timing budgets
+6. Ports and timing budgets
 ===========================
 
 The external delays below are the budgets the chip must meet at the block
@@ -63,18 +141,26 @@ The samples of the four antennas arrive together, one set at least every
 ``cand_ready`` is low, but a stall longer than the window rate stops the
 search of new windows and can end in overruns.
 
-5. Power
+At the slice boundary every port is registered on both sides. The slice was
+signed off with 600 ps of each functional cycle given to the top's side of
+every slice port (input and output delay 0 to 0.6 ns) and 6 ns of the shift
+cycle in mode ``scan``, with the same driver and load as above. The top's
+registers at the slice ports are held within 5% of the period (50.9 ps) of the
+mean clock arrival; sign-off read 45.0 ps at worst (FF, run 16).
+
+7. Power
 ========
 
 The block is fed on M8 (horizontal) and M9 (vertical) at flip-chip bumps with
-16 um pads on a 50 um pitch per rail, which the bump plan must provide over
-the whole die and at 35 um over the bank rows if the IR run asks for it. The
-static IR limit is 2.5% per rail, of which 2.1% is the top's and 0.4% the
-slice's. Each of the 64 SRAM macros is taken at 3 mW, which gives 192 mW for
-the macros alone. The macro model is typical-only, so every power and timing
+16 um pads on a 50 um pitch per rail, closed to 35 um over the bank rows,
+which the bump plan must provide. The static IR limit is 2.5% per rail, of
+which 2.1% is the top's and 0.4% the slice's. Sign-off read 0.33% in the slice
+(run 15) and 1.87% at the top on the worse rail (VSS, run 16), so 2.20% in
+all. Each of the 64 SRAM macros is taken at 3 mW, which gives 192 mW for the
+macros alone. The macro model is typical-only, so every power and timing
 figure that rests on it is an estimate.
 
-6. Floorplan and abstract
+8. Floorplan and abstract
 =========================
 
 The block routes signals on M1 to M7 and uses M8 and M9 for power only. The
@@ -85,14 +171,22 @@ from the north, and the clock enters from the south beside the PLL.
 
 The slice abstract (LEF and Liberty at SS, TT and FF) describes a
 156.384 x 187.11 um block with every signal pin on its spine edge and power
-pins on its M6 straps. It is meant for the top's floorplan and timing. Its
-Liberty views at early stages carry no placement parasitics and are
-estimates, and only the views from the routed slice are used for sign-off.
+pins on its M6 straps. It blocks M1 to M6 over the block but for a 1.08 um
+strip at each side edge, and leaves M7 to M9 to the top. The top places the slices on a 0.432 um raster, the upper
+row in R0 and the lower row in MX so that every slice's pin edge faces the
+spine, and feeds each slice through M7 straps that cross its M6 straps with
+vias on every crossing. Only the views from the routed slice are used for
+sign-off; views taken at earlier stages carry no placement parasitics.
 
-7. Test
+9. Test
 =======
 
-Scan has 36 chains. Chain 4s+k is chain k of slice s, chains 32 to 34 are on
-``core_clk`` and chain 35 on ``apb_clk``. In mode ``scan`` both ``scan_mode``
-and ``scan_en`` are 1 during shift. The four clearing flops of the two reset
-synchronizers are the only flops outside the chains.
+Scan has 36 chains of muxed scan flops. Chain 4s+k is chain k of slice s,
+chains 32 to 34 are on ``core_clk`` and chain 35 on ``apb_clk``. In mode
+``scan`` both ``scan_mode`` and ``scan_en`` are 1 during shift, and the clock
+gates take ``scan_en`` as their test enable. The four clearing flops of the
+two reset synchronizers are the only flops outside the chains. The slice's
+four chains hold 2,406 flops each in revision A, and chain 1 holds 2,412 in
+revision B. The scan shift simulation of the final netlists shifts every
+chain of the top with its slices (83,932 flops in revision A, 83,980 in
+revision B).
