@@ -138,13 +138,13 @@ finish:    $(B)/6_final.odb $(B)/6_final.gds
 # CI runs the slice through global placement
 flow-ci: global
 
-# Layout picture of a stage: make picture STAGE=3_place
+# Layout picture of a stage: make stage-picture STAGE=3_place
 STAGE ?= 3_place
-picture: $(B)/$(STAGE).odb
+stage-picture: $(B)/$(STAGE).odb
 	echo 'read_db $(B)/$(STAGE).odb; write_def $(B)/$(STAGE).def' > $(B)/def.tcl
 	$(OPENROAD) $(B)/def.tcl > $(B)/logs/def.log 2>&1
 	klayout -zz -r flow/lib/picture.py -rd def=$(B)/$(STAGE).def -rd png=$(abspath $(B))/images/$(STAGE).png -rd lefs="$(flow_lefs)"
 
 FORCE:
 
-.PHONY: synth scan floorplan pdn global place cts grt route route-eco finish views flow-ci picture FORCE
+.PHONY: synth scan floorplan pdn global place cts grt route route-eco finish views flow-ci stage-picture FORCE
