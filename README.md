@@ -10,7 +10,11 @@ SMTC window scheduler for 16 sources, the four-antenna peak combiner with its
 top-8 sort and the APB register file. The kit is ASAP7 and the core clock is
 983.04 MHz.
 
-![Top after its final stage (run 16)](runs/16_top_6_final.png)
+The floorplan below is drawn by `make picture` from the top's final
+database of run 16, with the SRAM banks taken from the slice's of run 15,
+and doc/images/sse_slice.png shows the slice with its cells coloured by unit.
+
+![Floorplan of the top (run 16)](doc/images/sse_top.png)
 
 Both levels are signed off. The slice passed sign-off (SIGNOFF PASS, 29
 checks, run 15) on a layout that make rebuilt from the frozen RTL into an
@@ -72,6 +76,7 @@ KLayout and Python 3.11 with NumPy, with the ASAP7 platform under
 | `make place` | Slice through synthesis, scan, floorplan, power grid and placement |
 | `make top-place` | Top through the same stages on the slice views |
 | `make checks` | The project's own checks on the built databases |
+| `make picture` | Floorplan pictures of both levels in `doc/images/` from `build/sse_top/6_final.odb` and `build/sse_slice/6_final.odb`, which it reads without rebuilding |
 | `make -j2 signoff` | Both levels from the RTL to GDS, their sign-off runs and the project's checks (the slice's sign-off beside the top's build), then revision B and its sign-off runs and checks |
 | `make revb`, `make checks-revb` | Revision B of the slice and the top, and the project's checks on them |
 | `signoff run signoff/sse_slice.toml` | Sign-off of the slice (and `sse_top.toml` for the top) |
@@ -80,14 +85,14 @@ KLayout and Python 3.11 with NumPy, with the ASAP7 platform under
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification, interface, design review, integration notes |
+| `doc/` | Specification, interface, design review, integration notes, floorplan pictures |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | Python reference model and case generators |
 | `tb/`, `tests/` | Testbenches, loop unit bench, generated cases in `tests/cases/` |
 | `murphi/` | Bank protocol models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Tcl flow library and per-block setup, floorplan, clock and ECO files |
-| `scripts/` | Own checks and CI |
+| `scripts/` | Own checks, CI and the floorplan pictures |
 | `signoff/` | Sign-off configurations, locked limits and open items |
 | `runs/` | Run table and run records |
 
