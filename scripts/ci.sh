@@ -55,7 +55,8 @@ step loop_corrupted  python3 tests/run_loop_tb.py --corrupt
 step slice_bench     signoff run signoff/sse_slice.toml --only lock,design,bench,coverage,mutants --out $LOG/slice_bench
 step top_bench       signoff run signoff/sse_top.toml --only lock,design,bench,coverage,mutants --out $LOG/top_bench
 step reset_xstate    make -s check-reset
-step unit_cells     python3 scripts/unit_cells.py --test
+step unit_cells      python3 scripts/unit_cells.py --test
+step worst_paths     python3 scripts/worst_paths.py test
 
 # ------------------------------------------------------------ revision B
 step revb_patch      make -s revb-rtl

@@ -2,7 +2,7 @@
 # =============================================================================
 # unit_cells.py : cells and flops of a netlist by unit
 # =============================================================================
-# python3 scripts/unit_cells.py NETLIST... [--rtl NETLIST=FOLDER] [--record FILE]
+# python3 scripts/unit_cells.py NETLIST... [--rtl NETLIST=FOLDER] [--label NETLIST=TEXT] [--record FILE]
 # python3 scripts/unit_cells.py --test
 
 import argparse
@@ -38,7 +38,6 @@ TOP_ROWS = [
     ("time base and sample distribution", ["time base", "sample input", "sample distribution"]),
     ("reset and synchronizers", ["reset synchronizer", "synchronizer"]),
 ]
-METHODS = ["name", "net", "load", "data input", "driver", "none"]
 
 
 def row_of(rtl, top, leaf):

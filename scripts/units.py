@@ -287,7 +287,7 @@ def attribute(netlist_path, rtl, top):
     if top not in netlist.modules:
         raise UnitError(f"{netlist_path}: no module {top}")
     masters = {master for module in netlist.modules.values() for master, _, _ in module["cells"]}
-    library = liberty_cells(masters - set(netlist.modules))
+    library = liberty_cells({master for master in masters - set(netlist.modules) if not PHYSICAL.match(master)})
     leaves = []
     walk(netlist, rtl, library, top, top, (), "", leaves)
     return leaves
@@ -303,10 +303,13 @@ def walk(netlist, rtl, library, module, rtl_module, owner_prefix, name_prefix, l
                 raise UnitError(f"kept module {name} ({master}) has no RTL instance under {rtl_module}")
             walk(netlist, rtl, library, master, child, owner_prefix + tuple(components(name)),
                  f"{name_prefix}{name}/", leaves)
+        elif PHYSICAL.match(master):
+            continue
         elif KIT_CELL.search(master) and master not in library:
             raise UnitError(f"no Liberty view of {master}")
         else:
             cells.append((master, name, pins))
+    scopes = [name.rsplit("/", 1)[0] if "/" in name else "" for _, name, _ in cells]
 
     alias = net_aliases(spec["assigns"])
     drivers, loads = {}, defaultdict(list)
@@ -365,7 +368,8 @@ def walk(netlist, rtl, library, module, rtl_module, owner_prefix, name_prefix, l
                         else:
                             others = loads.get(net, [])
                         for other in others:
-                            if other not in owners and not (toward_drivers and flop(other)):
+                            if other not in owners and not (toward_drivers and flop(other)) \
+                                    and scopes[other] == scopes[index]:
                                 votes[other][owners[index][0]] += 1
             frontier = []
             for index, counter in votes.items():
@@ -386,6 +390,12 @@ def walk(netlist, rtl, library, module, rtl_module, owner_prefix, name_prefix, l
         if not found:
             break
     spread(False, "driver")
+
+    # A flat layout keeps a kept module's path before a slash, which bounds
+    # its anonymous cells when nothing named inside reaches them.
+    for index, scope in enumerate(scopes):
+        if index not in owners and scope:
+            owners[index] = (tuple(components(scope)), "module")
 
     for index, (master, name, pins) in enumerate(cells):
         owner, method = owners.get(index, (None, "none"))
