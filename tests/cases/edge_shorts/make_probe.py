@@ -5,7 +5,8 @@
 #
 # PROBE_DB      routed or globally routed top database (read only)
 # PROBE_GUIDES  guide file of that database's global route
-# PROBE_NETS    nets to keep
+# PROBE_NETS    nets to keep, or PROBE_NETS_FILE naming a file of them;
+#               nets with a port are left out
 # PROBE_OUT     folder for probe.def and probe.guide
 #
 # The probe keeps the top's die, tracks and slice placement, so that the
@@ -19,7 +20,12 @@ import odb
 database = odb.dbDatabase.create()
 odb.read_db(database, os.environ["PROBE_DB"])
 block = database.getChip().getBlock()
-names = os.environ["PROBE_NETS"].split()
+if "PROBE_NETS_FILE" in os.environ:
+    names = open(os.environ["PROBE_NETS_FILE"]).read().split()
+else:
+    names = os.environ["PROBE_NETS"].split()
+skipped = [name for name in names if block.findNet(name) is not None and block.findNet(name).getBTerms()]
+names = [name for name in names if name not in skipped]
 out = os.environ["PROBE_OUT"]
 os.makedirs(out, exist_ok=True)
 
@@ -37,8 +43,6 @@ for name in names:
             block_master = inst.getMaster().isBlock()
             components[inst.getName()] = inst.getName() if block_master else f"cell_{len(components)}"
         pins.append((components[inst.getName()], iterm.getMTerm().getName()))
-    if net.getBTerms():
-        raise SystemExit(f"make_probe: net {name} has a port")
     # names that need escapes in DEF are replaced
     alias = name if re.fullmatch(r"\w+", name) else f"net_{len(nets)}"
     nets.append((alias, pins, net.getSigType()))
@@ -120,5 +124,5 @@ with open(os.path.join(out, "probe.def"), "w") as handle:
 with open(os.path.join(out, "probe.guide"), "w") as handle:
     for name, (alias, _, _) in zip(names, nets):
         handle.write(f"{alias}\n(\n" + "".join(guides[name]) + ")\n")
-print(f"make_probe: {len(nets)} nets, {len(components)} cells, {len(slices)} slices, "
+print(f"make_probe: {len(nets)} nets ({len(skipped)} with a port left out), {len(components)} cells, {len(slices)} slices, "
       f"{len(straps)} M7 straps, window {[v / 1000 for v in window]}")
