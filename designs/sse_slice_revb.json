@@ -42,19 +42,19 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/slice"
+      "tests/cases/slice_revb"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=burst",
-      "+test=odd",
-      "+test=overrun",
-      "+test=stall",
-      "+test=reset",
-      "+test=config",
-      "+test=ties",
-      "+test=stale"
+      "+test=workload +cases=tests/cases/slice_revb",
+      "+test=burst +cases=tests/cases/slice_revb",
+      "+test=odd +cases=tests/cases/slice_revb",
+      "+test=overrun +cases=tests/cases/slice_revb",
+      "+test=stall +cases=tests/cases/slice_revb",
+      "+test=reset +cases=tests/cases/slice_revb",
+      "+test=config +cases=tests/cases/slice_revb",
+      "+test=ties +cases=tests/cases/slice_revb",
+      "+test=stale +cases=tests/cases/slice_revb"
     ],
     "timescale": "1ns/1ps"
   },

@@ -27,8 +27,11 @@ typical view only. Its timing carries a 10% derate, and every figure that
 rests on it is an estimate.
 
 The datapath is bit-exact to the Python reference model in ``model/``, and the
-grant sequence of the loop block is cycle-exact to ``model/loop.py``. Where
-this document gives an arithmetic rule in words, the model is normative.
+grant sequence of the loop block is cycle-exact to ``model/loop.py``. The
+slice's record beats, their values and the cycle of each, are cycle-exact to
+``model/slice_cycles.py``, which runs ``loop.py`` between the latencies of
+section 2.7. Where this document gives an arithmetic rule in words, the model
+is normative.
 
 The RTL is frozen at commit 37a41d1. A later change to ``rtl/`` needs a reason
 from a report, a review row or a failing test, and revision B (section 7) is
@@ -158,6 +161,72 @@ miss of the size plan.
 At E = 6 a slice searches six of the eight phases of a window at each
 occasion, and the scheduler moves the phases on at the source's next
 occasion, so a source's full offset range is covered over four occasions.
+
+2.7 Cycle timing
+----------------
+
+The grant order decides which engine finishes when, and so the request
+counts, the lag and the time at which every record leaves the slice. The
+latencies around the loop block are therefore fixed as listed below. Cycle c
+is the cycle whose closing rising edge samples a value, and an input on a pin
+in cycle c is registered at the end of c.
+
+====================================================  ==========================================================
+Event                                                 Cycle
+====================================================  ==========================================================
+Q beat of input sample 4w+3 on the pins               c
+Write announce of word w (the loop block's input)     c + 20
+Written-word count includes word w                    c + 21
+Offset t dispatched (the loop block's input)          the cycle after the first cycle in which the count
+                                                      includes word (t+511) div 2 and the engine in turn is free
+First request of a dispatched offset                  dispatch + 1
+Grant of a read                                       n
+Beat in the engine input register                     end of n + 3
+Beat taken by the engine                              n + 5
+Result valid after the last grant                     n + 8
+Lag taken, from the written-word count                end of n + 7
+Result valid after an abort decided in cycle a        a + 4
+====================================================  ==========================================================
+
+The dispatcher examines one offset per cycle. An offset outside the phase
+mask is passed over in one cycle. A searched offset waits until it is ready
+and the engine in turn is free, which means that the engine has no request
+left and its last result has been taken. The dispatcher finds a window done
+in the cycle after its last offset was issued or passed over, opens the next
+queued window in the following cycle once a tracker context is free, and
+examines that window's first offset in the cycle after the opening.
+
+An engine's request count is the number of cycles from the cycle after its
+dispatch to the cycle of its last grant or of its abort, both included. Its
+grant count is the number of its grants. Both count aborted offsets, and an
+offset aborted at dispatch has none.
+
+The normalizer serves one result at a time. The table below gives its cycles
+and those of the tracker for a result picked in cycle p and taken by the
+tracker in cycle t.
+
+====================================================  ==========================================================
+Event                                                 Cycle
+====================================================  ==========================================================
+Result picked                                         p, the first cycle in which the normalizer is idle and an
+                                                      engine's result is valid
+Metrics offered to the tracker                        p + 27, or p + 2 for an aborted offset
+Result taken                                          t, the first cycle from then on with the result register
+                                                      empty
+Engine free for its next offset, next pick            t + 2
+Tracker steps for references 0, 1 and 2 in turn       from t + 1, 1 cycle each, 17 for a candidate (its
+                                                      insertion pass), one cycle in all for an aborted offset
+Tracker result register empty again                   the cycle after the last step
+Window closes after its last result completes in d    d + 2, when the window's last offset has been issued
+First beat of the window on the pins                  d + 4 at the earliest
+====================================================  ==========================================================
+
+The normalizer picks among the engines with a valid result in the order
+q, q+1, ... (mod E), where q is the engine after the one it served last (0
+after reset). A reference is a candidate when its metric reaches the window's
+pre-threshold and it ranks above the 16th entry of a full queue. A taken beat
+is followed by one idle cycle on the pins (interface specification, section
+5), and when both contexts have closed, context 0 is sent first.
 
 3. Top
 ======
@@ -397,3 +466,29 @@ its own drop is expected near 0.2%. The top grid is on M8 (horizontal) and M9
 (vertical), fed at flip-chip bumps that are modelled as 16 um pad footprints
 on the M9 straps on a 50 um pitch per rail, closed to 35 um over the bank rows
 if the drop needs it.
+
+9. Slice testbench
+==================
+
+The slice testbench drives the slice through a command list and compares
+every record beat that it takes with the expected one, in value and in the
+cycle of its transfer. The nine runs cover sustained windows, power bursts,
+windows that end at odd offsets, overrun, output stalls, resets, settings and
+ties. The expected beats come from the cycle model run on the same command
+list. The peak records of every window without an abort are first checked
+against the functional model, so the cycle model adds exact request counts,
+lag, grant counts of aborted offsets, searched counts and beat times.
+
+The generator writes each run's command list and expected beats twice, with
+the grant order of revision A to ``tests/cases/slice`` and of revision B to
+``tests/cases/slice_revb``. Revision B's sign-off configuration runs the bench
+on the latter. A change of the grant order, of the normalizer's order or of a
+latency of section 2.7 therefore fails the bench, and revision A's RTL fails
+on revision B's cases and the reverse. The bench also holds every window's
+largest lag to 16 samples in the sustained workload, requests to no fewer than
+grants, and grants to at least 256 for each offset searched.
+
+The driver changes the inputs on the falling clock edge, half a cycle from the
+edge that samples them, so the order in which a simulator runs the bench and
+the design at one edge does not move the stimulus.
+

@@ -3,10 +3,14 @@
 # =============================================================================
 """Functional slice model: window records from samples, marks and settings.
 
-Timing is not modelled. Every offset that can be searched is searched without
-an abort, so the summary holds overrun = False, and the lag and request count
-are left open (None). The grant count of a window is exact in that case,
-because every word of a searched offset is read exactly once.
+Timing is not modelled here. Every offset that can be searched is searched
+without an abort, so the summary holds overrun = False, and the lag and
+request count are left open (None). The grant count of a window is exact in
+that case, because every word of a searched offset is read exactly once.
+slice_cycles.py gives the timing: it runs the loop block's grant order of
+either revision cycle by cycle and yields the exact lag, request and grant
+counts, the offsets that an overrun aborts and the cycle of every record
+beat, taking the metrics of completed offsets from this model.
 """
 from collections import namedtuple
 

@@ -12,9 +12,12 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import engine
 import frontend
 import loop
+import slice_cycles
 import slice_model
 import top_model
 import waveform
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
 # -----------------------------------------------------------------------------
@@ -249,6 +252,105 @@ def test_loop_cases_on_disk_match_model():
         for revision, suffix in (("A", ""), ("B", "_revb")):
             trace = loop.data_lines(os.path.join(folder, name.replace("_stim", "_trace" + suffix)))
             assert loop.check_trace(stimulus, trace, engines, revision) == [], name
+
+
+# -----------------------------------------------------------------------------
+# Slice cycle model
+# -----------------------------------------------------------------------------
+def one_offset_run():
+    """One window of one offset, offset 0, on one engine with zero samples.
+
+    Returns the slice model and the cycle of each event, where a value in
+    cycle p is the one that the rising edge p samples.
+    """
+    dut = slice_cycles.SliceCycles(6, "A", metrics=lambda offset: (0, 0, 0))
+    pins = slice_cycles.Pins()
+    start = (1 << 10) | 0x01
+    end = (1 << 14) | (1 << 10)
+
+    # Pins per cycle: reset, enable raster 0, marks around sample 0 and 1
+    schedule = [dict(rst_n=0)] * 3 + [dict(rst_n=1)] * 3
+    schedule += [dict(rst_n=1, cfg_we=1, cfg_addr=2, cfg_wdata=2), dict(rst_n=1)]
+    schedule += [dict(rst_n=1, smp_valid=1, smp_ctrl=1, smp_data=start)]
+    q_beats = []
+    for sample in range(1040):
+        if sample == 2:
+            schedule += [dict(rst_n=1, smp_valid=1, smp_ctrl=1, smp_data=end)]
+        schedule += [dict(rst_n=1, smp_valid=1), dict(rst_n=1, smp_valid=1)]
+        q_beats.append(len(schedule) - 1)
+        schedule += [dict(rst_n=1)] * 6
+    schedule += [dict(rst_n=1)] * 600
+
+    events = {"announce": {}, "grants": []}
+    for cycle, values in enumerate(schedule):
+        unit = dut.engine[0]
+        if dut.write_valid:
+            events["announce"][dut.written] = cycle
+        if unit.stat_grant:
+            events["grants"].append(cycle - 1)
+
+        # First cycle of each event
+        seen = {
+            "dispatch": dut.dispatch_valid,
+            "result": unit.finished,
+            "normalizing": dut.norm_busy,
+            "offer": dut.norm_busy and dut.norm_step == slice_cycles.OUTPUT_STEP and not dut.norm_release,
+            "released": dut.norm_release,
+            "ready": "released" in events and not unit.working,
+            "beat": dut.outputs()[0],
+        }
+        for name, happened in seen.items():
+            if happened:
+                events.setdefault(name, cycle)
+
+        for name in ("rst_n", "smp_valid", "smp_ctrl", "smp_data", "cfg_we", "cfg_addr", "cfg_wdata"):
+            setattr(pins, name, values.get(name, 0))
+        pins.peak_ready = 1
+        dut.clock(pins)
+    return dut, q_beats, events
+
+
+def test_cycles_latencies_of_one_offset():
+    dut, q_beats, events = one_offset_run()
+    announce = events["announce"]
+    last_grant = events["grants"][-1]
+
+    # Writer, dispatch and read pipeline
+    assert all(announce[w] == q_beats[4 * w + 3] + 20 for w in range(256))
+    assert events["dispatch"] == announce[255] + 2
+    assert events["grants"][0] == events["dispatch"] + 1 and len(events["grants"]) == 256
+    assert events["result"] == last_grant + 8
+
+    # Normalizer, tracker and record output: three candidates of 17 cycles
+    pick = events["normalizing"] - 1
+    assert pick == events["result"]
+    assert events["offer"] == pick + 27
+    take = events["released"] - 1
+    assert take == events["offer"]
+    assert events["ready"] == take + 2
+    assert events["beat"] == take + 3 * 17 + 4
+
+    # Summary: requests from the cycle after dispatch to the last grant, lag
+    # from the words announced up to cycle n+6
+    context = dut.context[0]
+    written = sum(1 for cycle in announce.values() if cycle <= last_grant + 6)
+    assert (context.searched, context.grants) == (1, 256)
+    assert context.requests == last_grant - events["dispatch"]
+    assert context.lag == 2 * written - 512
+
+
+def test_slice_cases_on_disk_match_model():
+    sys.path.insert(0, os.path.join(ROOT, "tests"))
+    import gen_slice_cases
+
+    case = gen_slice_cases.burst()
+    expected = {}
+    for revision, folder in gen_slice_cases.FOLDERS.items():
+        stimulus, expect, _ = case.build(revision)
+        expected[revision] = expect
+        assert open(os.path.join(folder, "burst.stim.hex")).read().splitlines() == stimulus, revision
+        assert open(os.path.join(folder, "burst.expect.hex")).read().splitlines() == expect, revision
+    assert expected["A"][1:] != expected["B"][1:]
 
 
 # -----------------------------------------------------------------------------

@@ -21,18 +21,18 @@ module sse_slice_tb;
   localparam logic [3:0] OP_READY   = 4'h7;
   localparam logic [3:0] OP_SYNC    = 4'h8;
   localparam logic [3:0] OP_HALF    = 4'h9;
-  localparam logic [3:0] OP_RESUME  = 4'hA;
   localparam logic [3:0] OP_ENGINES = 4'hC;
   localparam logic [3:0] OP_FLAGS   = 4'hD;
   localparam logic [3:0] OP_BUDGET  = 4'hE;
 
-  localparam logic [3:0] CHECK_EXACT         = 4'd0;
-  localparam logic [3:0] CHECK_LAG           = 4'd1;
-  localparam logic [3:0] CHECK_GRANTS_HIGH   = 4'd2;
-  localparam logic [3:0] CHECK_GRANTS_LOW    = 4'd3;
-  localparam logic [3:0] CHECK_REQUESTS_HIGH = 4'd4;
-  localparam logic [3:0] CHECK_REQUESTS_LOW  = 4'd5;
-  localparam logic [3:0] CHECK_AT_MOST       = 4'd6;
+  localparam logic [3:0] FIELD_PEAK          = 4'd0;
+  localparam logic [3:0] FIELD_LAG           = 4'd1;
+  localparam logic [3:0] FIELD_GRANTS_HIGH   = 4'd2;
+  localparam logic [3:0] FIELD_GRANTS_LOW    = 4'd3;
+  localparam logic [3:0] FIELD_REQUESTS_HIGH = 4'd4;
+  localparam logic [3:0] FIELD_REQUESTS_LOW  = 4'd5;
+  localparam logic [3:0] FIELD_HEAD          = 4'd6;
+  localparam logic [3:0] FIELD_SEARCHED      = 4'd7;
 
   localparam int READY_HIGH   = 0;
   localparam int READY_LOW    = 1;
@@ -107,7 +107,7 @@ module sse_slice_tb;
   // Case files
   // ---------------------------------------------------------------------------
   logic [35:0] stim [STIM_DEPTH];
-  logic [23:0] expected [EXPECT_DEPTH];
+  logic [47:0] expected [EXPECT_DEPTH];
   string       test_name;
   string       case_folder;
   int          expected_count = 0;
@@ -161,23 +161,19 @@ module sse_slice_tb;
   // ---------------------------------------------------------------------------
   // Record checker
   // ---------------------------------------------------------------------------
-  // Requests and lag are held to bounds only. The grant order at a bank and
-  // the order in which the normalizer serves the engines decide them, and
-  // neither order is fixed at the slice ports, so a wrong order shows only as
-  // other timing here. The loop bench compares the grant order with the model.
-  // An inverted clock at a tracker clock gate moves the update of its
-  // registers half a cycle early, which no output sees without delays.
+  // Every beat is compared with the cycle model's, in value and in the cycle
+  // of its transfer. The grant order at the banks and the normalizer's order
+  // over the engines decide the request counts, the lag and the time of every
+  // record, so a change to either fails here. An inverted clock at a clock
+  // gate of the tracker moves an update of its registers half a cycle
+  // earlier, which no output sees without delays.
   int          position = 0;
+  int          late_reported = -1;
   int          windows_seen = 0;
-  int          resume_requests = 0;
-  int          resume_done = 0;
-  int          resume_position = 0;
   logic [31:0] grants = '0;
-  logic [31:0] grants_floor = '0;
   logic [31:0] requests = '0;
   logic [15:0] lag = '0;
   logic [16:0] searched = '0;
-  int          summary_beat = 0;
   logic        overrun = 1'b0;
   longint      total_grants = 0;
   longint      total_requests = 0;
@@ -188,18 +184,13 @@ module sse_slice_tb;
   logic        held_last = 1'b0;
   logic [15:0] held_data = '0;
 
+  function automatic int unsigned expected_cycle(input int beat);
+    return int'(expected[beat + 1][47:24]);
+  endfunction
+
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
     reset_history <= {reset_history[0], !core_rst_n};
-
-    // Checks resume after a record cut short by a reset
-    if (resume_requests != resume_done) begin
-      resume_done <= resume_requests;
-      if (position > resume_position) begin
-        fail($sformatf("%0d beats received, more than the cut window holds (%0d)", position, resume_position));
-      end
-      position = resume_position;
-    end
 
     if (checking) begin
 
@@ -219,11 +210,15 @@ module sse_slice_tb;
       if (peak_valid && peak_ready) begin
         check_beat();
       end
+      else if (position < expected_count && cycle >= expected_cycle(position) && late_reported != position) begin
+        late_reported = position;
+        fail($sformatf("beat %0d not taken in cycle %0d", position, expected_cycle(position)));
+      end
     end
   end
 
   task automatic check_beat();
-    logic [3:0]  code;
+    logic [3:0]  field;
     logic        last;
     logic [15:0] data;
 
@@ -231,76 +226,45 @@ module sse_slice_tb;
       fail($sformatf("unexpected beat %04h after %0d expected beats", peak_data, expected_count));
       return;
     end
-    code = expected[position + 1][23:20];
+    field = expected[position + 1][23:20];
     last = expected[position + 1][16];
     data = expected[position + 1][15:0];
 
+    if (cycle != expected_cycle(position) && late_reported != position) begin
+      fail($sformatf("beat %0d taken in cycle %0d, expected in cycle %0d", position, cycle, expected_cycle(position)));
+    end
     if (peak_last != last) begin
       fail($sformatf("beat %0d: peak_last %0b, expected %0b", position, peak_last, last));
     end
-
-    // Beat number within a summary record, 0 in a peak record
-    if (position == 0 || expected[position][16]) begin
-      summary_beat = (data[15:14] == 2'b10) ? 1 : 0;
-    end
-    else if (summary_beat != 0) begin
-      summary_beat++;
-    end
-    if (summary_beat == 1) begin
-      searched[16] = peak_data[0];
-    end
-    if (summary_beat == 2) begin
-      searched[15:0] = peak_data;
+    if (peak_data != data) begin
+      fail($sformatf("beat %0d: %04h, expected %04h", position, peak_data, data));
     end
 
-    case (code)
-      CHECK_EXACT: begin
-        if (peak_data != data) begin
-          fail($sformatf("beat %0d: %04h, expected %04h", position, peak_data, data));
-        end
-        if (data[15:14] == 2'b10) begin
-          overrun = data[9];
-        end
+    case (field)
+      FIELD_PEAK: ;
+      FIELD_HEAD: begin
+        overrun = peak_data[9];
+        searched[16] = peak_data[0];
       end
-      CHECK_AT_MOST: begin
-        if (peak_data > data) begin
-          fail($sformatf("beat %0d: %0d, more than %0d", position, peak_data, data));
-        end
-      end
-      CHECK_LAG: begin
-        lag = peak_data;
-      end
-      CHECK_GRANTS_HIGH: begin
-        grants[31:16] = peak_data;
-        grants_floor[31:16] = data;
-      end
-      CHECK_GRANTS_LOW: begin
-        grants[15:0] = peak_data;
-        grants_floor[15:0] = data;
-      end
-      CHECK_REQUESTS_HIGH: begin
-        requests[31:16] = peak_data;
-      end
-      CHECK_REQUESTS_LOW: begin
+      FIELD_SEARCHED:      searched[15:0] = peak_data;
+      FIELD_LAG:           lag = peak_data;
+      FIELD_GRANTS_HIGH:   grants[31:16] = peak_data;
+      FIELD_GRANTS_LOW:    grants[15:0] = peak_data;
+      FIELD_REQUESTS_HIGH: requests[31:16] = peak_data;
+      FIELD_REQUESTS_LOW: begin
         requests[15:0] = peak_data;
         check_summary();
       end
       default: begin
-        fail($sformatf("bad check code %0h in the expect file", code));
+        fail($sformatf("bad field code %0h in the expect file", field));
       end
     endcase
     position = position + 1;
   endtask
 
-  // Grants are exact unless an offset was aborted, whose reads also count
+  // Bounds that hold whatever the grant order, checked besides the model
   task automatic check_summary();
     windows_seen++;
-    if (!overrun && grants != grants_floor) begin
-      fail($sformatf("window %0d: %0d grants, expected %0d", windows_seen, grants, grants_floor));
-    end
-    if (overrun && grants < grants_floor) begin
-      fail($sformatf("window %0d: %0d grants, fewer than %0d", windows_seen, grants, grants_floor));
-    end
     if (requests < grants) begin
       fail($sformatf("window %0d: %0d requests, fewer than %0d grants", windows_seen, requests, grants));
     end
@@ -348,9 +312,12 @@ module sse_slice_tb;
   logic        pair_sent = 1'b0;
   logic [31:0] idle_noise = 32'hACE1_0F0F;
 
-  // Inputs that are not valid carry noise, to show that the valids gate them
+  // The driver moves on the falling edge, so that every input change lies
+  // half a cycle from the edge that samples it and no simulator can order
+  // the two otherwise. Inputs that are not valid carry noise, to show that
+  // the valids gate them.
   task automatic tick();
-    @(posedge core_clk);
+    @(negedge core_clk);
     now++;
     idle_noise = {idle_noise[30:0], idle_noise[31] ^ idle_noise[21] ^ idle_noise[1] ^ idle_noise[0]};
     smp_valid <= 1'b0;
@@ -449,10 +416,6 @@ module sse_slice_tb;
           while (position < int'(arg)) begin
             tick();
           end
-        end
-        OP_RESUME: begin
-          resume_position = int'(arg);
-          resume_requests++;
         end
         OP_END: begin
           while (position < expected_count) begin

@@ -164,9 +164,12 @@ their figures:
   54,000) at the smallest engine count allowed, and the top's own logic is
   26,351 cells against 17,000 (run 15, make check-cells).
 - The top bench takes about 52 s for its four runs alone, over the 40 s aim.
-- Mutants that change only the grant or normalizer order survive the benches
-  of both levels, because those orders show at the ports only as timing. The
-  loop unit bench (`python3 tests/run_loop_tb.py`) catches them.
+- Mutants that change only the grant or normalizer order show at the ports
+  only as timing. The slice bench compares every record beat, its value and
+  the cycle of its transfer, with the cycle model (model/slice_cycles.py) for
+  the revision under test, so it fails on them; the loop unit bench
+  (`python3 tests/run_loop_tb.py`) also catches grant-order changes. The top
+  bench compares the reports' content, not their timing.
 - `make -j2 signoff` has run as one command on a clean clone (run 17,
   given twice in the same folder, since the chain takes about 9.5 hours
   and is longer than one working session here). Every stage output equals
