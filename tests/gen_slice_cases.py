@@ -915,11 +915,11 @@ def main():
     parser.add_argument("--revision", choices=("A", "B"), action="append",
                         help="grant order to write cases for (default: both, each to its own folder)")
     parser.add_argument("--corrupt", metavar="FOLDER", type=Path,
-                        help="write the cases of one revision to FOLDER with one metric changed in every run, "
-                             "for a bench run with +cases=FOLDER that must fail")
+                        help="write the cases of one revision (A unless given) to FOLDER with one metric "
+                             "changed in every run, for a bench run with +cases=FOLDER that must fail")
     parser.add_argument("cases", nargs="*", help="case names (default: every case)")
     args = parser.parse_args()
-    revisions = args.revision or ["A", "B"]
+    revisions = args.revision or (["A"] if args.corrupt else ["A", "B"])
     if args.corrupt and len(revisions) != 1:
         parser.error("--corrupt takes one --revision")
 
