@@ -474,10 +474,11 @@ The slice testbench drives the slice through a command list and compares
 every record beat that it takes with the expected one, in value and in the
 cycle of its transfer. The nine runs cover sustained windows, power bursts,
 windows that end at odd offsets, overrun, output stalls, resets, settings,
-ties, and offsets dispatched at the overwrite edge. The expected beats come from the cycle model run on the same command
-list. The peak records of every window without an abort are first checked
-against the functional model, so the cycle model adds exact request counts,
-lag, grant counts of aborted offsets, searched counts and beat times.
+ties, and offsets dispatched at the overwrite edge. The expected beats come
+from the cycle model run on the same command list. The peak records of every
+window without an abort are first checked against the functional model, so
+the cycle model adds exact request counts, lag, grant counts of aborted
+offsets, searched counts and beat times.
 
 The generator writes each run's command list and expected beats twice, with
 the grant order of revision A to ``tests/cases/slice`` and of revision B to
