@@ -73,7 +73,8 @@
       "+test=workload",
       "+test=scheduler",
       "+test=stall",
-      "+test=resets"
+      "+test=resets",
+      "+test=backlog"
     ]
   },
   "spec": "doc/specification.rst",

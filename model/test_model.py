@@ -301,6 +301,18 @@ def test_scheduler_phase_masks():
     assert [w["mask"] for w in windows] == [0x3F, 0xCF, 0xF3, 0xFC, 0x3F]
 
 
+def test_scheduler_held_reports():
+    sources = [top_model.source_config(1, 0, 1, 1, 1)]
+    config = {"raster_enable": (1, 0), "sources": sources}
+    pulses = [4 * 128 * k for k in range(1, 10)]
+    count = 36 * 128 + 1
+    windows, _, stats = top_model.schedule(count, config, 8, pulses, hold=top_model.hold_config(0, 30))
+    assert [(w["start_tick"], w["reported_tick"]) for w in windows] == [(1, 11), (5, 30), (13, 30), (33, 43)]
+    assert stats[0] == {"searched": 4, "deferred": 5}
+    fits = top_model.hold_config(0, 30, words={(0, 5 * 128): 8})
+    windows, _, _ = top_model.schedule(count, config, 8, pulses, hold=fits)
+    assert [w["reported_tick"] for w in windows[:2]] == [11, 15]
+
 def test_combiner_keeps_references_apart():
     peaks = [[(40, r, 9000) for r in range(3)] for _ in range(4)]
     assert top_model.combine(peaks, 0) == [(40, 0, 36000), (40, 1, 36000), (40, 2, 36000)]

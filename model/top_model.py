@@ -5,7 +5,8 @@
 
 The slices are taken from slice_model, so timing is not modelled. The one
 timing rule that the scheduler needs, whether a raster still holds two
-windows that are not fully reported, is taken as a fixed number of ticks.
+windows that are not fully reported, is taken as a fixed number of ticks,
+and from the size of the report FIFO while cand_ready is held low.
 """
 import numpy as np
 
@@ -27,6 +28,12 @@ COMBINED_MAX  = (1 << 18) - 1
 # offset, and its reports leave within the ninth tick when nothing holds
 # cand_ready low.
 REPORT_TICKS = 9
+
+# While cand_ready is low, the FIFO and the output register hold 17 reports.
+# A window counts as reported once its window-end report is in the FIFO, so
+# the combiner stops on the first window whose end report does not fit, and
+# every later window waits for the release.
+HELD_REPORTS = 17
 
 DEFAULT_CONFIG = {
     "raster_enable": (0, 0),
@@ -81,13 +88,23 @@ def period_position(code, sfn, unit):
 # -----------------------------------------------------------------------------
 # Scheduler
 # -----------------------------------------------------------------------------
-def schedule(count, config, engines=8, frame_pulses=(), report_ticks=REPORT_TICKS):
+def hold_config(first, release, delay=0, words=None):
+    """cand_ready low from tick `first` until tick `release`.
+
+    Windows that wait for the release count as reported `delay` ticks after
+    it. words gives the reports of a window, keyed by (raster, start), and
+    defaults to the most a window can give.
+    """
+    return {"first": first, "release": release, "delay": delay, "words": dict(words or {})}
+
+
+def schedule(count, config, engines=8, frame_pulses=(), report_ticks=REPORT_TICKS, hold=None):
     """Windows and marks of a run of `count` input samples.
 
     Returns (windows, marks, stats). windows are dicts in start order with
     raster, id, source, start and end (input sample indices; end None while
-    open), sfn and mask. stats holds per source the windows searched and the
-    occasions deferred.
+    open), sfn, mask and reported_tick. stats holds per source the windows
+    searched and the occasions deferred. hold comes from hold_config.
     """
     settings = dict(DEFAULT_CONFIG)
     settings.update(config)
@@ -103,6 +120,8 @@ def schedule(count, config, engines=8, frame_pulses=(), report_ticks=REPORT_TICK
     open_window = [None] * RASTERS
     ticks_left = [0] * RASTERS
     pending = [[] for _ in range(RASTERS)]
+    held_words = 0
+    stopped = False
     tick = 0
 
     for i in np.nonzero(counter % TICK_SAMPLES == 0)[0]:
@@ -122,10 +141,21 @@ def schedule(count, config, engines=8, frame_pulses=(), report_ticks=REPORT_TICK
                 marks.append(slice_model.make_mark("end", raster, window["id"], 0, i))
                 open_window[raster] = None
 
+                # Report time, with the FIFO filling while cand_ready is low
+                nominal = tick + report_ticks
+                window["reported_tick"] = nominal
+                if hold is not None and hold["first"] <= nominal < hold["release"]:
+                    words = hold["words"].get((raster, window["start"]), REPORTS_KEPT + 1)
+                    if not stopped and held_words + words <= HELD_REPORTS:
+                        held_words += words
+                    else:
+                        stopped = True
+                        window["reported_tick"] = hold["release"] + hold["delay"]
+
         # Occasions and arbitration
         for raster in range(RASTERS):
             pending[raster] = [w for w in pending[raster]
-                               if w["end"] is None or tick < w["end_tick"] + report_ticks]
+                               if w["end"] is None or tick < w["reported_tick"]]
             competitors = [n for n, source in enumerate(sources)
                            if source["enable"] and source["raster"] == raster
                            and period_position(source["period"], sfn, unit) == source["start"]]
@@ -241,11 +271,12 @@ def decode_report(value):
 # -----------------------------------------------------------------------------
 # Top run
 # -----------------------------------------------------------------------------
-def run(samples, config, engines=8, frame_pulses=(), report_ticks=REPORT_TICKS):
+def run(samples, config, engines=8, frame_pulses=(), report_ticks=REPORT_TICKS, hold=None):
     """Run the top on `samples`, an int array (count, 4, 2) of antenna I/Q.
 
     config keys: raster_enable (two bits), increment (two NCO increments),
     slice_threshold, combined_threshold, sources (up to 16 source_config dicts).
+    hold (from hold_config) holds cand_ready low for a span of ticks.
 
     Returns a dict:
       reports  per raster, a list of (value, mask): the 64-bit report and
@@ -253,23 +284,41 @@ def run(samples, config, engines=8, frame_pulses=(), report_ticks=REPORT_TICKS):
       windows  scheduled windows, each with its combined candidates once complete
       marks    the marks inserted into every antenna stream
       stats    per source: searched, deferred
+      hold     the hold with the report counts that the schedule rests on
     Reports of one raster come in this order. How the two rasters' reports
     interleave on the output is free.
     """
     settings = dict(DEFAULT_CONFIG)
     settings.update(config)
     samples = np.asarray(samples, dtype=np.int64).reshape(-1, ANTENNAS, 2)
-    windows, marks, stats = schedule(len(samples), settings, engines, frame_pulses, report_ticks)
+    decimated = [[frontend(samples[:, antenna], settings["increment"][raster]) for antenna in range(ANTENNAS)]
+                 for raster in range(RASTERS)]
 
-    # Slices
+    # While cand_ready is held, the schedule depends on the reports per
+    # window, so it is repeated until the counts it assumed are the ones found
+    for _ in range(8):
+        windows, marks, stats = schedule(len(samples), settings, engines, frame_pulses, report_ticks, hold)
+        reports = search(windows, marks, settings, engines, decimated)
+        if hold is None:
+            break
+        words = {(w["raster"], w["start"]): len(w["candidates"]) + 1 for w in windows if "candidates" in w}
+        if all(hold["words"].get(key, REPORTS_KEPT + 1) == value for key, value in words.items()):
+            break
+        hold = dict(hold, words=words)
+    else:
+        raise ValueError("report counts under the hold do not settle")
+    return {"reports": reports, "windows": windows, "marks": marks, "stats": stats, "hold": hold}
+
+
+def search(windows, marks, settings, engines, decimated):
+    """Slice records and combined reports of the scheduled windows, per raster."""
     closed = {}
     for raster in range(RASTERS):
         slice_config = {"increment": settings["increment"][raster], "raster": raster,
                         "enable": settings["raster_enable"][raster],
                         "pre_threshold": settings["slice_threshold"]}
         for antenna in range(ANTENNAS):
-            decimated = frontend(samples[:, antenna], slice_config["increment"])
-            for window in slice_model.run(None, marks, slice_config, engines, decimated=decimated):
+            for window in slice_model.run(None, marks, slice_config, engines, decimated=decimated[raster][antenna]):
                 closed.setdefault((raster, window["k0"]), [None] * ANTENNAS)[antenna] = window
 
     # Combining in window order per raster
@@ -291,4 +340,4 @@ def run(samples, config, engines=8, frame_pulses=(), report_ticks=REPORT_TICKS):
         value = window_end_report(raster, window["source"], window["id"], overrun, len(candidates), None,
                                   window["sfn"])
         reports[raster].append((value, FULL_MASK & ~LAG_MASK))
-    return {"reports": reports, "windows": windows, "marks": marks, "stats": stats}
+    return reports

@@ -34,6 +34,7 @@ module sse_top_tb;
   localparam int          DRAIN_CYCLES     = 2048;
   localparam int          REPORT_TIMEOUT   = 40000;
   localparam int          STALL_CYCLES     = 8192;
+  localparam int          LAG_LIMIT        = 16;
 
   // ===========================================================================
   // Clocks and resets
@@ -154,6 +155,7 @@ module sse_top_tb;
   endfunction
 
   task automatic finish_run();
+    $display("FIGURE max_lag_samples %0d", max_lag);
     if (errors == 0)
       $display("run %s: all checks passed", test_name);
     else
@@ -279,6 +281,9 @@ module sse_top_tb;
                value[44:29]);
       if (int'(value[44:29]) > max_lag)
         max_lag = int'(value[44:29]);
+      if (int'(value[44:29]) > LAG_LIMIT)
+        fail($sformatf("window end r%0d id %0d: lag %0d is above %0d samples", value[61], value[56:53],
+                       value[44:29], LAG_LIMIT));
     end
   endfunction
 
@@ -487,14 +492,15 @@ module sse_top_tb;
   // ===========================================================================
   // Runs
   // ===========================================================================
-  // No run makes a stale dispatch. At the sample rate of the top, a slice
-  // falls 2,048 words behind only when a window waits for a context, and the
-  // scheduler never gives a raster a third window while two are unreported.
-  // The freshness rule is therefore tested in the slice bench. Offsets are
-  // also dispatched in real time here (at most 257 words behind the writer),
-  // and no engine is refused on its last word, which is the newest word in
-  // the buffer. A refusal there needs a dispatch backlog, so it is left to
-  // the slice bench as well.
+  // Every window end must show a lag of at most LAG_LIMIT samples. An
+  // offset's lag is at least twice its dispatch's distance behind the next
+  // write word, less 513, so no searched offset in any run is dispatched more
+  // than 264 words behind the writer, and an aborted one shows in the overrun
+  // bits, which are compared exactly. The scheduler refuses a third window on
+  // a raster while two are unreported, and a slice frees a window's context
+  // before the combiner reports it, so no dispatch ever waits for a context.
+  // Stale dispatches, and refusals on an engine's last word, are therefore
+  // tested in the slice bench only.
   task automatic run_workload();
     logic [31:0] grants;
     logic [31:0] requests;
@@ -507,7 +513,6 @@ module sse_top_tb;
       fail($sformatf("REQUEST_COUNT %0d against GRANT_COUNT %0d", requests, grants));
     percent = requests == 0 ? 0.0 : 100.0 * real'(grants) / real'(requests);
     $display("grants %0d, requests %0d", grants, requests);
-    $display("FIGURE max_lag_samples %0d", max_lag);
     $display("FIGURE grant_pct %0.2f", percent);
   endtask
 
@@ -537,6 +542,32 @@ module sse_top_tb;
         repeat (STALL_CYCLES) @(posedge core_clk);
         if (!cand_valid)
           fail("no report waiting at the end of the stall");
+        ready_hold = 1'b0;
+      end
+    join
+    wait_reports();
+    run_checks();
+  endtask
+
+  // cand_ready is held low from the start until the writers have run 512
+  // words past the last offset of a held window. By then the combiner has
+  // stopped, raster 1's slices hold two closed windows and both rasters have
+  // refused occasions. The reports of every window must come out intact.
+  task automatic run_backlog();
+    load_case("backlog");
+    set_deadline();
+    reset_both();
+    start_monitor();
+    ready_hold = 1'b1;
+    configure();
+    fork
+      stream_to(sample_count);
+      begin
+        wait (stream_next >= release_sample);
+        if (reports_seen != 0)
+          fail($sformatf("%0d reports passed while cand_ready was low", reports_seen));
+        if (!cand_valid)
+          fail("no report waiting at the release");
         ready_hold = 1'b0;
       end
     join
@@ -726,6 +757,7 @@ module sse_top_tb;
       "scheduler":  begin ready_random = 1'b1; run_case("scheduler"); end
       "stall":      run_backpressure();
       "resets":     run_resets();
+      "backlog":    run_backlog();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

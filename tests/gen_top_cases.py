@@ -142,20 +142,26 @@ def end_checks(result, samples, pulses):
     return checks
 
 
-def schedule_is_robust(samples, config, engines, pulses, late_ticks):
-    """True when a report that is up to `late_ticks` ticks late changes no decision."""
+def schedule_is_robust(samples, config, engines, pulses, late_ticks, hold=None):
+    """True when a report that is up to `late_ticks` ticks late changes no decision.
+
+    Under a hold, the reports that wait for the release may also come up to
+    `late_ticks` ticks after it.
+    """
     count = len(samples)
-    nominal = top_model.schedule(count, config, engines, pulses)
-    late = top_model.schedule(count, config, engines, pulses, top_model.REPORT_TICKS + late_ticks)
-    key = [[(w["raster"], w["source"], w["start"]) for w in windows] for windows in (nominal[0], late[0])]
-    return key[0] == key[1] and nominal[2] == late[2]
+    variants = [(top_model.REPORT_TICKS, hold), (top_model.REPORT_TICKS + late_ticks, hold)]
+    if hold is not None:
+        variants.append((top_model.REPORT_TICKS, dict(hold, delay=hold["delay"] + late_ticks)))
+    runs = [top_model.schedule(count, config, engines, pulses, ticks, held) for ticks, held in variants]
+    keys = [[(w["raster"], w["source"], w["start"]) for w in windows] for windows, _, _ in runs]
+    return all(key == keys[0] for key in keys) and all(stats == runs[0][2] for _, _, stats in runs)
 
 
 class Case:
     """One run of the testbench: stimulus, configuration and expectation."""
 
     def __init__(self, name, samples, config, pulses=(), event=0, release=0, apb_event=0, late_ticks=2,
-                 model_from=0):
+                 model_from=0, hold=None):
         self.name = name
         self.samples = samples
         self.config = config
@@ -166,9 +172,9 @@ class Case:
         self.engines = package_engines()
         tail = samples[model_from:]
         tail_pulses = [p - model_from for p in self.pulses if p >= model_from]
-        if not schedule_is_robust(tail, config, self.engines, tail_pulses, late_ticks):
+        self.result = top_model.run(tail, config, self.engines, tail_pulses, hold=hold)
+        if not schedule_is_robust(tail, config, self.engines, tail_pulses, late_ticks, self.result["hold"]):
             raise SystemExit("%s: a late report would change the schedule" % name)
-        self.result = top_model.run(tail, config, self.engines, tail_pulses)
         self.checks = end_checks(self.result, tail, tail_pulses)
         self.first_reports = []
         self.first_config = []
@@ -457,6 +463,62 @@ def backpressure():
     return case
 
 
+# Ticks that the writers run on after the last offset of a held window, 512 words
+BACKLOG_TICKS = 16
+BACKLOG_FRAME = 7
+
+
+def backlog():
+    # cand_ready is low from the start. Raster 0 has an occasion at unit 1 of
+    # every seven-tick frame and raster 1 at unit 2. The FIFO takes the first
+    # windows' reports, and the combiner then stops on raster 0's second
+    # window, so raster 1's slices hold two closed windows and both rasters
+    # refuse their occasions. The release comes BACKLOG_TICKS after the last
+    # offset of a held window, and a later frame pulse brings one more window
+    # on each raster. A dispatch that waited for a context in the hold would
+    # show in the window-end lag or overrun.
+    sources = [top_model.source_config(1, 0, 1, 1, 1), top_model.source_config(1, 1, 1, 2, 1)]
+    config = make_config(sources, 1500, 0)
+    rng = np.random.default_rng(71)
+    draws = [(int(rng.integers(3)), int(rng.integers(10, 54))) for _ in range(64)]
+
+    def build(release):
+        frames = list(range(BACKLOG_FRAME, release - 1, BACKLOG_FRAME)) + [release + 4]
+        count = length_after(frames[-1] + 3)
+        cells = [[], []]
+        for n, tick in enumerate([0] + frames):
+            for raster in (0, 1):
+                nid2, place = draws[2 * n + raster]
+                cells[raster].append((nid2, tick_offset(tick + 1 + raster) + place, 4000))
+        streams = [antenna_stream(count, cells[0], cells[1], seed=700 + a) for a in range(4)]
+        return stack(streams), [tick * TICK for tick in frames]
+
+    # The last window that starts in the hold sets the release
+    samples, pulses = build(200)
+    trial = top_model.run(samples, config, package_engines(), pulses, hold=top_model.hold_config(0, 200))
+    held = [w for w in trial["windows"] if w["start"] < 150 * TICK]
+    release = max(w["end_tick"] for w in held) + LOOKAHEAD_TICKS + BACKLOG_TICKS
+
+    samples, pulses = build(release)
+    case = Case("backlog", samples, config, pulses, event=0, release=release * TICK + TICK // 2, late_ticks=4,
+                hold=top_model.hold_config(0, release))
+
+    # The combiner must stop at least three reports away from the 17 held
+    held = 0
+    for window in case.result["windows"]:
+        held += len(window["candidates"]) + 1
+        expect(abs(held - top_model.HELD_REPORTS) > 2, "%d reports held, near the FIFO size" % held)
+        if held > top_model.HELD_REPORTS:
+            break
+    waiting = [w["raster"] for w in case.result["windows"] if w["start_tick"] < release <= w["reported_tick"]]
+    expect(waiting[0] == 0 and waiting.count(1) == 2, "windows waiting for the release: %s" % waiting)
+    deferred = [stats["deferred"] for stats in case.result["stats"][:2]]
+    expect(min(deferred) >= 2, "occasions refused in the hold: %s" % deferred)
+    after = [w for w in case.result["windows"] if w["start_tick"] > release]
+    expect(sorted(w["raster"] for w in after) == [0, 1], "windows after the release: %s" % after)
+    return case
+
+
 def resets():
     # Before the core reset: APB resets while raster 0 searches the tie case,
     # then raster 1 reported and held. After it: the R2 case from the next sample.
@@ -486,7 +548,7 @@ def resets():
     return case
 
 
-CASES = [workload, scheduler, backpressure, resets]
+CASES = [workload, scheduler, backpressure, resets, backlog]
 
 
 def main():
