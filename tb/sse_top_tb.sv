@@ -549,10 +549,11 @@ module sse_top_tb;
     run_checks();
   endtask
 
-  // cand_ready is held low from the start until the writers have run 512
-  // words past the last offset of a held window. By then the combiner has
-  // stopped, raster 1's slices hold two closed windows and both rasters have
-  // refused occasions. The reports of every window must come out intact.
+  // cand_ready is held low from the start until the writers have run 320
+  // words past the last offset of a held window. By then the FIFO is full,
+  // the combiner has stopped, raster 0's slices hold two windows and both
+  // rasters have refused occasions. The reports of every window must come
+  // out intact.
   task automatic run_backlog();
     load_case("backlog");
     set_deadline();

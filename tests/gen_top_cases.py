@@ -463,23 +463,23 @@ def backpressure():
     return case
 
 
-# Ticks that the writers run on after the last offset of a held window, 512 words
-BACKLOG_TICKS = 16
+# Ticks that the writers run on after the last offset of a held window, 320 words
+BACKLOG_TICKS = 10
 BACKLOG_FRAME = 7
 
 
 def backlog():
     # cand_ready is low from the start. Raster 0 has an occasion at unit 1 of
-    # every seven-tick frame and raster 1 at unit 2. The FIFO takes the first
-    # windows' reports, and the combiner then stops on raster 0's second
-    # window, so raster 1's slices hold two closed windows and both rasters
-    # refuse their occasions. The release comes BACKLOG_TICKS after the last
-    # offset of a held window, and a later frame pulse brings one more window
-    # on each raster. A dispatch that waited for a context in the hold would
-    # show in the window-end lag or overrun.
+    # every seven-tick frame and raster 1 at unit 2. The first three windows'
+    # reports fill the FIFO and the output register exactly, the combiner
+    # then stops on raster 1's second window, raster 0's slices hold two
+    # windows and both rasters refuse their occasions. The release comes
+    # BACKLOG_TICKS after the last offset of a held window, and a later frame
+    # pulse brings one more window on each raster. A dispatch that waited for
+    # a context in the hold would show in the window-end lag or overrun.
     sources = [top_model.source_config(1, 0, 1, 1, 1), top_model.source_config(1, 1, 1, 2, 1)]
-    config = make_config(sources, 1500, 0)
-    rng = np.random.default_rng(71)
+    config = make_config(sources, 1500, 10000)
+    rng = np.random.default_rng(74)
     draws = [(int(rng.integers(3)), int(rng.integers(10, 54))) for _ in range(64)]
 
     def build(release):
@@ -503,15 +503,11 @@ def backlog():
     case = Case("backlog", samples, config, pulses, event=0, release=release * TICK + TICK // 2, late_ticks=4,
                 hold=top_model.hold_config(0, release))
 
-    # The combiner must stop at least three reports away from the 17 held
-    held = 0
-    for window in case.result["windows"]:
-        held += len(window["candidates"]) + 1
-        expect(abs(held - top_model.HELD_REPORTS) > 2, "%d reports held, near the FIFO size" % held)
-        if held > top_model.HELD_REPORTS:
-            break
+    # A window-end report must be the last one that fits, so the FIFO's size is tested
+    held = np.cumsum([len(w["candidates"]) + 1 for w in case.result["windows"]])
+    expect(top_model.HELD_REPORTS in held, "reports held at the window ends: %s" % held[:6])
     waiting = [w["raster"] for w in case.result["windows"] if w["start_tick"] < release <= w["reported_tick"]]
-    expect(waiting[0] == 0 and waiting.count(1) == 2, "windows waiting for the release: %s" % waiting)
+    expect(waiting[0] == 1 and waiting.count(0) == 2, "windows waiting for the release: %s" % waiting)
     deferred = [stats["deferred"] for stats in case.result["stats"][:2]]
     expect(min(deferred) >= 2, "occasions refused in the hold: %s" % deferred)
     after = [w for w in case.result["windows"] if w["start_tick"] > release]
