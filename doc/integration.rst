@@ -60,8 +60,8 @@ Scan (mode ``scan``)   north     both         4.0 ns input, output
 
 The samples of the four antennas arrive together, one set at least every
 32 core cycles. The candidate interface is valid/ready and loses nothing while
-``cand_ready`` is low, but a stall longer than the window rate stops the
-search of new windows and can end in overruns.
+``cand_ready`` is low. A stall longer than the window rate stops the search
+of new windows, whose occasions are deferred, but causes no overrun.
 
 5. Power
 ========

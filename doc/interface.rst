@@ -212,8 +212,11 @@ Back-to-back windows on one raster          Two window contexts. A window closes
                                             Records of two windows never interleave, and windows are
                                             sent in the order they close.
 Two windows close in one cycle              Context 0 is sent first.
-A third window while two are unreported     Its dispatch waits for a free context. Its words can be
-                                            overwritten meanwhile, which is reported as overrun.
+A third window while two are unreported     At the slice's ports, its dispatch waits for a free context.
+                                            Its words can be overwritten meanwhile, which is reported as
+                                            overrun. Behind the top's scheduler this never occurs, because
+                                            a slice frees a window's context before the combiner reports
+                                            that window.
 Overlapping occasions on one raster         The source searched least recently wins, ties to the lower
                                             source number (never searched counts as least recent). Each
                                             loser is deferred to its next occasion and counted. A raster
@@ -229,10 +232,13 @@ Full candidate queue in a slice             The 16 strongest candidates of the w
 Peaks within one sample on antennas         Combined around the strongest as anchor, at most one peak per
                                             other antenna, independent of arrival order.
 Equal combined metrics                      Smaller offset, then lower reference, first.
-``cand_ready`` held low                     Nothing is lost. The FIFO fills, the combiner stops, the
-                                            slices hold their records and the scheduler refuses occasions
-                                            on a raster with two windows unreported. A long stall can
-                                            make later windows report overrun.
+``cand_ready`` held low                     Nothing is lost. The FIFO and the output register hold 17
+                                            reports, and a window counts as reported once its window-end
+                                            report is in the FIFO. The combiner stops on the first report
+                                            that does not fit, the slices hold their records and the
+                                            scheduler refuses occasions on a raster with two windows
+                                            unreported. No window waits for a context, so a stall of any
+                                            length causes no overrun.
 Two rasters' reports                        The interleaving on ``cand_*`` is free.
 COMMIT while ``core_rst_n`` is asserted     ``apb_pready`` stays low until the core domain is seen in
 or asserted before the acknowledge          reset, then the access ends with ``apb_pslverr`` = 1 and

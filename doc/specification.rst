@@ -173,7 +173,8 @@ s mod 128 = 0. At each tick a source has an occasion when it is enabled and
 its position in its period equals its START. Competing occasions on one raster
 go to the source searched least recently, with ties to the lower source
 number, and the losers are deferred. A raster with an open window, or with
-two windows not yet fully reported, refuses every occasion.
+two windows not yet fully reported, refuses every occasion. A window counts
+as reported once its window-end report has entered the output FIFO.
 
 The combiner groups peaks by raster, window and reference. It takes the
 strongest remaining peak as anchor and adds, for every other antenna, the
@@ -397,3 +398,44 @@ its own drop is expected near 0.2%. The top grid is on M8 (horizontal) and M9
 (vertical), fed at flip-chip bumps that are modelled as 16 um pad footprints
 on the M9 straps on a 50 um pitch per rail, closed to 35 um over the bank rows
 if the drop needs it.
+
+9. Top testbench
+================
+
+The top's testbench drives only the top's ports. The case generator
+(``tests/gen_top_cases.py``) takes each run's stimulus, configuration and
+expected reports from the reference model. The testbench compares every
+candidate and window-end report with the model, apart from the lag field,
+and reads STATUS, the source statistics and GRANT_COUNT at the end. Every
+window end must also show a lag of at most 16 samples. The runs are listed
+below.
+
+==========  ============================================================  =================================================
+Run         Stimulus                                                      Shown
+==========  ============================================================  =================================================
+workload    Three back-to-back windows per raster, 2,048 offsets per      Throughput figures, co-sited cells, peaks one
+            slice                                                         sample apart on different antennas
+scheduler   16 sources on raster 0 over 16 occasions, random              Search order and deferral counts
+            ``cand_ready``
+stall       ``cand_ready`` low over the reports of two windows per        Nothing lost, early ``fe_valid`` ignored and
+            raster, three early ``fe_valid``                              counted
+resets      APB resets with a commit in flight, a core reset with         Reset behaviour, the cell at 0.8 T, tie order
+            reports waiting, an access in the first cycle after each
+            reset
+backlog     ``cand_ready`` low from the start until the writers are 320   FIFO size, refused occasions with two windows
+            words past the last held offset, occasions on both rasters    unreported, no overrun and no late dispatch
+            every seven ticks
+==========  ============================================================  =================================================
+
+An offset dispatched D words behind the next write word finishes with a lag
+of at least 2D - 513 samples. The lag bound therefore holds every searched
+offset within 264 words of the writer, and an aborted offset shows in the
+overrun bits. No stimulus at the top's ports places a dispatch further
+behind. The input takes at most one sample set every 32 cycles, an offset is
+dispatched when its last word has been written, the engines keep pace with
+the writer, and a window never waits for a context, because the scheduler
+refuses a third window on a raster while two are unreported and a slice
+frees a window's context before the combiner reports that window. Stale
+dispatches are therefore tested by the slice testbench, whose marks are
+driven directly, and so are refusals on an engine's last word, which no top
+run produces.

@@ -184,16 +184,24 @@ their figures:
 - Three mutants of the top's sign-off survived the benches. The scheduler's
   (rank, stuck enable for the winner's own place) is now caught: in the
   scheduler case sources 0 and 13 sit out the last occasion, where source
-  15 must lose to source 1. The other two (last_held in the address
-  generator, bit 1 of next_write in the loop block) change the slice's
-  behaviour only when its dispatch runs hundreds of words behind the
-  writer, which the top's sample rate never makes (at most 257 words in
-  its four runs); the slice bench's burst and stale runs reach that case.
-  This rests on simulation probes and the loop model, not on a proof, and
-  the new case passed bench, coverage and mutants in the sign-off run of top_18.
-  Run 15's top sign-off drew the same two survivors (28 of 30 caught, one
-  reset mutant set aside by the tool; control 20 of 20), and so did run
-  16's.
+  15 must lose to source 1. The other two survive in both revisions and
+  cannot be reached from the top's ports. Bit 1 of next_write in the loop
+  block changes only a dispatch about 2,046 words behind the writer, and
+  last_held in the address generator only an engine refused on its last
+  word. A window never waits for a context at the top, because the
+  scheduler refuses a third window on a raster while two are unreported
+  and a slice frees a window's context before the combiner reports that
+  window. Every top run now fails on a window-end lag above 16 samples,
+  which holds every searched offset within 264 words of the writer, and
+  the backlog run holds `cand_ready` low from the start until the writers
+  are 320 words past the last held offset, with the FIFO full and
+  occasions refused on both rasters. Probes in a build outside the repository saw every dispatch of
+  the five runs at most 257 words behind the writer and no refusal on an
+  engine's last word, in both revisions, and the same in 24 variants of
+  revision A's workload run with the sample spacing fixed between 33 and
+  64 cycles or stretched at random. The absence of last-word refusals rests
+  on these probes, not on a proof. The slice bench's burst and stale runs
+  reach both cases.
 
 ## Revision B
 
