@@ -496,8 +496,8 @@ def backlog():
     # The last window that starts in the hold sets the release
     samples, pulses = build(200)
     trial = top_model.run(samples, config, package_engines(), pulses, hold=top_model.hold_config(0, 200))
-    held = [w for w in trial["windows"] if w["start"] < 150 * TICK]
-    release = max(w["end_tick"] for w in held) + LOOKAHEAD_TICKS + BACKLOG_TICKS
+    in_hold = [w for w in trial["windows"] if w["start"] < 150 * TICK]
+    release = max(w["end_tick"] for w in in_hold) + LOOKAHEAD_TICKS + BACKLOG_TICKS
 
     samples, pulses = build(release)
     case = Case("backlog", samples, config, pulses, event=0, release=release * TICK + TICK // 2, late_ticks=4,

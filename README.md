@@ -163,7 +163,10 @@ their figures:
 - The slice is 60,055 cells against 27,000 planned (above the ceiling of
   54,000) at the smallest engine count allowed, and the top's own logic is
   26,351 cells against 17,000 (run 15, make check-cells).
-- The top bench takes about 52 s for its four runs alone, over the 40 s aim.
+- The top bench's five runs took 66 s in all (the backlog run 18 s) in
+  CI's top step, run on three cores beside other jobs, over the 40 s aim.
+  That step, with coverage and mutants, took 19.4 minutes there, and the
+  four runs before the backlog run took 39.8 s in run 16's sign-off.
 - Mutants that change only the grant or normalizer order survive the benches
   of both levels, because those orders show at the ports only as timing. The
   loop unit bench (`python3 tests/run_loop_tb.py`) catches them.
