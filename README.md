@@ -188,8 +188,9 @@ runs/open_items_history.rst.
 - Cells by unit outside the kept modules are an attribution by
   connectivity (runs/unit_cells.rst).
 
-The RTL is frozen at commit 37a41d1. Since then only the bench sections of
-designs/ have changed.
+The RTL in rtl/ is frozen at commit 37a41d1 and has not changed since. In
+designs/ the revision B descriptions were added and the bench sections
+changed.
 
 ## Repository
 
