@@ -110,14 +110,14 @@ revb-slice: revb-route revb-netlist
 	$(timed) revb_slice_to_views $(MAKE) revb-finish revb-views
 
 signoff-slice-revb: revb-slice signoff-slice
-	-$(timed) signoff_slice_revb taskset -c $(SLICE_SIGNOFF_CORES) signoff run signoff/sse_slice_revb.toml -j $(SLICE_SIGNOFF_JOBS) \
+	-$(timed) signoff_slice_revb taskset -c $(SLICE_SIGNOFF_CORES) signoff run signoff/sse_slice_revb.toml $(SIGNOFF_FLAGS) -j $(SLICE_SIGNOFF_JOBS) \
 	    --out $(SIGNOFF_OUT)/sse_slice_revb
 
 revb-top-build: top-build revb-slice
 	$(timed) revb_top_gds $(MAKE) revb-top
 
 signoff-top-revb: revb-top-build signoff-slice-revb
-	-$(timed) signoff_top_revb taskset -c $(TOPB_SIGNOFF_CORES) signoff run signoff/sse_top_revb.toml -j $(TOP_SIGNOFF_JOBS) \
+	-$(timed) signoff_top_revb taskset -c $(TOPB_SIGNOFF_CORES) signoff run signoff/sse_top_revb.toml $(SIGNOFF_FLAGS) -j $(TOP_SIGNOFF_JOBS) \
 	    --out $(SIGNOFF_OUT)/sse_top_revb
 
 signoff-checks-revb: signoff-slice-revb signoff-top-revb

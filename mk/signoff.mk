@@ -16,6 +16,9 @@ TOP_SIGNOFF_JOBS    ?= 7
 TOP_SIGNOFF_CORES   ?= 0-6
 TOPB_SIGNOFF_CORES  ?= 7-13
 
+# The release bars: every check runs and nothing may be open
+SIGNOFF_FLAGS       ?= --release
+
 # The chain, for make -j3 signoff:
 #   slice build and views, with revision B's synthesis beside it
 #   top up to global route, beside revision B's routed ECO (the two detailed
@@ -38,10 +41,10 @@ top-build: top-prep revb-route
 	$(timed) top_route_to_gds $(MAKE) top-gds
 
 signoff-slice: slice-views revb-route
-	-$(timed) signoff_slice taskset -c $(SLICE_SIGNOFF_CORES) signoff run signoff/sse_slice.toml -j $(SLICE_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sse_slice
+	-$(timed) signoff_slice taskset -c $(SLICE_SIGNOFF_CORES) signoff run signoff/sse_slice.toml $(SIGNOFF_FLAGS) -j $(SLICE_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sse_slice
 
 signoff-top: top-build signoff-slice
-	-$(timed) signoff_top taskset -c $(TOP_SIGNOFF_CORES) signoff run signoff/sse_top.toml -j $(TOP_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sse_top
+	-$(timed) signoff_top taskset -c $(TOP_SIGNOFF_CORES) signoff run signoff/sse_top.toml $(SIGNOFF_FLAGS) -j $(TOP_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sse_top
 
 # The project's own checks on the final databases and the sign-off views
 signoff-checks: signoff-slice signoff-top

@@ -19,9 +19,11 @@ doc/images/sse_slice.png shows the slice with its cells coloured by unit.
 ## Status
 
 Release 1.0 is not declared yet. Its release run (run 20, one `make -j3
-signoff` from a clean clone into an empty build folder) has rebuilt the
-slice byte for byte as run 15 and is building the top; it is longer than
-one working session and goes on in the same folder.
+signoff` from a clean clone into an empty build folder) has rebuilt both
+revisions of the slice byte for byte as runs 15 and revb_01 and the top as
+far as its first routed round as run 16, and is longer than one working
+session, so it goes on in the same folder. A release sign-off of the slice
+(`--release`) passed with the current benches (run 20).
 
 Both levels of both revisions pass sign-off. Revision A is the frozen
 design, and revision B carries the one functional ECO of the bank arbiter.
@@ -140,10 +142,13 @@ writes the time and peak memory of each part to build/chain_times.csv.
 Layout thread counts are pinned, so every stage output repeats byte for
 byte. Run 17's chain, before revision B joined it, took about 9.5 hours:
 the slice 2.3 hours, the top 4.5 hours and the top's sign-off 2.5 hours, 2
-of them in DRC at six jobs. In run 20 the slice took 137 minutes with a
-peak of 24.6 GB in its detailed route, and its views 3.4 minutes. The top's
-detailed route peaks at 22 GB and revision B's whole-slice route at 25 GB,
-so the chain never runs the two together.
+of them in DRC at six jobs. In run 20 the slice took 137 minutes
+with a peak of 24.6 GB in its detailed route, revision B's routed ECO 37
+minutes (24.1 GB) beside the top's 47 minutes up to global route, the rest of
+revision B's slice 9 minutes, and each slice sign-off 24 minutes (10.6 GB)
+beside the top's detailed route (38 minutes, 22 GB). The two large routes
+never run together. The chain's sign-off runs use the release bars
+(`--release`).
 
 ## Open items
 
