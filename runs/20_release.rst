@@ -59,14 +59,25 @@ run 17; revision B's slice and the slice's sign-off lie beside the top.
 ======
 
 The top's stages equal runs 15 and 16 byte for byte as far as they have
-run (1_synth.v, 1_scan, 2_floorplan, 3_place, 4_cts, 5_1_grt, 5_route and
-5_3_eco .odb). Its detailed route took 38 minutes. The first routed round
+run (1_synth.v, 1_scan, 2_floorplan, 3_place, 4_cts, 5_1_grt, 5_route,
+5_3_eco and 5_4_eco .odb). Its detailed route took 38 minutes. The first routed round
 stopped on a pin without access (DRT-1231) and was resumed once by make's
 rule, as in every build so far::
 
     5_route    wns    -94.3  tns   -1465.4  hold   -35.7  cells   47805  util  88.0
     5_3_eco: detailed route stopped on pins without access, resumed (1)
     5_3_eco    wns    -65.9  tns    -896.2  hold   -38.5  cells 1040766  util  88.0
+    5_4_eco    wns     -1.1  tns      -1.1  hold   -57.5  cells 1040239  util  88.0
+
+The first routed round took 39 minutes with its resume, the second 24. The
+first part was stopped at 08:12 UTC with SIGTERM to make's process group,
+two minutes into the third round, at the end of the working session. Make
+deleted nothing finished and left no 5_6_eco output. The second part gives
+the same command again in the same folder, as run 17 did, after moving the
+clone to the release commit. The commits after 54b330f change no input of
+a layout rule (benches, models, cases, documents, records, the bench
+sections of designs/, check scripts and the sign-off flags of
+mk/signoff.mk), which the second part's record shows with git diff.
 
 5. Sign-off in the first part
 =============================

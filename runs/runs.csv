@@ -86,3 +86,4 @@ revb_01,sse_top rev B (revision A's layout with revision B's slice; SIGNOFF PASS
 20,sse_slice rev A (release run; equal to run 15 byte for byte),final (6_final),1.4,0.0,4.9,,0,9300.1,517420,52.7,278.3,20_release.rst
 20,sse_slice rev B (release run; equal to revb_01 byte for byte),final (6_final),1.4,0.0,5.0,,0,9314.6,517053,52.8,79.3,20_release.rst
 20,sse_top rev A (release run; equal to run 16 byte for byte so far),routed ECO round 1 (5_3_eco),-65.9,-896.2,-38.5,,,,1040766,88.0,,20_release.rst
+20,sse_top rev A (release run; equal to run 16 byte for byte; first part stopped here),routed ECO round 2 (5_4_eco),-1.1,-1.1,-57.5,,,,1040239,88.0,,20_release.rst

@@ -21,7 +21,7 @@ doc/images/sse_slice.png shows the slice with its cells coloured by unit.
 Release 1.0 is not declared yet. Its release run (run 20, one `make -j3
 signoff` from a clean clone into an empty build folder) has rebuilt both
 revisions of the slice byte for byte as runs 15 and revb_01 and the top as
-far as its first routed round as run 16, and is longer than one working
+far as its second routed round as run 16, and is longer than one working
 session, so it goes on in the same folder. A release sign-off of the slice
 (`--release`) passed with the current benches (run 20).
 
