@@ -109,8 +109,8 @@ revb-route: slice-views
 revb-slice: revb-route revb-netlist
 	$(timed) revb_slice_to_views $(MAKE) revb-finish revb-views
 
-signoff-slice-revb: revb-slice signoff-slice
-	-$(timed) signoff_slice_revb taskset -c $(SLICE_SIGNOFF_CORES) signoff run signoff/sse_slice_revb.toml $(SIGNOFF_FLAGS) -j $(SLICE_SIGNOFF_JOBS) \
+signoff-slice-revb: revb-slice
+	-$(timed) signoff_slice_revb taskset -c $(SLICEB_SIGNOFF_CORES) signoff run signoff/sse_slice_revb.toml $(SIGNOFF_FLAGS) -j $(SLICE_SIGNOFF_JOBS) \
 	    --out $(SIGNOFF_OUT)/sse_slice_revb
 
 revb-top-build: top-build revb-slice

@@ -10,8 +10,9 @@ timed        = python3 scripts/timed.py $(CHAIN_TIMES)
 # and placement: slice six threads, top TOP_THREADS on TOP_CORES (flow_top.mk),
 # revision B's slice REVB_THREADS on REVB_CORES (eco_revb.mk). Sign-off jobs
 # only change the run time.
-SLICE_SIGNOFF_JOBS  ?= 6
-SLICE_SIGNOFF_CORES ?= 8-13
+SLICE_SIGNOFF_JOBS  ?= 3
+SLICE_SIGNOFF_CORES ?= 8-10
+SLICEB_SIGNOFF_CORES ?= 11-13
 TOP_SIGNOFF_JOBS    ?= 7
 TOP_SIGNOFF_CORES   ?= 0-6
 TOPB_SIGNOFF_CORES  ?= 7-13
@@ -23,8 +24,10 @@ SIGNOFF_FLAGS       ?= --release
 #   slice build and views, with revision B's synthesis beside it
 #   top up to global route, beside revision B's routed ECO (the two detailed
 #     routes, 22 and 25 GB, never run together)
-#   top from detailed route to GDS, beside the slice's sign-off and then the
-#     rest of revision B's slice and its sign-off
+#   top from detailed route to GDS, beside the rest of revision B's slice
+#     and the two slices' sign-off runs, which run side by side on three
+#     cores each (a release run of a slice holds its mutants, and one after
+#     the other they would hold back revision B's top)
 #   both tops' sign-off side by side, then the project's checks and handoff
 signoff signoff-checks signoff-slice signoff-top slice-build slice-views top-prep top-build: FLOW_THREADS = 6
 
