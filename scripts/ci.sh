@@ -57,6 +57,7 @@ step top_bench       signoff run signoff/sse_top.toml --only lock,design,bench,c
 step reset_xstate    make -s check-reset
 step unit_cells      python3 scripts/unit_cells.py --test
 step worst_paths     python3 scripts/worst_paths.py test
+step gds_same        python3 scripts/gds_same.py --test
 
 # ------------------------------------------------------------ revision B
 step revb_patch      make -s revb-rtl
