@@ -3,6 +3,7 @@
 # timed.py : run a command, log its time and peak memory
 # =============================================================================
 import csv
+import os
 import resource
 import subprocess
 import sys
@@ -14,6 +15,12 @@ if len(sys.argv) < 4:
 log = Path(sys.argv[1])
 name = sys.argv[2]
 command = sys.argv[3:]
+
+# make -n still runs a recipe that names $(MAKE), so that a dry run of the
+# chain would log empty parts: under -n the command runs and nothing is logged
+flags = os.environ.get("MAKEFLAGS", "").split()
+if flags and not flags[0].startswith("-") and "n" in flags[0]:
+    sys.exit(subprocess.call(command))
 
 start = time.time()
 code = subprocess.call(command)
