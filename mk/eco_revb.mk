@@ -116,7 +116,7 @@ signoff-slice-revb: revb-slice
 revb-top-build: top-build revb-slice
 	$(timed) revb_top_gds $(MAKE) revb-top
 
-signoff-top-revb: revb-top-build signoff-slice-revb
+signoff-top-revb: revb-top-build signoff-slice-revb signoff-top
 	-$(timed) signoff_top_revb taskset -c $(TOPB_SIGNOFF_CORES) signoff run signoff/sse_top_revb.toml $(SIGNOFF_FLAGS) -j $(TOP_SIGNOFF_JOBS) \
 	    --out $(SIGNOFF_OUT)/sse_top_revb
 

@@ -13,9 +13,9 @@ timed        = python3 scripts/timed.py $(CHAIN_TIMES)
 SLICE_SIGNOFF_JOBS  ?= 3
 SLICE_SIGNOFF_CORES ?= 8-10
 SLICEB_SIGNOFF_CORES ?= 11-13
-TOP_SIGNOFF_JOBS    ?= 7
-TOP_SIGNOFF_CORES   ?= 0-6
-TOPB_SIGNOFF_CORES  ?= 7-13
+TOP_SIGNOFF_JOBS    ?= 14
+TOP_SIGNOFF_CORES   ?= 0-13
+TOPB_SIGNOFF_CORES  ?= 0-13
 
 # The release bars: every check runs and nothing may be open
 SIGNOFF_FLAGS       ?= --release
@@ -28,7 +28,10 @@ SIGNOFF_FLAGS       ?= --release
 #     and the two slices' sign-off runs, which run side by side on three
 #     cores each (a release run of a slice holds its mutants, and one after
 #     the other they would hold back revision B's top)
-#   both tops' sign-off side by side, then the project's checks and handoff
+#   the two tops' sign-off one after the other on 14 cores, since each
+#     holds up to 22 GB in one process, and side by side the kernel killed
+#     one out of memory (run 20); each revision's checks beside the other's
+#     top sign-off; then handoff
 signoff signoff-checks signoff-slice signoff-top slice-build slice-views top-prep top-build: FLOW_THREADS = 6
 
 slice-build:

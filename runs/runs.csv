@@ -83,7 +83,8 @@ revb_01,sse_slice rev B (window route with the die cut; writer stopped on signal
 revb_01,sse_slice rev B (netlist ECO and whole-slice route; 24 pins over the slew limit at sign-off),routed ECO (5_3_eco),1.4,0.0,4.9,,0,,517053,52.8,72.6,revb_01_netlist_eco.rst
 revb_01,sse_slice rev B (3 drivers to SLVT twins; SIGNOFF PASS),final (6_final),1.4,0.0,5.0,,0,9314.6,517053,52.8,79.3,revb_01_netlist_eco.rst
 revb_01,sse_top rev B (revision A's layout with revision B's slice; SIGNOFF PASS),final (6_final),2.6,0.0,5.0,,0,,1040227,88.0,,revb_01_netlist_eco.rst
-20,sse_slice rev A (release run; equal to run 15 byte for byte),final (6_final),1.4,0.0,4.9,,0,9300.1,517420,52.7,278.3,20_release.rst
-20,sse_slice rev B (release run; equal to revb_01 byte for byte),final (6_final),1.4,0.0,5.0,,0,9314.6,517053,52.8,79.3,20_release.rst
-20,sse_top rev A (release run; equal to run 16 byte for byte so far),routed ECO round 1 (5_3_eco),-65.9,-896.2,-38.5,,,,1040766,88.0,,20_release.rst
-20,sse_top rev A (release run; equal to run 16 byte for byte; first part stopped here),routed ECO round 2 (5_4_eco),-1.1,-1.1,-57.5,,,,1040239,88.0,,20_release.rst
+20,sse_slice rev A (release run; equal to run 15 byte for byte; SIGNOFF PASS with --release),final (6_final),1.4,0.0,4.9,,0,9300.1,517420,52.7,278.3,20_release.rst
+20,sse_slice rev B (release run; equal to revb_01 byte for byte; SIGNOFF PASS with --release),final (6_final),1.4,0.0,5.0,,0,9314.6,517053,52.8,79.3,20_release.rst
+20,sse_top rev A (release run; equal to run 16 byte for byte; resumed once at 5_3_eco),routed ECO round 1 (5_3_eco),-65.9,-896.2,-38.5,,,,1040766,88.0,,20_release.rst
+20,sse_top rev A (release run; equal to run 16 byte for byte; SIGNOFF PASS with --release),final (6_final),2.6,0.0,5.0,,0,,1040227,88.0,,20_release.rst
+20,sse_top rev B (release run; revision A's layout with revision B's slice; SIGNOFF PASS with --release),final (6_final),2.6,0.0,5.0,,0,,1040227,88.0,,20_release.rst

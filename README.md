@@ -18,27 +18,29 @@ doc/images/sse_slice.png shows the slice with its cells coloured by unit.
 
 ## Status
 
-Release 1.0 is not declared yet. Its release run (run 20, one `make -j3
-signoff` from a clean clone into an empty build folder) has rebuilt both
-revisions of the slice byte for byte as runs 15 and revb_01 and the top as
-far as its second routed round as run 16, and is longer than one working
-session, so it goes on in the same folder. A release sign-off of the slice
-(`--release`) passed with the current benches (run 20).
+**Release 1.0 is commit 76615c2, for both revisions.** Its release run
+(run 20) built both revisions at both levels from a clean clone into an
+empty build folder with `make -j3 signoff`, byte for byte as runs 15, 16
+and revb_01 (the GDS streams but for their dates), and signed off all four
+configurations with the release bars (`--release`: every check runs and
+nothing may be open). The run was given again in the same folder after a
+stop at the end of a working session, and revision B's top sign-off was run
+again after the kernel had killed it out of memory beside revision A's
+(runs/20_release.rst).
 
-Both levels of both revisions pass sign-off. Revision A is the frozen
-design, and revision B carries the one functional ECO of the bank arbiter.
-The sign-off verdicts and the runs that made them are listed below.
+Revision A is the frozen design, and revision B carries the one functional
+ECO of the bank arbiter. The verdicts are listed below.
 
-| Configuration | Verdict | Run |
-|---|---|---|
-| `sse_slice`, revision A | SIGNOFF PASS, 29 checks | 15, repeated byte for byte by 17 |
-| `sse_top`, revision A | SIGNOFF PASS, 30 checks | 16, repeated byte for byte by 17 |
-| `sse_slice_revb` | SIGNOFF PASS, 29 checks | revb_01 |
-| `sse_top_revb` | SIGNOFF PASS, 30 checks | revb_01 |
+| Configuration | Verdict (run 20, `--release`) | Checks | Earlier passes |
+|---|---|---|---|
+| `sse_slice`, revision A | SIGNOFF PASS | 29 passed, 5 not applicable | 15, 17 |
+| `sse_top`, revision A | SIGNOFF PASS | 30 passed, 4 not applicable | 16, 17 |
+| `sse_slice_revb` | SIGNOFF PASS | 30 passed, 4 not applicable | revb_01 |
+| `sse_top_revb` | SIGNOFF PASS | 31 passed, 3 not applicable | revb_01 |
 
 The project's own checks (floorplan, cells, SLVT share, four-state reset,
 scan shift of every chain and flat timing across both levels) pass on both
-revisions in the same runs. The die-area goals of the locked limits pass on
+revisions in run 20. The die-area goals of the locked limits pass on
 all four configurations (run 18).
 
 ## Targets and results
@@ -140,15 +142,18 @@ KLayout and Python 3.11 with NumPy, with the ASAP7 platform under
 `make -j3 signoff` runs its parts side by side where memory allows, and
 writes the time and peak memory of each part to build/chain_times.csv.
 Layout thread counts are pinned, so every stage output repeats byte for
-byte. Run 17's chain, before revision B joined it, took about 9.5 hours:
-the slice 2.3 hours, the top 4.5 hours and the top's sign-off 2.5 hours, 2
-of them in DRC at six jobs. In run 20 the slice took 137 minutes
-with a peak of 24.6 GB in its detailed route, revision B's routed ECO 37
-minutes (24.1 GB) beside the top's 47 minutes up to global route, the rest of
-revision B's slice 9 minutes, and each slice sign-off 24 minutes (10.6 GB)
-beside the top's detailed route (38 minutes, 22 GB). The two large routes
-never run together. The chain's sign-off runs use the release bars
-(`--release`).
+byte. In the release run (run 20) the critical path took about 9.0 hours
+without its stops: the slice 137 minutes (24.6 GB in its detailed route),
+the top to global route 47, the top from detailed route to GDS 175 (22 GB),
+the top's sign-off 135 (22.2 GB in one process, about two hours of it in
+DRC at seven jobs) and the project's checks 44. Revision B's routed ECO (37
+minutes, 24.1 GB), the rest of its slice (9) and the two slices' sign-off
+(38 minutes each, side by side) lie beside the top's build, and the two
+large routes never run together. Run 17's chain, with revision A only, took
+about 9.5 hours. In run 20 the two tops' sign-off ran side by side and the
+kernel killed one out of memory, so the chain now runs them one after the
+other at fourteen jobs; that arrangement has not been timed yet. The
+chain's sign-off runs use the release bars (`--release`).
 
 ## Open items
 
@@ -156,9 +161,8 @@ Nothing fails sign-off, and signoff/pending is empty. What stays open is
 listed below. The history of the items closed before the release is kept in
 runs/open_items_history.rst.
 
-- The release run (run 20) is not finished, so release 1.0 is not yet
-  declared and `make handoff` has run only on the signed-off databases of
-  runs 15, 16 and revb_01.
+- The two tops' sign-off one after the other, as the chain now runs them,
+  has not been timed (run 20 ran them side by side).
 - Margins are thin: top setup +2.6 ps at SS (the scheduler, 26 logic
   levels) and +3.5 ps on the APB crossing bound, hold near +5 ps
   everywhere (the repair margin), port skew 45.0 of 50.9 ps, and revision
