@@ -129,7 +129,7 @@ top_to_global_route    1     05:40:25  06:27:26  47.0     3.1        0
 revb_slice_to_views    1     06:17:40  06:26:33  8.9      2.4        0
 signoff_slice          1     06:17:40  06:41:10  23.5     10.1       0
 signoff_slice_revb     1     06:41:10  07:04:54  23.7     10.6       0
-top_route_to_gds       1     06:27:26  08:11      (stopped after 5_4_eco, 22 GB in detailed route)
+top_route_to_gds       1     06:27:26  08:11     103.6    22         TERM
 revb_synth             2a    08:35:12  08:36:09  1.0      0.4        0
 slice_views            2b    08:38:59  08:42:16  3.3      1.7        0
 signoff_slice          2b    08:42:16  09:19:49  37.5     9.1        0
@@ -144,7 +144,9 @@ checks_a               2e    12:13:12  12:57:28  44.3     6.5        0
 handoff                2f    12:58:03  12:58:06  0.0      0.0        0
 =====================  ====  ========  ========  =======  =========  ====
 
-In part 1 the top's detailed route took 38 minutes (22 GB), its first
+Part 1's top_route_to_gds has no row, since it was stopped with make; its
+line above is taken from the stage outputs' times and the log. In part 1
+the top's detailed route took 38 minutes (22 GB), its first
 routed round 39 minutes with its resume and the second 24; in part 2 the
 third, fourth and fifth rounds took 19, 22 and 24 minutes and the fix
 stage, finish and GDS 9.
