@@ -129,9 +129,11 @@ module sse_input_regs
   // ---------------------------------------------------------------------------
   // Window marks
   // ---------------------------------------------------------------------------
+  // A disabled slice refuses start marks but takes end marks, so a window
+  // that is open when its raster is disabled still ends at its tick.
   logic mark_taken;
 
-  assign mark_taken = beat_valid & beat_ctrl & enable & (beat_data[15] == raster);
+  assign mark_taken = beat_valid & beat_ctrl & (enable | beat_data[14]) & (beat_data[15] == raster);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -204,6 +204,8 @@ module sse_peak_tracker
   logic       send_slot;
   logic [1:0] busy;
   logic [1:0] closed;
+  logic [1:0] behind;
+  logic [1:0] sendable;
   logic       send_head_valid;
   logic       record_take;
   logic [1:0] pop;
@@ -219,16 +221,19 @@ module sse_peak_tracker
   assign release_slot[1] = record_take & send_slot & !send_head_valid;
   assign slot_free       = ~busy;
 
-  // Only two contexts exist, so a context that closes while the other is
-  // being sent simply waits, and windows leave in the order they close.
+  // Windows leave in the order they opened. A context that opens while the
+  // other is busy is behind it, and is sent only once the other has been
+  // released, so a window that closes early waits for the older one.
+  assign sendable = closed & ~behind;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       send_active <= 1'b0;
       send_slot   <= 1'b0;
     end else begin
-      if (!send_active & (|closed)) begin
+      if (!send_active & (|sendable)) begin
         send_active <= 1'b1;
-        send_slot   <= !closed[0];
+        send_slot   <= !sendable[0];
       end else if (|release_slot) begin
         send_active <= 1'b0;
       end
@@ -281,6 +286,7 @@ module sse_peak_tracker
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         busy[c]   <= 1'b0;
+        behind[c] <= 1'b0;
         last_seen <= 1'b0;
         pending   <= '0;
         retire    <= 1'b0;
@@ -290,6 +296,11 @@ module sse_peak_tracker
           busy[c] <= 1'b1;
         end else if (release_slot[c]) begin
           busy[c] <= 1'b0;
+        end
+        if (open) begin
+          behind[c] <= busy[1-c] & !release_slot[1-c];
+        end else if (release_slot[1-c]) begin
+          behind[c] <= 1'b0;
         end
         if (open) begin
           last_seen <= last;

@@ -155,10 +155,10 @@ module sse_top_config (
     endcase
   end
 
+  // The captured value takes no reset and changes only on a read, so it
+  // stays still until the APB side drops its request, core reset or not.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      value <= 32'd0;
-    end else if (load_read) begin
+    if (load_read) begin
       value <= selected;
     end
   end

@@ -175,7 +175,7 @@ module sse_top_scheduler
     if (!rst_n) begin
       test_occasion <= 1'b0;
     end else begin
-      test_occasion <= read_valid && read_enable && raster_enable[read_raster]
+      test_occasion <= read_valid && read_enable
                        && (read_period <= 3'd5) && (position[read_period] == read_start);
     end
   end
@@ -231,11 +231,14 @@ module sse_top_scheduler
   logic [15:0] won;
   logic [2:0]  phase [16];
 
+  // A raster refuses its occasion while it is disabled, while a window is
+  // open and does not end at this tick, or while two windows await their
+  // report. A refused occasion counts as deferred for its source.
   always_comb begin
     won = 16'd0;
     for (int r = 0; r < 2; r++) begin
       ending[r] = open[r] && (remaining[r] <= 16'd1);
-      refuse[r] = (open[r] && !ending[r]) || (queue_count[r] == 2'd2);
+      refuse[r] = !raster_enable[r] || (open[r] && !ending[r]) || (queue_count[r] == 2'd2);
       win[r]    = best_valid[r] && !refuse[r];
       if (win[r]) begin
         won[best_index[r]] = 1'b1;
