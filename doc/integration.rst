@@ -145,8 +145,9 @@ At the slice boundary every port is registered on both sides. The slice was
 signed off with 600 ps of each functional cycle given to the top's side of
 every slice port (input and output delay 0 to 0.6 ns) and 6 ns of the shift
 cycle in mode ``scan``, with the same driver and load as above. The top's
-registers at the slice ports are held within 5% of the period (50.9 ps) of the
-mean clock arrival; sign-off read 45.0 ps at worst (FF, run 16).
+registers at its own ``core_clk`` ports are held within 5% of the period
+(50.9 ps) of the mean clock arrival, and sign-off read 45.0 ps at worst (FF,
+run 16).
 
 7. Power
 ========

@@ -61,7 +61,8 @@ Bits         Candidate ([63:62] = 2'b01)             Window end ([63:62] = 2'b10
 ===========  ======================================  ==========================================
 [61]         raster                                  raster
 [60:57]      source                                  source
-[56:55]      reference (N_ID2)                       window id [56:53]
+[56:55]      reference (N_ID2)                       window id [56:53], windows started on the
+                                                     raster since core reset, modulo 16
 [54:38]      offset within the window                overrun per antenna [52:49], bit 49+a
 [37:20]      combined metric (18 bits)               candidates reported [48:45]
 [19:10]      SFN of the window start                 largest lag over antennas [44:29]
@@ -90,8 +91,12 @@ Address         Name                Access     Fields
 0x008           COMMIT              WO         write with pwdata[0] = 1 commits, 0 is a no-op
 0x00C           STATUS              RO core    [9:0] SFN, [10] raster 0 window open, [11] raster 1
                                                window open, [31:16] fe_valid spacing errors
-0x010           NCO_R0              RW shadow  [23:0] phase increment of the raster 0 slices
-0x014           NCO_R1              RW shadow  [23:0] phase increment of the raster 1 slices
+0x010           NCO_R0              RW shadow  [23:0] phase increment INC of the raster 0 slices,
+                                               which multiply input sample k by
+                                               exp(-j 2 pi k INC / 2^24), so a tone at
+                                               +INC x 30.72 MHz / 2^24 is moved to 0 Hz
+0x014           NCO_R1              RW shadow  [23:0] phase increment INC of the raster 1 slices,
+                                               as NCO_R0
 0x018           SLICE_THRESHOLD     RW shadow  [15:0] pre-threshold of the slices
 0x01C           COMBINED_THRESHOLD  RW shadow  [17:0] threshold of the combined metric
 0x020           GRANT_COUNT         RO core    sum of the grants of every slice summary since core reset
@@ -104,7 +109,8 @@ Address         Name                Access     Fields
 
 The ``pstrb`` byte lanes merge into the shadow value. Period codes 6 and 7
 give no occasion. The statistics counters wrap at 16 bits and the grant and
-request sums at 32 bits.
+request sums at 32 bits. Unused bits of every register and a read of COMMIT
+read 0, and a write to ID or to an RO core register is ignored with OKAY.
 
 A COMMIT and every read marked RO core use a four-phase handshake with the
 core domain. ``apb_pready`` stays low until the core acknowledges. After a
@@ -274,6 +280,8 @@ reset takes effect two to three clock edges after the pin falls and ends two
 to three edges after it rises. An ``fe_valid`` in the first core cycle after
 ``core_rst_n`` rises is dropped, because the synchronized reset is still
 asserted then, and the first accepted sample afterwards has s = 0 and SFN = 0.
+A core-domain access that starts within two APB cycles after ``core_rst_n``
+rises can still end with ``apb_pslverr``.
 An ``fe_valid`` in the first core cycle after ``apb_rst_n`` rises is an
 ordinary sample. Inside the slice, the first cycle that samples
 ``core_rst_n`` high takes its inputs, and ``peak_valid`` is 0 from the second

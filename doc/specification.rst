@@ -205,8 +205,9 @@ Total                                26,351    6,944     100.0%
 ===================================  ========  ========  ========
 
 At E = 6 a slice searches six of the eight phases of a window at each
-occasion, and the scheduler moves the phases on at the source's next
-occasion, so a source's full offset range is covered over four occasions.
+occasion. The n-th window that a source has searched since core reset (n from
+0) searches phases 6n to 6n + 5, modulo 8, and a deferred occasion does not
+move them, so a source's full offset range is covered over four occasions.
 
 2.7 Cycle timing
 ----------------
@@ -235,12 +236,12 @@ Result valid after an abort decided in cycle a        a + 4
 ====================================================  ==========================================================
 
 The dispatcher examines one offset per cycle. An offset outside the phase
-mask is passed over in one cycle. A searched offset waits until it is ready
-and the engine in turn is free, which means that the engine has no request
-left and its last result has been taken. The dispatcher finds a window done
-in the cycle after its last offset was issued or passed over, opens the next
-queued window in the following cycle once a tracker context is free, and
-examines that window's first offset in the cycle after the opening.
+mask is passed over in one cycle once it is ready. A searched offset waits
+until it is ready and the engine in turn is free, which means that the engine
+has no request left and its last result has been taken. The dispatcher finds
+a window done in the cycle after its last offset was issued or passed over,
+opens the next queued window in the following cycle once a tracker context is
+free, and examines that window's first offset in the cycle after the opening.
 
 An engine's request count is the number of cycles from the cycle after its
 dispatch to the cycle of its last grant or of its abort, both included. Its
@@ -283,13 +284,27 @@ core domain, the peak combiner with its top-8 sort, and the candidate output
 queue at the east end.
 
 The time base counts input samples s from 0 to 307,199 and the frame number
-SFN, and a frame pulse sets s = 0 for the next sample. A tick is a sample with
-s mod 128 = 0. At each tick a source has an occasion when it is enabled and
-its position in its period equals its START. Competing occasions on one raster
-go to the source searched least recently, with ties to the lower source
-number, and the losers are deferred. A raster with an open window, or with
-two windows not yet fully reported, refuses every occasion. A window counts
-as reported once its window-end report has entered the output FIFO.
+SFN. A frame pulse is a rising edge of ``frame_pulse`` and may come before any
+sample. It starts a new frame, so the next sample accepted in a later cycle
+has s = 0 and SFN + 1, and a pulse in the cycle of an accepted ``fe_valid``
+acts on the sample after it. Several pulses before one sample, or a pulse at
+the natural end of a frame, start one frame. A tick is a sample with
+s mod 128 = 0. A source's position in its period is
+(SFN x 2400 + s div 128) mod (1200 x 2^c) in units of 128 samples, where c is
+its period code.
+
+At each tick a source has an occasion when it is enabled and its position in
+its period equals its START. Competing occasions on one raster go to the
+source searched least recently, with ties to the lower source number, and the
+losers are deferred. A raster with an open window, or with two windows not
+yet fully reported, refuses every occasion. A window counts as reported once
+its window-end report has entered the output FIFO. LENGTH counts ticks,
+including a tick that a frame pulse brings early. A source's new settings act
+from its next occasion, so an open window keeps the length it started with,
+and a source keeps its search history when it moves to the other raster. The
+scheduler takes a tick's decision in core cycle v + 22, where v is the cycle
+of the tick's ``fe_valid`` on the pins, so a window-end report that entered
+the FIFO in cycle v + 20 or earlier counts as reported for that tick.
 
 The combiner groups peaks by raster, window and reference. It takes the
 strongest remaining peak as anchor and adds, for every other antenna, the
