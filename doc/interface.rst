@@ -148,9 +148,9 @@ Port            Dir  Width  Function
 Sample beats come in pairs on two valid beats, I then Q, each signed 16 bits,
 one pair per input sample and at least 8 cycles apart. A mark beat carries
 [15] raster, [14] kind (0 start, 1 end), [13:10] window id and, in start
-marks, [7:0] the phase mask. A slice ignores marks of the other raster and all
-marks while its enable bit is 0. A start mark while a window is open first
-ends that window at the same point.
+marks, [7:0] the phase mask. A slice ignores marks of the other raster, and
+start marks while its enable bit is 0. A start mark while a window is open
+first ends that window at the same point.
 
 Because ``peak_ready`` is registered at the pin, a beat shown in cycle c has
 transferred when ``peak_valid`` was 1 in c and the registered ready is 1 in
@@ -216,8 +216,9 @@ Back-to-back windows on one raster          Two window contexts. A window closes
                                             has been issued and every issued offset has completed, so
                                             window A can close after the first results of window B.
                                             Records of two windows never interleave, and windows are
-                                            sent in the order they close.
-Two windows close in one cycle              Context 0 is sent first.
+                                            sent in the order they opened, so a window that closes
+                                            first waits for the older one.
+Two windows close in one cycle              The window that opened first is sent first.
 A third window while two are unreported     At the slice's ports, its dispatch waits for a free context.
                                             Its words can be overwritten meanwhile, which is reported as
                                             overrun. Behind the top's scheduler this never occurs, because
@@ -249,7 +250,8 @@ Two rasters' reports                        The interleaving on ``cand_*`` is fr
 COMMIT while ``core_rst_n`` is asserted     ``apb_pready`` stays low until the core domain is seen in
 or asserted before the acknowledge          reset, then the access ends with ``apb_pslverr`` = 1 and
                                             nothing is committed.
-RO core read during a core reset            Ends with ``apb_pslverr`` = 1.
+RO core read during a core reset            Ends with ``apb_pslverr`` = 1. A read that the core
+                                            acknowledged before the reset may end with its snapshot.
 COMMIT in flight when ``apb_rst_n`` falls   The core ignores a commit request once it sees the APB
                                             domain in reset, so reset values are never committed.
 Start of an engine while it finishes        Taken only when the finished offset has a place to go. The

@@ -143,7 +143,7 @@ is searched only when (t - k0) mod 8 is set in the window's phase mask. The
 tracker keeps two window contexts. A window closes when its last offset has
 been issued and every issued offset has completed, aborted or not. Its peak
 records (strongest first, at most 16) and then its summary are sent, and
-windows are sent in the order in which they close.
+windows are sent in the order in which they opened.
 
 2.6 Engine count and size
 -------------------------
@@ -273,7 +273,8 @@ q, q+1, ... (mod E), where q is the engine after the one it served last (0
 after reset). A reference is a candidate when its metric reaches the window's
 pre-threshold and it ranks above the 16th entry of a full queue. A taken beat
 is followed by one idle cycle on the pins (interface specification, section
-5), and when both contexts have closed, context 0 is sent first.
+5). A closed window waits while the other context is being sent or holds an
+older window.
 
 3. Top
 ======
@@ -297,14 +298,16 @@ At each tick a source has an occasion when it is enabled and its position in
 its period equals its START. Competing occasions on one raster go to the
 source searched least recently, with ties to the lower source number, and the
 losers are deferred. A raster with an open window, or with two windows not
-yet fully reported, refuses every occasion. A window counts as reported once
-its window-end report has entered the output FIFO. LENGTH counts ticks,
-including a tick that a frame pulse brings early. A source's new settings act
-from its next occasion, so an open window keeps the length it started with,
-and a source keeps its search history when it moves to the other raster. The
-scheduler takes a tick's decision in core cycle v + 22, where v is the cycle
-of the tick's ``fe_valid`` on the pins, so a window-end report that entered
-the FIFO in cycle v + 20 or earlier counts as reported for that tick.
+yet fully reported, refuses every occasion. A window that is open when its
+raster is disabled still ends at its tick and is reported. A window counts as
+reported once its window-end report has entered the output FIFO. LENGTH
+counts ticks, including a tick that a frame pulse brings early. A source's new
+settings act from its next occasion, so an open window keeps the length it
+started with, and a source keeps its search history when it moves to the
+other raster. The scheduler takes a tick's decision in core cycle v + 22,
+where v is the cycle of the tick's ``fe_valid`` on the pins, so a window-end
+report that entered the FIFO in cycle v + 20 or earlier counts as reported
+for that tick.
 
 The combiner groups peaks by raster, window and reference. It takes the
 strongest remaining peak as anchor and adds, for every other antenna, the
