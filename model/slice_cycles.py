@@ -90,11 +90,12 @@ class Engine:
 class Context:
     """One window context of the peak tracker."""
 
-    __slots__ = ("busy", "last_seen", "pending", "retire", "window", "threshold", "overrun",
+    __slots__ = ("busy", "behind", "last_seen", "pending", "retire", "window", "threshold", "overrun",
                  "searched", "lag", "grants", "requests", "valid", "key")
 
     def __init__(self):
         self.busy = False
+        self.behind = False
         self.last_seen = False
         self.pending = 0
         self.retire = False
@@ -264,7 +265,7 @@ class SliceCycles:
         # ---------------------------------------------------------------------
         # Stream decode
         sample_beat = self.beat_valid and not self.beat_ctrl
-        mark_taken = (self.beat_valid and self.beat_ctrl and self.enable
+        mark_taken = (self.beat_valid and self.beat_ctrl and (self.enable or (self.beat_data >> 14) & 1)
                       and ((self.beat_data >> 15) & 1) == self.raster)
 
         # Dispatcher
@@ -335,6 +336,7 @@ class SliceCycles:
         release = (record_take and self.send_slot == 0 and not send_head_valid,
                    record_take and self.send_slot == 1 and not send_head_valid)
         closed = [c.busy and c.last_seen and c.pending == 0 for c in contexts]
+        sendable = [closed[c] and not contexts[c].behind for c in range(2)]
 
         # ---------------------------------------------------------------------
         # Record output
@@ -351,9 +353,11 @@ class SliceCycles:
         # ---------------------------------------------------------------------
         # Peak tracker
         # ---------------------------------------------------------------------
-        if not self.send_active and (closed[0] or closed[1]):
+        # Windows leave in start order, so a closed window that opened behind
+        # the other context's waits until that one has been released
+        if not self.send_active and (sendable[0] or sendable[1]):
             self.send_active = True
-            self.send_slot = 0 if closed[0] else 1
+            self.send_slot = 0 if sendable[0] else 1
         elif release[0] or release[1]:
             self.send_active = False
 
@@ -366,6 +370,10 @@ class SliceCycles:
 
             retire = ctx.retire
             ctx.retire = complete
+            if open_c:
+                ctx.behind = not slot_free[1 - c] and not release[1 - c]
+            elif release[1 - c]:
+                ctx.behind = False
             if open_c:
                 ctx.busy = True
                 ctx.last_seen = last_c

@@ -107,13 +107,18 @@ def increments(config, changes, count):
 def open_windows(marks, config, changes=()):
     """Accepted windows in opening order, as dicts with id, k0, k1, mask, pre_threshold.
 
-    k1 is None while a window has no end.
+    A disabled slice refuses start marks and takes end marks. k1 is None
+    while a window has no end.
     """
     windows = []
     current = None
     for mark in sorted(marks, key=lambda m: m.before):
         settings = settings_at(config, changes, mark.before)
-        if not settings["enable"] or mark.raster != settings["raster"]:
+        if mark.raster != settings["raster"]:
+            continue
+
+        # A disabled slice still takes end marks, so an open window ends on time
+        if mark.kind == "start" and not settings["enable"]:
             continue
         point = ceil_half(mark.before)
         if current is not None:

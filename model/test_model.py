@@ -136,6 +136,14 @@ def test_slice_disabled_ignores_marks():
     assert len(slice_model.run(samples, marks, {"raster": 0, "enable": 1})) == 1
 
 
+def test_slice_disabled_takes_end_marks():
+    samples = waveform.compose(1800, noise=1000)
+    marks = [slice_model.make_mark("start", 0, 1, 0xFF, 0), slice_model.make_mark("end", 0, 1, 0, 64),
+             slice_model.make_mark("start", 0, 2, 0xFF, 100), slice_model.make_mark("end", 0, 2, 0, 120)]
+    closed = slice_model.run(samples, marks, {"raster": 0, "enable": 1}, changes=[(30, {"enable": 0})])
+    assert [(w["id"], w["k0"], w["k1"], w["searched"]) for w in closed] == [(1, 0, 31, 32)]
+
+
 def test_record_beats():
     first, _ = slice_case()
     beats = slice_model.window_beats(first)
@@ -339,6 +347,68 @@ def test_cycles_latencies_of_one_offset():
     assert context.lag == 2 * written - 512
 
 
+def marked_run(marks, count, writes=()):
+    """Record beats of a cycle model run with zero metrics, one pair every 8 cycles.
+
+    marks holds (before, kind, window, mask) on raster 0, and writes holds
+    (before, CONTROL) ahead of an input sample. Returns the beats as
+    (data, last).
+    """
+    dut = slice_cycles.SliceCycles(6, "A", metrics=lambda offset: (0, 0, 0))
+    pins = slice_cycles.Pins()
+    schedule = [dict(rst_n=0)] * 3 + [dict(rst_n=1)] * 3
+    schedule += [dict(rst_n=1, cfg_we=1, cfg_addr=2, cfg_wdata=2), dict(rst_n=1)]
+    for sample in range(count):
+        for before, control in writes:
+            if before == sample:
+                schedule += [dict(rst_n=1, cfg_we=1, cfg_addr=2, cfg_wdata=control), dict(rst_n=1)]
+        for before, kind, window, mask in marks:
+            if before == sample:
+                data = ((kind == "end") << 14) | (window << 10) | mask
+                schedule += [dict(rst_n=1, smp_valid=1, smp_ctrl=1, smp_data=data)]
+        schedule += [dict(rst_n=1, smp_valid=1), dict(rst_n=1, smp_valid=1)] + [dict(rst_n=1)] * 6
+    schedule += [dict(rst_n=1)] * 3000
+
+    beats = []
+    for values in schedule:
+        valid, last, data = dut.outputs()
+        if valid:
+            beats.append((data, last))
+        for name in ("rst_n", "smp_valid", "smp_ctrl", "smp_data", "cfg_we", "cfg_addr", "cfg_wdata"):
+            setattr(pins, name, values.get(name, 0))
+        pins.peak_ready = 1
+        dut.clock(pins)
+    assert dut.idle()
+    return beats
+
+
+def summaries(beats):
+    """(window, searched) of every summary record, in the order they left."""
+    found = []
+    starts = [0] + [n + 1 for n, (_, last) in enumerate(beats) if last]
+    for start in starts[:-1]:
+        head = beats[start][0]
+        if head >> 14 == 2:
+            found.append(((head >> 10) & 15, ((head & 1) << 16) | beats[start + 1][0]))
+    return found
+
+
+def test_cycles_windows_leave_in_start_order():
+    # Window 4 starts at an odd sample and ends one sample later, so it holds
+    # no offset and closes while window 3 still has offsets in the engines
+    marks = [(1, "start", 3, 0xFF), (65, "end", 3, 0), (65, "start", 4, 0xFF), (66, "end", 4, 0)]
+    assert summaries(marked_run(marks, 1100)) == [(3, 32), (4, 0)]
+
+
+def test_cycles_disabled_slice_takes_end_marks():
+    # Disabled while window 3 is open: its end mark is taken, the start mark
+    # of window 5 is refused, and window 6 follows once the slice is enabled
+    marks = [(1, "start", 3, 0xFF), (65, "end", 3, 0), (80, "start", 5, 0xFF), (90, "end", 5, 0),
+             (101, "start", 6, 0xFF), (111, "end", 6, 0)]
+    beats = marked_run(marks, 1200, writes=[(20, 0), (95, 2)])
+    assert summaries(beats) == [(3, 32), (6, 5)]
+
+
 def test_slice_cases_on_disk_match_model():
     sys.path.insert(0, os.path.join(ROOT, "tests"))
     import gen_slice_cases
@@ -395,6 +465,19 @@ def test_scheduler_disabled_raster_defers():
     windows, _, stats = top_model.schedule(128 * 1202, {"raster_enable": (1, 0), "sources": sources})
     assert [(w["source"], w["end_tick"] - w["start_tick"]) for w in windows] == [(1, 1), (1, 1)]
     assert stats[0] == {"searched": 0, "deferred": 2}
+
+
+def test_scheduler_control_commits():
+    # Raster 0 is disabled at sample 200 while source 0's window is open, and
+    # enabled again at sample 600
+    sources = [top_model.source_config(1, 0, 0, 1, 2), top_model.source_config(1, 0, 0, 2, 1),
+               top_model.source_config(1, 0, 0, 4, 1), top_model.source_config(1, 0, 0, 5, 1)]
+    changes = [(200, {"raster_enable": (0, 0)}), (600, {"raster_enable": (1, 0)})]
+    windows, marks, stats = top_model.schedule(128 * 8, {"raster_enable": (1, 0), "sources": sources},
+                                               changes=changes)
+    assert [(w["source"], w["start"], w["end"]) for w in windows] == [(0, 128, 384), (3, 640, 768)]
+    assert [(s["searched"], s["deferred"]) for s in stats[:4]] == [(1, 0), (0, 1), (0, 1), (1, 0)]
+    assert [(m.kind, m.window, m.before) for m in marks][:2] == [("start", 0, 128), ("end", 0, 384)]
 
 
 def test_scheduler_phase_masks():
@@ -454,6 +537,40 @@ def test_top_finds_cells_on_four_antennas():
     config["combined_threshold"] = 200000
     fields = [top_model.decode_report(value) for value, _ in top_model.run(samples, config)["reports"][0]]
     assert [f["kind"] for f in fields] == ["window_end"]
+
+
+def test_top_window_open_when_disabled_is_reported():
+    count = 128 * 24
+    cells = [(1, 64 + 20, 5000), (1, 6 * 64 + 20, 5000)]
+    samples = np.stack([waveform.compose(count, cells, 1500, 0, seed=a) for a in range(4)], axis=1)
+    sources = [top_model.source_config(1, 0, 0, 1, 1), top_model.source_config(1, 0, 0, 6, 1),
+               top_model.source_config(1, 0, 0, 12, 1)]
+    config = {"raster_enable": (1, 0), "slice_threshold": 2000, "combined_threshold": 0, "sources": sources}
+    changes = [(6 * 128 + 40, {"raster_enable": (0, 0)}), (11 * 128, {"raster_enable": (1, 0)})]
+    result = top_model.run(samples, config, 6, changes=changes)
+    first, second, third = result["windows"]
+    assert [(a["k0"], a["k1"]) for a in second["antennas"]] == [(384, 447)] * 4
+    assert sorted(c[:2] for c in second["candidates"]) == sorted(c[:2] for c in first["candidates"])
+    assert second["candidates"][0][:2] == (20, 1)
+    fields = [top_model.decode_report(value) for value, _ in result["reports"][0]]
+    ends = [f for f in fields if f["kind"] == "window_end"]
+    assert [(f["source"], f["window"]) for f in ends] == [(0, 0), (1, 1), (2, 2)]
+
+
+def test_top_window_without_offset_reported_in_order():
+    # Raster 0 is enabled at sample 400. Source 0's window starts at the odd
+    # sample 429 and a frame pulse ends it at 430, so it holds no offset, and
+    # source 1's window starts at 430 with the same first offset.
+    count = 430 + 128 * 10
+    samples = np.zeros((count, 4, 2), dtype=np.int64)
+    sources = [top_model.source_config(1, 0, 1, 1, 1), top_model.source_config(1, 0, 1, 0, 1)]
+    config = {"raster_enable": (0, 0), "slice_threshold": 0, "combined_threshold": 0, "sources": sources}
+    result = top_model.run(samples, config, 6, frame_pulses=[301, 430],
+                           changes=[(400, {"raster_enable": (1, 0)})])
+    assert [(w["source"], w["start"], w["end"]) for w in result["windows"]] == [(0, 429, 430), (1, 430, 558)]
+    fields = [top_model.decode_report(value) for value, _ in result["reports"][0]]
+    order = [(f["kind"], f["source"], f.get("window"), f.get("reported")) for f in fields]
+    assert order == [("window_end", 0, 0, 0)] + [("candidate", 1, None, None)] * 8 + [("window_end", 1, 1, 8)]
 
 
 # -----------------------------------------------------------------------------

@@ -98,18 +98,44 @@ def hold_config(first, release, delay=0, words=None):
     return {"first": first, "release": release, "delay": delay, "words": dict(words or {})}
 
 
-def schedule(count, config, engines=8, frame_pulses=(), report_ticks=REPORT_TICKS, hold=None):
+def control_changes(changes):
+    """CONTROL commits as [(before, raster_enable)] in sample order.
+
+    changes holds (before, {"raster_enable": (r0, r1)}): a commit that takes
+    effect ahead of input sample `before`.
+    """
+    commits = []
+    for before, update in changes:
+        unknown = set(update) - {"raster_enable"}
+        if unknown:
+            raise ValueError("only raster_enable can change during a run, not %s" % sorted(unknown))
+        commits.append((before, tuple(update["raster_enable"])))
+    return sorted(commits, key=lambda item: item[0])
+
+
+def enable_at(settings, commits, sample):
+    enable = tuple(settings["raster_enable"])
+    for before, value in commits:
+        if before > sample:
+            break
+        enable = value
+    return enable
+
+
+def schedule(count, config, engines=8, frame_pulses=(), report_ticks=REPORT_TICKS, hold=None, changes=()):
     """Windows and marks of a run of `count` input samples.
 
     Returns (windows, marks, stats). windows are dicts in start order with
     raster, id, source, start and end (input sample indices; end None while
     open), sfn, mask and reported_tick. stats holds per source the windows
-    searched and the occasions deferred. hold comes from hold_config.
+    searched and the occasions deferred. hold comes from hold_config, and
+    changes holds CONTROL commits during the run (see control_changes).
     """
     settings = dict(DEFAULT_CONFIG)
     settings.update(config)
     sources = list(settings["sources"]) + [source_config(enable=0)] * (SOURCES - len(settings["sources"]))
     counter, frame = time_base(count, frame_pulses)
+    commits = control_changes(changes)
 
     windows = []
     marks = []
@@ -128,8 +154,9 @@ def schedule(count, config, engines=8, frame_pulses=(), report_ticks=REPORT_TICK
         i = int(i)
         unit = int(counter[i]) // TICK_SAMPLES
         sfn = int(frame[i])
+        raster_enable = enable_at(settings, commits, i)
 
-        # Window ends
+        # Window ends, with the raster enabled or not
         for raster in range(RASTERS):
             window = open_window[raster]
             if window is None:
@@ -161,7 +188,7 @@ def schedule(count, config, engines=8, frame_pulses=(), report_ticks=REPORT_TICK
                            and period_position(source["period"], sfn, unit) == source["start"]]
             if not competitors:
                 continue
-            refused = not settings["raster_enable"][raster]
+            refused = not raster_enable[raster]
             if refused or open_window[raster] is not None or len(pending[raster]) >= 2:
                 for n in competitors:
                     stats[n]["deferred"] += 1
@@ -271,12 +298,15 @@ def decode_report(value):
 # -----------------------------------------------------------------------------
 # Top run
 # -----------------------------------------------------------------------------
-def run(samples, config, engines=8, frame_pulses=(), report_ticks=REPORT_TICKS, hold=None):
+def run(samples, config, engines=8, frame_pulses=(), report_ticks=REPORT_TICKS, hold=None, changes=()):
     """Run the top on `samples`, an int array (count, 4, 2) of antenna I/Q.
 
     config keys: raster_enable (two bits), increment (two NCO increments),
     slice_threshold, combined_threshold, sources (up to 16 source_config dicts).
     hold (from hold_config) holds cand_ready low for a span of ticks.
+    changes holds CONTROL commits during the run, as
+    [(before, {"raster_enable": (r0, r1)})], each in force from input sample
+    `before` on, for the scheduler and for the slices' marks alike.
 
     Returns a dict:
       reports  per raster, a list of (value, mask): the 64-bit report and
@@ -297,8 +327,8 @@ def run(samples, config, engines=8, frame_pulses=(), report_ticks=REPORT_TICKS, 
     # While cand_ready is held, the schedule depends on the reports per
     # window, so it is repeated until the counts it assumed are the ones found
     for _ in range(8):
-        windows, marks, stats = schedule(len(samples), settings, engines, frame_pulses, report_ticks, hold)
-        reports = search(windows, marks, settings, engines, decimated)
+        windows, marks, stats = schedule(len(samples), settings, engines, frame_pulses, report_ticks, hold, changes)
+        reports = search(windows, marks, settings, engines, decimated, changes)
         if hold is None:
             break
         words = {(w["raster"], w["start"]): len(w["candidates"]) + 1 for w in windows if "candidates" in w}
@@ -310,23 +340,28 @@ def run(samples, config, engines=8, frame_pulses=(), report_ticks=REPORT_TICKS, 
     return {"reports": reports, "windows": windows, "marks": marks, "stats": stats, "hold": hold}
 
 
-def search(windows, marks, settings, engines, decimated):
+def search(windows, marks, settings, engines, decimated, changes=()):
     """Slice records and combined reports of the scheduled windows, per raster."""
+    commits = control_changes(changes)
     closed = {}
     for raster in range(RASTERS):
         slice_config = {"increment": settings["increment"][raster], "raster": raster,
                         "enable": settings["raster_enable"][raster],
                         "pre_threshold": settings["slice_threshold"]}
+        slice_changes = [(before, {"enable": enable[raster]}) for before, enable in commits]
         for antenna in range(ANTENNAS):
-            for window in slice_model.run(None, marks, slice_config, engines, decimated=decimated[raster][antenna]):
-                closed.setdefault((raster, window["k0"]), [None] * ANTENNAS)[antenna] = window
+            found = slice_model.run(None, marks, slice_config, engines, slice_changes,
+                                    decimated=decimated[raster][antenna])
+            for window in found:
+                closed.setdefault((raster, window["k0"], window["id"]), [None] * ANTENNAS)[antenna] = window
 
     # Combining in window order per raster
     reports = [[], []]
     complete = [True, True]
     for window in windows:
         raster = window["raster"]
-        found = closed.get((raster, (window["start"] + 1) // 2))
+        # A window with no offset can share its first offset with the next one
+        found = closed.get((raster, (window["start"] + 1) // 2, window["id"]))
         if not complete[raster] or found is None or None in found:
             complete[raster] = False
             continue

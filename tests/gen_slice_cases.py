@@ -117,6 +117,16 @@ def mask_covering(*relatives):
     raise ValueError("no mask covers the offsets")
 
 
+def mask_missing(*relatives):
+    """The first scheduler mask that searches none of the given relative
+    offsets, or the first mask when every mask searches them all."""
+    for occasion in range(8):
+        mask = phase_mask(occasion)
+        if not any((mask >> (relative % 8)) & 1 for relative in relatives):
+            return mask
+    return phase_mask(0)
+
+
 def pack_pair(sample):
     return ((int(sample[0]) & 0xFFFF) << 16) | (int(sample[1]) & 0xFFFF)
 
@@ -670,11 +680,13 @@ def burst():
 
 
 def odd_ends():
-    """Back-to-back windows that end at odd and at even offsets."""
+    """Back-to-back windows that end at odd and at even offsets, and windows
+    that close ahead of the window before them."""
     case = Case("odd")
     cells = [(0, 127, 8000), (1, 128, 7000), (2, 192, 7000), (0, 769, 8000), (1, 831, 6000), (2, 832, 7000),
-             (0, 896, 8000)]
-    last_offset = 896
+             (0, 896, 8000), (0, 1570, 8000), (2, 1601, 7000), (1, 1602, 7000), (1, 2200, 8000),
+             (0, 2240, 7000)]
+    last_offset = 2240
     samples = waveform.compose(samples_needed(last_offset), cells, noise=1500, increment=INC_C, seed=31)
 
     segment = case.segment(samples, {"increment": INC_C, "raster": 1, "enable": 1, "pre_threshold": 6000})
@@ -694,6 +706,26 @@ def odd_ends():
     segment.mark(1664, "start", 8, mask=mask_covering(0, 64))
     segment.mark(1793, "end", 8)
     segment.gap(2500, NOMINAL_GAP)
+    segment.sync(2900, 4)
+
+    # Below eight engines window 10 searches neither of its offsets, so it
+    # closes while window 9 still has offsets in the engines
+    segment.mark(3073, "start", 9, mask=mask_covering(0, 64))
+    segment.mark(3203, "end", 9)
+    segment.mark(3203, "start", 10, mask=mask_missing(0, 1))
+    segment.mark(3207, "end", 10)
+    segment.sync(4300, 6)
+
+    # Windows 11 and 13 start at an odd sample and end one sample later, so
+    # they hold no offset and close as soon as they open. Window 12 shares
+    # its first offset with window 11.
+    segment.gap(4300, FAST_GAP)
+    segment.mark(4353, "start", 11, mask=mask_covering(0))
+    segment.mark(4354, "end", 11)
+    segment.mark(4354, "start", 12, mask=mask_covering(0, 63))
+    segment.mark(4481, "end", 12)
+    segment.mark(4481, "start", 13, mask=mask_covering(0))
+    segment.mark(4482, "end", 13)
     return case
 
 
