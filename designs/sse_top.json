@@ -74,7 +74,11 @@
       "+test=scheduler",
       "+test=stall",
       "+test=resets",
-      "+test=backlog"
+      "+test=backlog",
+      "+test=window_order",
+      "+test=disabled_window",
+      "+test=status_reset",
+      "+test=disabled_deferral"
     ]
   },
   "spec": "doc/specification.rst",

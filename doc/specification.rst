@@ -569,22 +569,29 @@ and reads STATUS, the source statistics and GRANT_COUNT at the end. Every
 window end must also show a lag of at most 16 samples. The runs are listed
 below.
 
-==========  ============================================================  =================================================
-Run         Stimulus                                                      Shown
-==========  ============================================================  =================================================
-workload    Three back-to-back windows per raster, 2,048 offsets per      Throughput figures, co-sited cells, peaks one
-            slice                                                         sample apart on different antennas
-scheduler   16 sources on raster 0 over 16 occasions, random              Search order and deferral counts
-            ``cand_ready``
-stall       ``cand_ready`` low over the reports of two windows per        Nothing lost, early ``fe_valid`` ignored and
-            raster, three early ``fe_valid``                              counted
-resets      APB resets with a commit in flight, a core reset with         Reset behaviour, the cell at 0.8 T, tie order
-            reports waiting, an access in the first cycle after each
-            reset
-backlog     ``cand_ready`` low from the start until the writers are 320   FIFO size, refused occasions with two windows
-            words past the last held offset, occasions on both rasters    unreported, no overrun and no late dispatch
-            every seven ticks
-==========  ============================================================  =================================================
+=================  ============================================================  =================================================
+Run                Stimulus                                                      Shown
+=================  ============================================================  =================================================
+workload           Three back-to-back windows per raster, 2,048 offsets per      Throughput figures, co-sited cells, peaks one
+                   slice                                                         sample apart on different antennas
+scheduler          16 sources on raster 0 over 16 occasions, random              Search order and deferral counts
+                   ``cand_ready``
+stall              ``cand_ready`` low over the reports of two windows per        Nothing lost, early ``fe_valid`` ignored and
+                   raster, three early ``fe_valid``                              counted
+resets             APB resets with a commit in flight, a core reset with         Reset behaviour, the cell at 0.8 T, tie order
+                   reports waiting, an access in the first cycle after each
+                   reset
+backlog            ``cand_ready`` low from the start until the writers are 320   FIFO size, refused occasions with two windows
+                   words past the last held offset, occasions on both rasters    unreported, no overrun and no late dispatch
+                   every seven ticks
+window_order       On each raster a 64-offset window, then a window that a       Windows reported in start order, each candidate
+                   frame pulse ends one sample after its start                   with its own window's source
+disabled_window    CONTROL set to 0 while a window is open and to 1 eleven       The open window ends at its tick and is reported
+                   ticks later, with a further occasion                          in full, with offsets within it
+status_reset       61 STATUS reads, a core reset falling 0 to 60 core cycles     Every read ends with ``apb_pslverr`` or the
+                   after each setup phase                                        snapshot
+disabled_deferral  Occasions at one tick on a disabled and an enabled raster     The refused occasion counted as deferred
+=================  ============================================================  =================================================
 
 An offset dispatched D words behind the next write word finishes with a lag
 of at least 2D - 513 samples. The lag bound therefore holds every searched

@@ -714,6 +714,87 @@ module sse_top_tb;
     run_checks();
   endtask
 
+  // Raster 0 is disabled while window 1 is open and enabled again eleven
+  // ticks later. Window 1 must be reported in full in between.
+  task automatic run_disabled_window();
+    load_case("disabled_window");
+    set_deadline();
+    reset_both();
+    start_monitor();
+    configure();
+    stream_end = sample_count;
+
+    wait (stream_next >= event_sample);
+    write_config(first_configs, first_configs + 1);
+    commit();
+
+    wait (stream_next >= release_sample);
+    if (reports_left() != 0)
+      fail($sformatf("%0d reports were still missing when raster 0 was enabled again", reports_left()));
+    write_config(first_configs + 1, config_count);
+    commit();
+
+    stream_to(sample_count);
+    wait_reports();
+    run_checks();
+  endtask
+
+  // Each STATUS read starts with five spacing errors counted. The core reset
+  // falls 0 to 60 core cycles after the setup phase and rises 20 to 40 cycles
+  // later. The read must end with pslverr or with that snapshot.
+  task automatic run_status_reset();
+    logic [31:0] snapshot;
+    logic [31:0] data;
+    bit          error;
+    int          refused;
+    int          answered;
+
+    load_case("status_reset");
+    set_deadline();
+    reset_both();
+    start_monitor();
+    configure();
+    snapshot = 32'h0005_0000;
+    refused  = 0;
+    answered = 0;
+    stream_end = sample_count;
+
+    for (int fall = 0; fall <= 60; fall++) begin
+      // The samples are zeros, so the stream starts over for each read
+      jump_target = 0;
+      jump_count++;
+      repeat (2 * SAMPLE_SPACING) @(posedge core_clk);
+      early_count += 5;
+      wait (early_done == early_count);
+      apb_expect(STATUS_ADDR, snapshot, '1);
+
+      apb_setup(1'b0, STATUS_ADDR, '0, 4'h0);
+      fork
+        begin
+          #(fall * core_period_ns);
+          core_rst_n = 1'b0;
+          #((20 + fall * 8 % 21) * core_period_ns);
+          core_rst_n = 1'b1;
+        end
+        begin
+          apb_edge();
+          apb_penable = 1'b1;
+          apb_finish(data, error);
+        end
+      join
+      if (error)
+        refused++;
+      else if (data == snapshot)
+        answered++;
+      else
+        fail($sformatf("STATUS read with the core reset %0d cycles after the setup phase ended OKAY with %08h",
+                       fall, data));
+      repeat (8) @(posedge apb_clk);
+    end
+    $display("STATUS reads met by a core reset: %0d ended with pslverr, %0d with the snapshot", refused,
+             answered);
+  endtask
+
   // Register file: identity, every shadow bit both ways, byte strobes, unmapped addresses
   task automatic check_registers();
     logic [31:0] data;
@@ -754,12 +835,16 @@ module sse_top_tb;
     $display("run %s, core clock period %0.5f ns", test_name, core_period_ns);
 
     case (test_name)
-      "workload":   run_workload();
-      "scheduler":  begin ready_random = 1'b1; run_case("scheduler"); end
-      "stall":      run_backpressure();
-      "resets":     run_resets();
-      "backlog":    run_backlog();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "workload":          run_workload();
+      "scheduler":         begin ready_random = 1'b1; run_case("scheduler"); end
+      "stall":             run_backpressure();
+      "resets":            run_resets();
+      "backlog":           run_backlog();
+      "window_order":      run_case("window_order");
+      "disabled_window":   run_disabled_window();
+      "status_reset":      run_status_reset();
+      "disabled_deferral": run_case("disabled_deferral");
+      default:             fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end

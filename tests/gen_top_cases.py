@@ -7,7 +7,7 @@
 Every case has five files, read by the testbench with $readmemh:
 
   NAME.info.hex     sample, report, check and register counts, event samples
-  NAME.config.hex   APB writes ahead of the commit (address, data)
+  NAME.config.hex   APB writes ahead of each commit (address, data)
   NAME.samples.hex  one input sample set a line, frame pulse flag on top
   NAME.reports.hex  expected candidate reports, raster 0 then raster 1
   NAME.checks.hex   APB reads at the end (address, value, mask)
@@ -142,7 +142,7 @@ def end_checks(result, samples, pulses):
     return checks
 
 
-def schedule_is_robust(samples, config, engines, pulses, late_ticks, hold=None):
+def schedule_is_robust(samples, config, engines, pulses, late_ticks, hold=None, changes=()):
     """True when a report that is up to `late_ticks` ticks late changes no decision.
 
     Under a hold, the reports that wait for the release may also come up to
@@ -152,7 +152,7 @@ def schedule_is_robust(samples, config, engines, pulses, late_ticks, hold=None):
     variants = [(top_model.REPORT_TICKS, hold), (top_model.REPORT_TICKS + late_ticks, hold)]
     if hold is not None:
         variants.append((top_model.REPORT_TICKS, dict(hold, delay=hold["delay"] + late_ticks)))
-    runs = [top_model.schedule(count, config, engines, pulses, ticks, held) for ticks, held in variants]
+    runs = [top_model.schedule(count, config, engines, pulses, ticks, held, changes) for ticks, held in variants]
     keys = [[(w["raster"], w["source"], w["start"]) for w in windows] for windows, _, _ in runs]
     return all(key == keys[0] for key in keys) and all(stats == runs[0][2] for _, _, stats in runs)
 
@@ -161,7 +161,7 @@ class Case:
     """One run of the testbench: stimulus, configuration and expectation."""
 
     def __init__(self, name, samples, config, pulses=(), event=0, release=0, apb_event=0, late_ticks=2,
-                 model_from=0, hold=None):
+                 model_from=0, hold=None, changes=()):
         self.name = name
         self.samples = samples
         self.config = config
@@ -172,12 +172,14 @@ class Case:
         self.engines = package_engines()
         tail = samples[model_from:]
         tail_pulses = [p - model_from for p in self.pulses if p >= model_from]
-        self.result = top_model.run(tail, config, self.engines, tail_pulses, hold=hold)
-        if not schedule_is_robust(tail, config, self.engines, tail_pulses, late_ticks, self.result["hold"]):
+        self.result = top_model.run(tail, config, self.engines, tail_pulses, hold=hold, changes=changes)
+        if not schedule_is_robust(tail, config, self.engines, tail_pulses, late_ticks, self.result["hold"],
+                                  changes):
             raise SystemExit("%s: a late report would change the schedule" % name)
         self.checks = end_checks(self.result, tail, tail_pulses)
         self.first_reports = []
         self.first_config = []
+        self.later_writes = []
 
     def reports(self, raster=None):
         rasters = (0, 1) if raster is None else (raster,)
@@ -190,7 +192,7 @@ class Case:
         return [top_model.decode_report(v) for v in self.reports(raster) if v >> 62 == 2]
 
     def write(self):
-        writes = self.first_config + registers(self.config)
+        writes = self.first_config + registers(self.config) + self.later_writes
         pulses = set(self.pulses)
         sample_lines = []
         for n, row in enumerate(self.samples):
@@ -202,8 +204,12 @@ class Case:
             word |= int(n in pulses) << 128
             sample_lines.append("%033x" % word)
         reports = self.first_reports + self.reports()
+        # Writes ahead of the first commit, 0 when all go ahead of one
+        ahead = len(self.first_config)
+        if self.later_writes:
+            ahead = len(writes) - len(self.later_writes)
         info = [len(self.samples), len(reports), len(self.checks), len(writes),
-                self.event, self.release, self.apb_event, len(self.first_reports), len(self.first_config)]
+                self.event, self.release, self.apb_event, len(self.first_reports), ahead]
         files = {
             "info": ["%08x" % value for value in info],
             "config": ["%03x%08x" % (address, value & FULL) for address, value in writes],
@@ -221,7 +227,7 @@ class Case:
         for raster in (0, 1):
             ends = self.window_ends(raster)
             parts.append("r%d %d windows %d candidates" % (raster, len(ends), len(self.candidates(raster))))
-        return "%-11s %6d samples, %s" % (self.name, len(self.samples), ", ".join(parts))
+        return "%-17s %6d samples, %s" % (self.name, len(self.samples), ", ".join(parts))
 
 
 def expect(condition, message):
@@ -544,7 +550,80 @@ def resets():
     return case
 
 
-CASES = [workload, scheduler, backpressure, resets, backlog]
+def silent(count):
+    return np.zeros((count, 4, 2), dtype=np.int64)
+
+
+def window_order():
+    # On each raster, window A runs from the frame pulse ahead of sample 1 to
+    # the next tick, and window B from there to the next frame pulse one
+    # sample later, so B holds no offset and closes while A is still being
+    # searched. START is in the second frame of a 20 ms period because the
+    # first sample after the reset is a tick of frame 0.
+    first = 1
+    pulses = [first, first + TICK + 1]
+    sources = [top_model.source_config(1, raster, 2, top_model.FRAME_UNITS + n, 1)
+               for raster in (0, 1) for n in (0, 1)]
+    last_offset = (first + TICK + 1) // 2 - 1
+    count = 4 * engine.words_of(last_offset)[1] + 4 + MARGIN
+    config = make_config(sources, 0, 0)
+    config["increment"] = (0, 0)
+    case = Case("window_order", silent(count), config, pulses)
+
+    for raster in (0, 1):
+        reports = [top_model.decode_report(value) for value in case.reports(raster)]
+        kinds = [(r["kind"], r["source"]) for r in reports]
+        expect(kinds == [("candidate", 2 * raster)] * top_model.REPORTS_KEPT
+               + [("window_end", 2 * raster), ("window_end", 2 * raster + 1)],
+               "raster %d reports %s" % (raster, kinds))
+        ends = [(r["window"], r["reported"]) for r in reports[-2:]]
+        expect(ends == [(0, top_model.REPORTS_KEPT), (1, 0)], "raster %d window ends %s" % (raster, ends))
+    return case
+
+
+def disabled_window():
+    # Raster 0 is disabled 40 samples into window 1 and enabled again eleven
+    # ticks later, ahead of one more occasion. Window 1 holds the same cell as
+    # window 0 without noise, so its reports equal those of window 0.
+    starts = (0, 12, 24)
+    sources = [top_model.source_config(1, 0, 0, start, 1) for start in starts]
+    disable = starts[1] * TICK + 40
+    enable = disable + 11 * TICK
+    count = starts[2] * TICK + MARGIN
+    cells = [(1, tick_offset(start) + 20, 4000) for start in starts[:2]]
+    stream = antenna_stream(count, cells, noise=0.0, increment0=0)
+    config = make_config(sources, 2000, 0, rasters=(1, 0), increment0=0)
+    changes = [(disable, {"raster_enable": (0, 0)}), (enable, {"raster_enable": (1, 0)})]
+    case = Case("disabled_window", stack([stream] * 4), config, event=disable, release=enable, changes=changes)
+    case.later_writes = [(CONTROL_ADDR, 0), (CONTROL_ADDR, 1)]
+
+    windows = [w for w in case.result["windows"] if w["raster"] == 0]
+    expect([w["source"] for w in windows] == [0, 1, 2], "raster 0 windows %s" % windows)
+    expect(windows[1]["reported_tick"] * TICK < enable, "window 1 is reported after the enable")
+    expect(windows[2]["end"] is None, "the last window has ended")
+    found = [[(c["offset"], c["reference"], c["metric"]) for c in case.candidates(0) if c["source"] == n]
+             for n in (0, 1)]
+    expect(found[0] and found[0] == found[1], "window candidates differ: %s" % found)
+    expect(found[0][0][:2] == (20, 1), "strongest candidate %s" % (found[0][0],))
+    return case
+
+
+def status_reset():
+    # Core resets met by STATUS reads, with no search
+    return Case("status_reset", silent(64), make_config([], 0, 0, rasters=(0, 0)))
+
+
+def disabled_deferral():
+    # Raster 0 disabled, one source per raster with an occasion at tick 3
+    sources = [top_model.source_config(1, raster, 0, 3, 1) for raster in (0, 1)]
+    case = Case("disabled_deferral", silent(4 * TICK + MARGIN), make_config(sources, 0, 0, rasters=(0, 1)))
+    stats = case.result["stats"][:2]
+    expect(stats == [{"searched": 0, "deferred": 1}, {"searched": 1, "deferred": 0}], "statistics %s" % stats)
+    return case
+
+
+CASES = [workload, scheduler, backpressure, resets, backlog, window_order, disabled_window, status_reset,
+         disabled_deferral]
 
 
 def main():
