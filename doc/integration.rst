@@ -115,9 +115,12 @@ asynchronously. Each is synchronized inside the top, so assertion and release
 reach the logic two to three clock edges later. Either reset may be applied
 alone, and the chip's reset sequence does not need to order them. The
 configuration must be committed again after every core reset.
-``scan_mode`` = 1 holds both synchronizers inactive. Inside the top every
-flop but the four clearing flops of the two synchronizers has a synchronous
-reset, and each slice takes its reset already synchronized.
+``scan_mode`` = 1 holds both synchronizers inactive. Inside the top the four
+clearing flops of the two synchronizers are cleared asynchronously, control
+flops have a synchronous reset, and data registers that are loaded before
+they are used have none. The captured status value is one of these, so a
+core reset never changes the snapshot that a read returns. Each slice takes
+its reset already synchronized.
 
 6. Ports and timing budgets
 ===========================
