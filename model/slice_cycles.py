@@ -90,12 +90,11 @@ class Engine:
 class Context:
     """One window context of the peak tracker."""
 
-    __slots__ = ("busy", "behind", "last_seen", "pending", "retire", "window", "threshold", "overrun",
+    __slots__ = ("busy", "last_seen", "pending", "retire", "window", "threshold", "overrun",
                  "searched", "lag", "grants", "requests", "valid", "key")
 
     def __init__(self):
         self.busy = False
-        self.behind = False
         self.last_seen = False
         self.pending = 0
         self.retire = False
@@ -219,6 +218,7 @@ class SliceCycles:
         self.carry_key = 0
         self.send_active = False
         self.send_slot = 0
+        self.older = 0
         self.context = [Context(), Context()]
 
         # Record output
@@ -336,7 +336,8 @@ class SliceCycles:
         release = (record_take and self.send_slot == 0 and not send_head_valid,
                    record_take and self.send_slot == 1 and not send_head_valid)
         closed = [c.busy and c.last_seen and c.pending == 0 for c in contexts]
-        sendable = [closed[c] and not contexts[c].behind for c in range(2)]
+        sendable = [closed[0] and not (contexts[1].busy and self.older == 1),
+                    closed[1] and not (contexts[0].busy and self.older == 0)]
 
         # ---------------------------------------------------------------------
         # Record output
@@ -353,8 +354,11 @@ class SliceCycles:
         # ---------------------------------------------------------------------
         # Peak tracker
         # ---------------------------------------------------------------------
-        # Windows leave in start order, so a closed window that opened behind
-        # the other context's waits until that one has been released
+        # Windows leave in start order: a closed window waits while the other
+        # context is busy and holds the older window
+        if self.window_open:
+            other = 1 - self.window_open_slot
+            self.older = other if (not slot_free[other] and not release[other]) else self.window_open_slot
         if not self.send_active and (sendable[0] or sendable[1]):
             self.send_active = True
             self.send_slot = 0 if sendable[0] else 1
@@ -370,10 +374,6 @@ class SliceCycles:
 
             retire = ctx.retire
             ctx.retire = complete
-            if open_c:
-                ctx.behind = not slot_free[1 - c] and not release[1 - c]
-            elif release[1 - c]:
-                ctx.behind = False
             if open_c:
                 ctx.busy = True
                 ctx.last_seen = last_c

@@ -204,7 +204,7 @@ module sse_peak_tracker
   logic       send_slot;
   logic [1:0] busy;
   logic [1:0] closed;
-  logic [1:0] behind;
+  logic       older;
   logic [1:0] sendable;
   logic       send_head_valid;
   logic       record_take;
@@ -221,10 +221,19 @@ module sse_peak_tracker
   assign release_slot[1] = record_take & send_slot & !send_head_valid;
   assign slot_free       = ~busy;
 
-  // Windows leave in the order they opened. A context that opens while the
-  // other is busy is behind it, and is sent only once the other has been
-  // released, so a window that closes early waits for the older one.
-  assign sendable = closed & ~behind;
+  // Windows leave in the order they opened. older names the context that
+  // opened first while both are busy, and a closed window waits while the
+  // other context is busy and older, so one that closes early waits.
+  assign sendable[0] = closed[0] & !(busy[1] & older);
+  assign sendable[1] = closed[1] & !(busy[0] & !older);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      older <= 1'b0;
+    end else if (window_open) begin
+      older <= (busy[!window_open_slot] & !release_slot[!window_open_slot]) ? !window_open_slot : window_open_slot;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -286,7 +295,6 @@ module sse_peak_tracker
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         busy[c]   <= 1'b0;
-        behind[c] <= 1'b0;
         last_seen <= 1'b0;
         pending   <= '0;
         retire    <= 1'b0;
@@ -296,11 +304,6 @@ module sse_peak_tracker
           busy[c] <= 1'b1;
         end else if (release_slot[c]) begin
           busy[c] <= 1'b0;
-        end
-        if (open) begin
-          behind[c] <= busy[1-c] & !release_slot[1-c];
-        end else if (release_slot[1-c]) begin
-          behind[c] <= 1'b0;
         end
         if (open) begin
           last_seen <= last;
