@@ -63,11 +63,11 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/sse_top/clock.tcl
 	$(TOP_OPENROAD) flow/sse_top/clock.tcl > $(TOP_BUILD)/cts.log 2>&1
 	@grep -E '^4_cts' $(TOP_BUILD)/cts.log
 
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/sse_top/global_route.tcl
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/sse_top/global_route.tcl flow/sse_top/edge_fix.tcl
 	$(TOP_OPENROAD) flow/sse_top/global_route.tcl > $(TOP_BUILD)/grt.log 2>&1
 	@grep -E '^(5_1_grt|Total)' $(TOP_BUILD)/grt.log
 
-$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/sse_top/route.tcl flow/sse_top/electrical.tcl
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/sse_top/route.tcl flow/sse_top/electrical.tcl flow/sse_top/edge_fix.tcl
 	$(TOP_OPENROAD) flow/sse_top/route.tcl > $(TOP_BUILD)/route.log 2>&1
 	@grep -E '^5_route' $(TOP_BUILD)/route.log
 
@@ -75,7 +75,7 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/sse_top/route.tcl flow/s
 # database before it. A round whose detailed route stopped on a pin without
 # access is run again with FLOW_ECO_RESUME=1. Each round also lays again the
 # nets that the detailed route before it left with a violation.
-TOP_ECO_INPUTS = flow/sse_top/eco.tcl flow/sse_top/port_buffers.tcl flow/sse_top/electrical.tcl
+TOP_ECO_INPUTS = flow/sse_top/eco.tcl flow/sse_top/port_buffers.tcl flow/sse_top/electrical.tcl flow/sse_top/edge_fix.tcl
 
 # A round whose detailed route stops on pins without an access point
 # (DRT-1231) writes them to <round>_access.txt and is run again, up to three

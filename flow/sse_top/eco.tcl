@@ -6,6 +6,7 @@ source flow/lib/open.tcl
 source flow/lib/extract.tcl
 source flow/sse_top/port_buffers.tcl
 source flow/sse_top/electrical.tcl
+source flow/sse_top/edge_fix.tcl
 read_slice_views
 
 set eco_in  $::env(FLOW_ECO_IN)
@@ -334,6 +335,7 @@ if {!$resume} {
     # The guides are not stored in the database, so the routed placement is
     # routed globally again before the incremental session opens.
     routing_layers
+    add_edge_keepouts
     global_route
     global_route -start_incremental
     set rerouted {}
@@ -510,6 +512,7 @@ if {!$resume} {
     }
     puts "eco: $added cells added, $resized resized, [dict size $touched] nets to route again"
     global_route -end_incremental
+    remove_edge_keepouts
     # The blockages are saved with the placement; a resumed session takes
     # them out by this list
     set fh [open $out/${eco_out}_blocks.txt w]
@@ -544,7 +547,9 @@ if {!$resume} {
         error "eco: [llength $slice_edge_blocks] of [llength $saved_blocks] slice-edge blockages found on resuming"
     }
     routing_layers
+    add_edge_keepouts
     global_route
+    remove_edge_keepouts
 }
 
 # ------------------------------------------------------------ detailed route

@@ -24,6 +24,8 @@ foreach net [[ord::get_db_block] getNets] {
 set_routing_layers -signal $min_layer-$guide_layer -clock $min_clock_layer-$guide_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
 set_global_routing_layer_adjustment $guide_layer 1.0
+source flow/sse_top/edge_fix.tcl
+add_edge_keepouts
 global_route -congestion_report_file $out/reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before
@@ -50,6 +52,7 @@ adopt_into_regions
 detailed_placement -max_displacement $legal_displacement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_repair.rpt
+remove_edge_keepouts
 
 # The database stores the last routing layers set, so M7 is set again as the
 # top's highest signal layer before it is saved.

@@ -14,7 +14,10 @@ set_global_routing_layer_adjustment $guide_layer 1.0
 
 # The guides are not stored in the database, so the repaired placement is
 # routed globally again before the detailed router takes it.
+source flow/sse_top/edge_fix.tcl
+add_edge_keepouts
 global_route -verbose
+remove_edge_keepouts
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 
 # ----------------------------------------------------------- detailed route
