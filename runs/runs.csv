@@ -88,3 +88,7 @@ revb_01,sse_top rev B (revision A's layout with revision B's slice; SIGNOFF PASS
 20,sse_top rev A (release run; equal to run 16 byte for byte; resumed once at 5_3_eco),routed ECO round 1 (5_3_eco),-65.9,-896.2,-38.5,,,,1040766,88.0,,20_release.rst
 20,sse_top rev A (release run; equal to run 16 byte for byte; SIGNOFF PASS with --release),final (6_final),2.6,0.0,5.0,,0,,1040227,88.0,,20_release.rst
 20,sse_top rev B (release run; revision A's layout with revision B's slice; SIGNOFF PASS with --release),final (6_final),2.6,0.0,5.0,,0,,1040227,88.0,,20_release.rst
+21,sse_slice rev A (mended RTL of 7cc46f9; six threads),final (6_final; sign-off FAIL: rtl and slew),5.7,0.0,4.5,,0,9344.0,516351,52.9,282.0,21_mended_rtl.rst
+21,sse_slice rev B (netlist ECO on run 21's slice),final (6_final; sign-off FAIL: rtl and one setup endpoint),-6.8,-6.8,5.0,,0,9359.1,515968,52.9,20.1,21_mended_rtl.rst
+21,sse_top rev A (mended RTL on run 21's slice views; probe),global route with repair,-166.9,-13692.2,-7.0,0,not routed,,48686,88.0,,21_mended_rtl.rst
+21,sse_top rev A (probe),routed ECO round 1 (5_3_eco),-109.5,-2662.1,-30.7,,,,1037995,88.1,,21_mended_rtl.rst

@@ -18,7 +18,18 @@ doc/images/sse_slice.png shows the slice with its cells coloured by unit.
 
 ## Status
 
-**Release 1.0 is commit 76615c2, for both revisions.** Its release run
+**The RTL at this commit is not signed off.** Four rules at the top's ports
+changed after release 1.0, in both revisions (commits 7cc46f9 and 4932355;
+specification 2.5 and 3, interface specification 5 and 6). Both
+revisions are being laid out again at both levels from commit f7b7d8c (run
+22), and the four configurations have not yet had a sign-off run on this
+RTL. Run 21, the first layout of the changed RTL, failed the slices'
+sign-off on the RTL check, on one net's slew and on one setup endpoint of
+revision B, which the RTL and the flow now mend (runs/21_mended_rtl.rst).
+The figures in this README are release 1.0's, of the RTL before those
+commits, wherever no later run is named.
+
+Release 1.0 is commit 76615c2, for both revisions. Its release run
 (run 20) built both revisions at both levels from a clean clone into an
 empty build folder with `make -j3 signoff`, byte for byte as runs 15, 16
 and revb_01 (the GDS streams but for their dates), and signed off all four
@@ -31,7 +42,7 @@ again after the kernel had killed it out of memory beside revision A's
 Revision A is the frozen design, and revision B carries the one functional
 ECO of the bank arbiter. The verdicts are listed below.
 
-| Configuration | Verdict (run 20, `--release`) | Checks | Earlier passes |
+| Configuration | Verdict of release 1.0 (run 20, `--release`) | Checks | Earlier passes |
 |---|---|---|---|
 | `sse_slice`, revision A | SIGNOFF PASS | 29 passed, 5 not applicable | 15, 17 |
 | `sse_top`, revision A | SIGNOFF PASS | 30 passed, 4 not applicable | 16, 17 |
@@ -157,10 +168,35 @@ chain's sign-off runs use the release bars (`--release`).
 
 ## Open items
 
-Nothing fails sign-off, and signoff/pending is empty. What stays open is
-listed below. The history of the items closed before the release is kept in
-runs/open_items_history.rst.
+signoff/pending is empty, since no sign-off run has judged the changed RTL
+yet. What stays open is listed below. The history of the items closed
+before the release is kept in runs/open_items_history.rst.
 
+- Both revisions of the changed RTL are to be laid out and signed off at
+  both levels (run 22), with the routed rounds' net split and revision B's
+  setup swaps run for the first time there. The top's first layout on it
+  (run 21, a probe on superseded slice views) read -109.5 ps after its
+  first routed round, on the port paths from cand_ready into u_queue.fill,
+  where run 15 read -65.9 ps; whether the later rounds close it is not
+  known yet.
+- A full chain takes longer than a working session (run 20: about 9 hours
+  on its critical path). It rests on stage databases that a build folder
+  under /var/cache keeps between sessions; on a replaced machine it starts
+  again from synthesis.
+- Interface specification 7 and the integration notes (section 5) give a
+  core reset's release as two to three clock edges after the pin rises.
+  The synchronizer has two catching and two aligning flops, so the release
+  reaches the logic at the fourth edge, and a scratch simulation read 3.06
+  to 4.03 ns after the pin. The sentences are still to be corrected.
+- A commit that disables a raster, taken in the first free cycle after a
+  tick's decision, reaches the slices' enable about one core cycle after
+  the start mark of raster 1 is accepted (a count from the RTL, not a
+  simulation). A further register on the slice's side would have the start
+  mark refused and leave the scheduler waiting for a report that never
+  comes.
+- The captured status value has no reset and is held from the read's
+  acknowledge until the APB side drops its request; the top's crossing
+  check has not yet judged it on the changed RTL.
 - The two tops' sign-off one after the other, as the chain now runs them,
   has not been timed (run 20 ran them side by side).
 - Margins are thin: top setup +2.6 ps at SS (the scheduler, 26 logic
@@ -170,11 +206,14 @@ runs/open_items_history.rst.
 - The router's M6 shorts at a slice's edge have a found cause (top_19): the
   global router's cells split the abstract's blockage edge, and at two
   east edges the column offers no legal via. flow/sse_top/edge_fix.tcl
-  closes those columns to the global router. It is wired in only by
-  runs/top_19_edge_fix.patch, for the next layout change, and was shown on
-  probes, not on a full detailed route of the top, so edge_vias.tcl stays
-  in the chain as the workaround. Run 15's record says no later round left
-  a marker; its second round did, which the third cleared.
+  closes those columns to the global router. runs/top_19_edge_fix.patch
+  wires it into the top's global route, route and routed rounds since the
+  layout of the changed RTL. It was run in a global route of run 21's top
+  (16 columns closed, no overflow) but has not yet been through a full
+  detailed route, so edge_vias.tcl stays in the chain as the workaround.
+  Release 1.0 was built without it (commit 76615c2). Run 15's record says
+  no later round left a marker; its second round did, which the third
+  cleared.
 - Three mutants survive. In the slice, an inverted clock at a tracker clock
   gate only moves an update half a cycle, which no output shows in a
   zero-delay simulation. At the top, `last_held` and bit 1 of `next_write`
@@ -197,9 +236,9 @@ runs/open_items_history.rst.
 - Cells by unit outside the kept modules are an attribution by
   connectivity (runs/unit_cells.rst).
 
-The RTL in rtl/ is frozen at commit 37a41d1 and has not changed since. In
-designs/ the revision B descriptions were added and the bench sections
-changed.
+The RTL in rtl/ was frozen at commit 37a41d1 and changed at commits 7cc46f9
+and 4932355. In designs/ the revision B descriptions were added and the
+bench sections changed.
 
 ## Repository
 
