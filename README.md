@@ -21,7 +21,7 @@ doc/images/sse_slice.png shows the slice with its cells coloured by unit.
 **The RTL at this commit is not signed off.** Four rules at the top's ports
 changed after release 1.0, in both revisions (commits 7cc46f9 and 4932355;
 specification 2.5 and 3, interface specification 5 and 6). Both
-revisions are being laid out again at both levels from commit f7b7d8c (run
+revisions are being laid out again at both levels from commit bf3d960 (run
 22), and the four configurations have not yet had a sign-off run on this
 RTL. Run 21, the first layout of the changed RTL, failed the slices'
 sign-off on the RTL check, on one net's slew and on one setup endpoint of
