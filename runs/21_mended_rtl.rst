@@ -133,13 +133,18 @@ probe of the changed top RTL (synthesis 26,320 cells, release 1.0: 26,351)::
     5_1_grt    wns -166.9  tns  -13692.2  hold  -7.0
     5_route    wns -115.1  tns   -8281.0  hold -26.7
     5_3_eco    wns -109.5  tns   -2662.1  hold -30.7
+    5_4_eco    wns  -95.8  tns   -2694.2  hold -34.0
 
-The worst paths are on the top's ports, not between its registers
-(reg2reg +20.1 ps after the first round): cand_ready into u_queue.fill,
-whose clock arrives about 220 ps before the mean arrival that the port's
-input delay is taken from. Run 15 read -65.9 ps after the first round.
-The slice views of this top are run 21's, which run 22 replaces, so this
-top is not signed off.
+At global route the worst path was on the top's ports: cand_ready into
+u_queue.fill, whose clock arrived about 220 ps before the mean arrival
+that the port's input delay is taken from. After the second round it is
+between registers of the combiner, u_combiner.anchor_reference[1] to
+u_combiner.u_sort.ahead[2] (28 cells, 957 ps of data), whose capture
+clock arrives 141 ps before its launch clock (leaf 40 against leaf 14).
+Run 15 read -65.9 and -1.1 ps after the same two rounds. The probe was
+stopped in its third round at 10:57, when run 22's revision B route
+needed the memory; its slice views are run 21's, which run 22 replaces.
+
 
 6. Not checked
 ==============

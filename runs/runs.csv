@@ -92,3 +92,4 @@ revb_01,sse_top rev B (revision A's layout with revision B's slice; SIGNOFF PASS
 21,sse_slice rev B (netlist ECO on run 21's slice),final (6_final; sign-off FAIL: rtl and one setup endpoint),-6.8,-6.8,5.0,,0,9359.1,515968,52.9,20.1,21_mended_rtl.rst
 21,sse_top rev A (mended RTL on run 21's slice views; probe),global route with repair,-166.9,-13692.2,-7.0,0,not routed,,48686,88.0,,21_mended_rtl.rst
 21,sse_top rev A (probe),routed ECO round 1 (5_3_eco),-109.5,-2662.1,-30.7,,,,1037995,88.1,,21_mended_rtl.rst
+21,sse_top rev A (probe),routed ECO round 2 (5_4_eco; stopped in round 3),-95.8,-2694.2,-34.0,,,,1037291,88.1,,21_mended_rtl.rst

@@ -164,7 +164,10 @@ large routes never run together. Run 17's chain, with revision A only, took
 about 9.5 hours. In run 20 the two tops' sign-off ran side by side and the
 kernel killed one out of memory, so the chain now runs them one after the
 other at fourteen jobs; that arrangement has not been timed yet. The
-chain's sign-off runs use the release bars (`--release`).
+chain's sign-off runs use the release bars (`--release`), which compare
+each run's figures with runs/signoff.csv. The command refuses to write that
+file in a release run, so after a layout change the chain is first given
+with `SIGNOFF_FLAGS=--record` and the file committed.
 
 ## Open items
 
@@ -175,10 +178,11 @@ before the release is kept in runs/open_items_history.rst.
 - Both revisions of the changed RTL are to be laid out and signed off at
   both levels (run 22), with the routed rounds' net split and revision B's
   setup swaps run for the first time there. The top's first layout on it
-  (run 21, a probe on superseded slice views) read -109.5 ps after its
-  first routed round, on the port paths from cand_ready into u_queue.fill,
-  where run 15 read -65.9 ps; whether the later rounds close it is not
-  known yet.
+  (run 21, a probe on superseded slice views) read -95.8 ps after its
+  second routed round, where run 15 read -1.1 ps, on a path of the
+  combiner's sort whose capture clock arrives 141 ps before its launch
+  clock. The probe was stopped in its third round, so whether the later
+  rounds close it is not known.
 - A full chain takes longer than a working session (run 20: about 9 hours
   on its critical path). It rests on stage databases that a build folder
   under /var/cache keeps between sessions; on a replaced machine it starts
