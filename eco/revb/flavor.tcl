@@ -79,7 +79,7 @@ proc path_slack {args} {
 }
 
 set setup_swap_margin 2.0
-set setup_swap_limit  20.0
+set setup_swap_limit  60.0
 set setup_swap_passes 4
 set hold_floor        0.0
 set setup_swaps 0
