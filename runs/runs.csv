@@ -93,3 +93,7 @@ revb_01,sse_top rev B (revision A's layout with revision B's slice; SIGNOFF PASS
 21,sse_top rev A (mended RTL on run 21's slice views; probe),global route with repair,-166.9,-13692.2,-7.0,0,not routed,,48686,88.0,,21_mended_rtl.rst
 21,sse_top rev A (probe),routed ECO round 1 (5_3_eco),-109.5,-2662.1,-30.7,,,,1037995,88.1,,21_mended_rtl.rst
 21,sse_top rev A (probe),routed ECO round 2 (5_4_eco; stopped in round 3),-95.8,-2694.2,-34.0,,,,1037291,88.1,,21_mended_rtl.rst
+22,sse_slice rev A (mended RTL with the one-register send order; net split in the routed rounds; six threads),final (6_final; sign-off SIGNOFF PASS with --record),10.0,0.0,4.8,,0,9321.7,516784,52.8,260.5,22_mended_rebuild.rst
+22,sse_slice rev B (netlist ECO on run 22's slice),final (6_final; sign-off FAIL: one setup endpoint; flavour stage given again),-38.1,-38.1,4.9,,0,,516428,52.8,28.1,22_mended_rebuild.rst
+22,sse_top rev A (run 22's slice views; edge fix),global route with repair,-86.4,-2708.8,4.6,0,not routed,,48408,88.0,,22_mended_rebuild.rst
+22,sse_top rev A (run 22),detailed route,-79.1,-2320.5,-26.6,,0,,48408,88.0,,22_mended_rebuild.rst

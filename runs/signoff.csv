@@ -1,18 +1,18 @@
 name,figure,value
 sse_slice,bench_grant_pct,99.68
 sse_slice,bench_max_lag_samples,5
-sse_slice,cell_area_um2,9300.07
+sse_slice,cell_area_um2,9321.74
 sse_slice,core_area_um2,28523.7
 sse_slice,die_area_um2,29261
 sse_slice,excepted_endpoints,0
 sse_slice,exceptions,4
-sse_slice,hold_slack_ns,0.004903
+sse_slice,hold_slack_ns,0.004847
 sse_slice,period_ns,1.01725
-sse_slice,power_mw,68.0267
-sse_slice,setup_slack_ns,0.001361
-sse_slice,synth_cells,60055
-sse_slice,timed_endpoints,39774
-sse_slice,wire_length_um,382868
+sse_slice,power_mw,68.1109
+sse_slice,setup_slack_ns,0.010038
+sse_slice,synth_cells,60228
+sse_slice,timed_endpoints,39778
+sse_slice,wire_length_um,384351
 sse_slice_revb,bench_grant_pct,99.68
 sse_slice_revb,bench_max_lag_samples,5
 sse_slice_revb,cell_area_um2,9314.56

@@ -1,0 +1,119 @@
+=================================================
+Run 22: the mended RTL with the flow's fixes
+=================================================
+
+1. Run
+======
+
+Run 22 builds both revisions at both levels from commit bf3d960, which
+adds to run 21's commit the peak tracker's one-register send order
+(4932355), revision B's setup swaps (1525526), the routed rounds' net
+split (f7b7d8c) and the top's edge fix (bf3d960)::
+
+    git clone <repository> sse-run22 && cd sse-run22
+    taskset -c 8-13 make -j3 signoff SIGNOFF_FLAGS=--record
+
+The slice was started from f7b7d8c, and the clone took bf3d960 and the
+record commits by ``git pull`` before the top's first stage; the slice's
+layout inputs are the same at both commits. ``--record`` writes the
+figures to runs/signoff.csv, since the layout moved (README, Build).
+Build folder /var/cache/sse-run22, not kept in the repository. The run
+was still going at the end of the working session (section 5).
+
+=====================  ========  ========  =======  =========  ====
+Part                   Start     End       Minutes  Peak (GB)  Exit
+=====================  ========  ========  =======  =========  ====
+revb_synth             09:05:39  09:06:31  0.9      0.4        0
+slice_build            09:05:39  10:52:17  106.6    24.0       0
+slice_views            10:52:18  10:55:03  2.8      1.7        0
+revb_route             10:55:03  11:22:08  27.1     24.4       0
+top_to_global_route    10:55:03  11:26:15  31.2     3.1        0
+revb_slice_to_views    11:22:09  11:29:55  7.8      2.4        0
+signoff_slice          11:22:09  12:01:35  39.4     10.0       0
+=====================  ========  ========  =======  =========  ====
+
+2. Slice, revision A
+====================
+
+The flow's figures (ps)::
+
+    3_place     wns  -1.3  hold   4.8
+    4_cts       wns  -9.0  hold   4.8
+    5_1_grt     wns -14.9  hold   2.8
+    5_3_eco_before (routed)  wns   9.9  hold -10.5
+    5_4_eco_before           wns  10.4  hold -12.0
+    6_final     wns  10.0  hold   4.8  cells 516784  loop 260.5
+
+The first routed round split one net, as in run 21 but in another engine::
+
+    eco: g_engine\[3\].u_engine/place7572 (BUFx3_ASAP7_75t_R) split, 31 of 62 loads moved, worst slew 368.9 ps
+
+The second round found no net over 304 ps. The sign-off gave::
+
+    SIGNOFF PASS sse_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``record`` is not applicable in a run that writes the record. The figures
+against release 1.0 (run 20, RTL before the mends):
+
+=================================  ==============  ==============
+Figure                             Run 20          Run 22
+=================================  ==============  ==============
+Setup func SS / TT / FF            +1.4 / +227.8   +10.0 / +247.2
+                                   / +270.6 ps     / +285.4 ps
+Hold func SS / TT / FF             +10.3 / +8.6    +12.8 / +9.0
+                                   / +4.9 ps       / +4.8 ps
+Setup scan SS                      +3724.0 ps      +3756.8 ps
+Power (TT)                         68.03 mW        68.11 mW
+Static IR drop                     0.333%          0.327%
+Synthesized cells (sign-off)       60,055          60,228
+Placed cells without fill          64,303          64,552
+Cell area                          9,300.1 um2     9,321.7 um2
+Mutants caught                     29/30, 20/20    29/30, 20/20
+Coverage, lines / branches         99.81 / 99.84%  99.81 / 99.84%
+rtl check                          pass            pass (7 of 7)
+=================================  ==============  ==============
+
+runs/22_slice_final.png shows the final layout (flow/lib/picture.py on
+6_final.def).
+
+3. Slice, revision B
+====================
+
+The netlist ECO added 115 cells. The route left -38.1 ps at SS into
+engine 5's urgent register, which the flavour stage left, since it was
+beyond the stage's 20 ps guard::
+
+    flavor: setup miss at u_loop_block/g_engine[5].u_address_gen.urgent$_SDFF_PN0_/D of -38.1 ps, beyond the swap limit: left
+    6_final    wns  -38.1  tns  -38.1  hold  4.9  loop 28.1
+
+The chain's sign-off of revision B failed slack on that endpoint
+(-0.03812 ns). Commit 4d2dc8b raises the guard to 60 ps. A run of the
+stage on a copy of this run's 5_3_eco swapped an OA211 and two OR5 gates
+to SLVT::
+
+    flavor: 3 cells to a faster flavour for setup; setup at SS 4.0 ps, hold at FF 4.9 ps
+
+Revision B's flavour stage, finish, views and sign-off were given again in
+the same folder from 4d2dc8b after the chain's sign-off ended.
+
+4. Top
+======
+
+On run 22's slice views and with the edge fix, the top read::
+
+    4_cts      wns  -70.8  tns  -1647.9  hold    4.3
+    5_1_grt    wns  -86.4  tns  -2708.8  hold    4.6
+    5_route    wns  -79.1  tns  -2320.5  hold  -26.6
+
+against -39.4, -93.1 and -94.3 ps in run 15, and -100.7, -166.9 and -115.1
+ps in run 21's probe. The detailed route (11:26 to 12:01, after revision
+B's route) ended with no violation, where run 15's left one short at a
+slice's edge.
+
+5. Not finished
+===============
+
+At the end of the working session the top was in its first routed round
+and revision B's slice was waiting to be built again; the top's rounds, both tops'
+sign-off, the project's checks and the hand-off are still to run, from
+the stage databases that the build folder keeps.

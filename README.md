@@ -18,16 +18,20 @@ doc/images/sse_slice.png shows the slice with its cells coloured by unit.
 
 ## Status
 
-**The RTL at this commit is not signed off.** Four rules at the top's ports
-changed after release 1.0, in both revisions (commits 7cc46f9 and 4932355;
-specification 2.5 and 3, interface specification 5 and 6). Both
-revisions are being laid out again at both levels from commit bf3d960 (run
-22), and the four configurations have not yet had a sign-off run on this
-RTL. Run 21, the first layout of the changed RTL, failed the slices'
-sign-off on the RTL check, on one net's slew and on one setup endpoint of
-revision B, which the RTL and the flow now mend (runs/21_mended_rtl.rst).
-The figures in this README are release 1.0's, of the RTL before those
-commits, wherever no later run is named.
+**The RTL at this commit is not signed off at every level.** Four rules at
+the top's ports changed after release 1.0, in both revisions (commits
+7cc46f9 and 4932355; specification 2.5 and 3, interface specification 5
+and 6). Both revisions are being laid out again at both levels from
+commit bf3d960 (run 22, runs/22_mended_rebuild.rst). Its revision A slice
+has SIGNOFF PASS (28 checks passed, 6 not applicable, run with
+`--record`), with setup +10.0 ps at SS and hold +4.8 ps at FF. Revision
+B's slice missed one setup endpoint (-38.1 ps) that its flavour stage now
+mends (commit 4d2dc8b) and is being built again, and the top is in its
+routed rounds. Run 21, the first layout of the changed RTL, failed the
+slices' sign-off on the RTL check, on one net's slew and on one setup
+endpoint of revision B, which the RTL and the flow now mend
+(runs/21_mended_rtl.rst). The figures in this README are release 1.0's,
+of the RTL before those commits, wherever no later run is named.
 
 Release 1.0 is commit 76615c2, for both revisions. Its release run
 (run 20) built both revisions at both levels from a clean clone into an
@@ -171,13 +175,14 @@ with `SIGNOFF_FLAGS=--record` and the file committed.
 
 ## Open items
 
-signoff/pending is empty, since no sign-off run has judged the changed RTL
-yet. What stays open is listed below. The history of the items closed
+signoff/pending is empty. Of the changed RTL only revision A's slice has
+passed sign-off so far, and the misses of runs 21 and 22 are mended in the
+flow and being run again. What stays open is listed below. The history of the items closed
 before the release is kept in runs/open_items_history.rst.
 
-- Both revisions of the changed RTL are to be laid out and signed off at
-  both levels (run 22), with the routed rounds' net split and revision B's
-  setup swaps run for the first time there. The top's first layout on it
+- Revision B's slice and both tops of the changed RTL are to be laid out
+  and signed off (run 22), and then a release run made with the release
+  bars. The top's first layout on it
   (run 21, a probe on superseded slice views) read -95.8 ps after its
   second routed round, where run 15 read -1.1 ps, on a path of the
   combiner's sort whose capture clock arrives 141 ps before its launch
