@@ -111,10 +111,12 @@ FF        130.2 to 167.6        130.3 to 167.6
 =========
 
 ``core_rst_n`` and ``apb_rst_n`` are active low and may be asserted
-asynchronously. Each is synchronized inside the top, so assertion and release
-reach the logic two to three clock edges later. Either reset may be applied
-alone, and the chip's reset sequence does not need to order them. The
-configuration must be committed again after every core reset.
+asynchronously. Each is synchronized inside the top, so the top's logic is
+held in reset from the third clock edge after the pin falls and runs again
+from the fifth edge after it rises, or one edge later when the pin changes
+close to a clock edge. Either reset may be applied alone, and the chip's reset
+sequence does not need to order them. The configuration must be committed
+again after every core reset.
 ``scan_mode`` = 1 holds both synchronizers inactive. Inside the top the four
 clearing flops of the two synchronizers are cleared asynchronously, control
 flops have a synchronous reset, and data registers that are loaded before

@@ -277,14 +277,17 @@ Reset                        Effect
                              releases. The core keeps running on its last committed configuration.
 ===========================  ============================================================================
 
-Both resets are asserted and released through the reset synchronizer, so a
-reset takes effect two to three clock edges after the pin falls and ends two
-to three edges after it rises. An ``fe_valid`` in the first core cycle after
-``core_rst_n`` rises is dropped, because the synchronized reset is still
-asserted then, and the first accepted sample afterwards has s = 0 and SFN = 0.
+Both resets pass through the reset synchronizer. Its output falls at the
+second clock edge after the pin falls and rises at the fourth edge after the
+pin rises, so the top's logic in that domain is held in reset from the third
+edge after the fall and runs again from the fifth edge after the rise. A pin
+that changes close to a clock edge can take one edge more. An ``fe_valid``
+in the first four core cycles after ``core_rst_n`` rises is dropped, because
+the synchronized reset is still asserted then, and the first accepted sample
+afterwards has s = 0 and SFN = 0.
 A core-domain access that starts within two APB cycles after ``core_rst_n``
 rises can still end with ``apb_pslverr``.
 An ``fe_valid`` in the first core cycle after ``apb_rst_n`` rises is an
 ordinary sample. Inside the slice, the first cycle that samples
-``core_rst_n`` high takes its inputs, and ``peak_valid`` is 0 from the second
-cycle of a reset on.
+``core_rst_n`` high takes its inputs, and ``peak_valid`` is 0 from the third
+cycle that samples ``core_rst_n`` low.

@@ -192,11 +192,6 @@ before the release is kept in runs/open_items_history.rst.
   on its critical path). It rests on stage databases that a build folder
   under /var/cache keeps between sessions; on a replaced machine it starts
   again from synthesis.
-- Interface specification 7 and the integration notes (section 5) give a
-  core reset's release as two to three clock edges after the pin rises.
-  The synchronizer has two catching and two aligning flops, so the release
-  reaches the logic at the fourth edge, and a scratch simulation read 3.06
-  to 4.03 ns after the pin. The sentences are still to be corrected.
 - A commit that disables a raster, taken in the first free cycle after a
   tick's decision, reaches the slices' enable about one core cycle after
   the start mark of raster 1 is accepted (a count from the RTL, not a
