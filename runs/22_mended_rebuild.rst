@@ -93,8 +93,38 @@ to SLVT::
 
     flavor: 3 cells to a faster flavour for setup; setup at SS 4.0 ps, hold at FF 4.9 ps
 
-Revision B's flavour stage, finish, views and sign-off were given again in
-the same folder from 4d2dc8b after the chain's sign-off ended.
+Revision B's flavour stage, finish and views were given again in the same
+folder from 4d2dc8b after the chain's sign-off ended (make revb-finish
+revb-views, 12:10 to 12:18). Its sign-off with ``--record`` was stopped by
+the end of the working session and given again in the next (12:43 to
+13:21, three jobs on cores 11 to 13)::
+
+    5_4_eco    wns      4.0  tns        0.0  hold      4.9  cells 516428  util  52.8
+    6_final    wns      9.9  tns        0.0  hold      4.9  cells 516428  util  52.8
+    6_final    loop wns     29.6 over 789 loop registers
+    SIGNOFF PASS sse_slice_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The figures against release 1.0 (blank where this record does not hold run 20's):
+
+=================================  ==============  ==============
+Figure                             Run 20          Run 22
+=================================  ==============  ==============
+Setup func SS                      +1.4 ps         +4.0 ps
+Hold func FF                       +4.9 ps         +4.9 ps
+Setup scan SS                                      +3754.2 ps
+Loop slack (SS, flow report)       +79.3 ps        +29.6 ps
+Power (TT)                         68.04 mW        68.13 mW
+Static IR drop                                     0.327%
+Synthesized cells (sign-off)       60,157          60,337
+Cells added by the ECO             120             115, 3 resized
+Changed share (limit 2%)           0.186%          0.178%
+Mutants caught                     29/30, 20/20    29/30, 20/20
+Coverage, lines / branches                         99.81 / 99.84%
+=================================  ==============  ==============
+
+The endpoint that failed in the chain's run is now the worst setup
+endpoint, at +4.0 ps. The loop's slack fell from +79.3 to +29.6 ps, about
+one gate level at SS; the cause was not studied.
 
 4. Top
 ======

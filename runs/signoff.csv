@@ -15,19 +15,19 @@ sse_slice,timed_endpoints,39778
 sse_slice,wire_length_um,384351
 sse_slice_revb,bench_grant_pct,99.68
 sse_slice_revb,bench_max_lag_samples,5
-sse_slice_revb,cell_area_um2,9314.56
+sse_slice_revb,cell_area_um2,9335.87
 sse_slice_revb,core_area_um2,28523.7
 sse_slice_revb,die_area_um2,29261
-sse_slice_revb,eco_changed_pct,0.186269
+sse_slice_revb,eco_changed_pct,0.177834
 sse_slice_revb,excepted_endpoints,0
 sse_slice_revb,exceptions,4
-sse_slice_revb,hold_slack_ns,0.004874
+sse_slice_revb,hold_slack_ns,0.004866
 sse_slice_revb,period_ns,1.01725
-sse_slice_revb,power_mw,68.0422
-sse_slice_revb,setup_slack_ns,0.001386
-sse_slice_revb,synth_cells,60157
-sse_slice_revb,timed_endpoints,39798
-sse_slice_revb,wire_length_um,383897
+sse_slice_revb,power_mw,68.1268
+sse_slice_revb,setup_slack_ns,0.003965
+sse_slice_revb,synth_cells,60337
+sse_slice_revb,timed_endpoints,39802
+sse_slice_revb,wire_length_um,385652
 sse_top,bench_grant_pct,99.68
 sse_top,bench_max_lag_samples,5
 sse_top,cell_area_um2,5745.25
