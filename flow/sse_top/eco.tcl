@@ -454,8 +454,16 @@ if {!$resume} {
                 puts [format "eco: setup left to the fix stage at %s, %.1f ps" \
                     [get_full_name [get_property $path endpoint]] [sta::time_sta_ui [$path slack]]]
             }
-        } else {
-            repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 600
+        } elseif {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 600} message]} {
+            # The rebuffering moves build their trees from the incremental
+            # global route, which can stop on a net whose guides reach only
+            # some of its pins (run 22, fourth round: RSZ-0074 on the sort's
+            # _04007_ before the first move). Setup is then repaired by sizing
+            # and flavour moves alone.
+            if {![string match *RSZ-0074* $message]} { error $message }
+            puts "eco: setup repair stopped ($message), repaired again without buffering"
+            repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 600 \
+                -skip_buffering -skip_buffer_removal -skip_gate_cloning
         }
         legalize_new
         repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin

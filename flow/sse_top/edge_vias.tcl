@@ -381,16 +381,19 @@ if {$step eq "move"} {
     # whose layout and pins are the same, the slowest stage first, until the endpoint
     # has setup_swap_margin. A swap stands only if the endpoint gains and
     # the worst hold at FF stays at or above hold_floor (or, if already
-    # below, does not fall).
+    # below, does not fall). Misses down to setup_swap_limit are taken (run
+    # 22: u_combiner.u_sort.ahead[2], 72.5 ps short after the third round on
+    # a path of 27 gates, whose launch and capture clocks part at the port,
+    # so that the whole tree takes the derate).
     set setup_swap_margin 2.0
-    set setup_swap_limit  20.0
+    set setup_swap_limit  80.0
     set hold_floor        0.0
     set setup_swaps 0
     set flavour_of {_ASAP7_75t_L _ASAP7_75t_R}
     # A path object lasts only until the next timing query, so the
     # endpoints are taken first and each path is found again by itself
     set endpoints {}
-    foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 0] {
+    foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
         lappend endpoints [list [get_full_name [get_property $path endpoint]] $setup_swap_margin]
     }
     # The outputs of the chains through the slices are timed across both
