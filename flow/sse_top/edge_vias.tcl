@@ -416,64 +416,73 @@ if {$step eq "move"} {
     # times. A swap stands only if the total negative slack does not fall,
     # so that no other endpoint is made to miss.
     set setup_swap_passes 4
-    foreach item $endpoints {
-        lassign $item endpoint margin
-        set endpoint_inst [file dirname $endpoint]
-        set slack [path_slack -to $endpoint -path_delay max]
-        if {$slack >= $margin} continue
-        if {$slack < -$setup_swap_limit} {
-            puts [format "edge_vias: setup miss at %s of %.1f ps, beyond the swap limit: left" $endpoint $slack]
-            continue
-        }
-        for {set pass 0} {$pass < $setup_swap_passes && $slack < $margin} {incr pass} {
-            set path [lindex [find_timing_paths -to $endpoint -path_delay max] 0]
-            # The path's stages, each as the delay up to a cell's output pin
-            set stages {}
-            set last_arrival ""
-            foreach point [get_property $path points] {
-                set pin [get_property $point pin]
-                set arrival [get_property $point arrival]
-                if {$last_arrival ne "" && [get_property $pin direction] eq "output"} {
-                    set pin_name [get_full_name $pin]
-                    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-                    if {$inst_name ne $endpoint_inst} { lappend stages [list [expr {$arrival - $last_arrival}] $inst_name] }
-                }
-                set last_arrival $arrival
+    # The endpoints are taken again while a sweep swaps anything, up to
+    # setup_swap_sweeps times, since a swap on a shared path can bring a miss
+    # within the limit (run 22: cand_data[48], -130.8 ps when the sweep came
+    # to it, -77.7 ps at the end).
+    set setup_swap_sweeps 3
+    for {set sweep 0} {$sweep < $setup_swap_sweeps} {incr sweep} {
+        set swaps_before $setup_swaps
+        foreach item $endpoints {
+            lassign $item endpoint margin
+            set endpoint_inst [file dirname $endpoint]
+            set slack [path_slack -to $endpoint -path_delay max]
+            if {$slack >= $margin} continue
+            if {$slack < -$setup_swap_limit} {
+                puts [format "edge_vias: setup miss at %s of %.1f ps, beyond the swap limit: left" $endpoint $slack]
+                continue
             }
-            set pass_swaps 0
-            foreach stage [lsort -real -decreasing -index 0 $stages] {
-                if {$slack >= $margin} break
-                set inst_name [lindex $stage 1]
-                set inst [$block findInst $inst_name]
-                if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
-                if {$inst eq "NULL"} continue
-                set old_master [$inst getMaster]
-                set name [$old_master getName]
-                # The next faster flavour: R to L, L to SL
-                set suffix [string range $name end-11 end]
-                if {$suffix ni $flavour_of} continue
-                set faster [expr {$suffix eq "_ASAP7_75t_R" ? "_ASAP7_75t_L" : "_ASAP7_75t_SL"}]
-                set new_master [[ord::get_db] findMaster "[string range $name 0 end-12]$faster"]
-                if {$new_master eq "NULL"} continue
-                set hold_before [sta::worst_slack -min -corner ff]
-                set tns_before  [sta::total_negative_slack -max]
-                $inst swapMaster $new_master
-                set slack_after [path_slack -to $endpoint -path_delay max]
-                set hold_after  [sta::worst_slack -min -corner ff]
-                set tns_after   [sta::total_negative_slack -max]
-                if {$slack_after > $slack && $hold_after >= min($hold_floor, $hold_before) && $tns_after >= $tns_before} {
-                    incr setup_swaps
-                    incr pass_swaps
-                    puts [format "edge_vias: %s to %s, setup at %s %.1f -> %.1f ps, hold at FF %.1f ps" \
-                        $inst_name [$new_master getName] $endpoint $slack $slack_after $hold_after]
-                    set slack $slack_after
-                } else {
-                    $inst swapMaster $old_master
+            for {set pass 0} {$pass < $setup_swap_passes && $slack < $margin} {incr pass} {
+                set path [lindex [find_timing_paths -to $endpoint -path_delay max] 0]
+                # The path's stages, each as the delay up to a cell's output pin
+                set stages {}
+                set last_arrival ""
+                foreach point [get_property $path points] {
+                    set pin [get_property $point pin]
+                    set arrival [get_property $point arrival]
+                    if {$last_arrival ne "" && [get_property $pin direction] eq "output"} {
+                        set pin_name [get_full_name $pin]
+                        set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+                        if {$inst_name ne $endpoint_inst} { lappend stages [list [expr {$arrival - $last_arrival}] $inst_name] }
+                    }
+                    set last_arrival $arrival
                 }
+                set pass_swaps 0
+                foreach stage [lsort -real -decreasing -index 0 $stages] {
+                    if {$slack >= $margin} break
+                    set inst_name [lindex $stage 1]
+                    set inst [$block findInst $inst_name]
+                    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+                    if {$inst eq "NULL"} continue
+                    set old_master [$inst getMaster]
+                    set name [$old_master getName]
+                    # The next faster flavour: R to L, L to SL
+                    set suffix [string range $name end-11 end]
+                    if {$suffix ni $flavour_of} continue
+                    set faster [expr {$suffix eq "_ASAP7_75t_R" ? "_ASAP7_75t_L" : "_ASAP7_75t_SL"}]
+                    set new_master [[ord::get_db] findMaster "[string range $name 0 end-12]$faster"]
+                    if {$new_master eq "NULL"} continue
+                    set hold_before [sta::worst_slack -min -corner ff]
+                    set tns_before  [sta::total_negative_slack -max]
+                    $inst swapMaster $new_master
+                    set slack_after [path_slack -to $endpoint -path_delay max]
+                    set hold_after  [sta::worst_slack -min -corner ff]
+                    set tns_after   [sta::total_negative_slack -max]
+                    if {$slack_after > $slack && $hold_after >= min($hold_floor, $hold_before) && $tns_after >= $tns_before} {
+                        incr setup_swaps
+                        incr pass_swaps
+                        puts [format "edge_vias: %s to %s, setup at %s %.1f -> %.1f ps, hold at FF %.1f ps" \
+                            $inst_name [$new_master getName] $endpoint $slack $slack_after $hold_after]
+                        set slack $slack_after
+                    } else {
+                        $inst swapMaster $old_master
+                    }
+                }
+                if {!$pass_swaps} break
             }
-            if {!$pass_swaps} break
+            if {$slack < $margin} { puts [format "edge_vias: %s left at %.1f ps, short of its margin of %.1f ps" $endpoint $slack $margin] }
         }
-        if {$slack < $margin} { puts [format "edge_vias: %s left at %.1f ps, short of its margin of %.1f ps" $endpoint $slack $margin] }
+        if {$setup_swaps == $swaps_before} break
     }
     puts [format "edge_vias: %d cells to a faster flavour; setup at SS %.1f ps, hold at FF %.1f ps" $setup_swaps \
         [sta::worst_slack -max] [sta::worst_slack -min -corner ff]]
