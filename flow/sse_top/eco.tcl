@@ -125,7 +125,8 @@ proc is_port_register {inst} {
 # a port path is one that a path from a core_clk input port ends on, or that
 # starts a path to an output port.
 set unskew_limit 45.0
-proc port_path_registers {} {
+proc unskew_port_registers {} {
+    set block [ord::get_db_block]
     set registers [dict create]
     foreach port [get_ports -quiet *] {
         set name [get_full_name $port]
@@ -140,12 +141,6 @@ proc port_path_registers {} {
         set pin [get_full_name [get_property $path startpoint]]
         if {[string first / $pin] > 0} { dict set registers [string range $pin 0 [expr {[string last / $pin] - 1}]] 1 }
     }
-    return $registers
-}
-
-proc unskew_port_registers {} {
-    set block [ord::get_db_block]
-    set registers [port_path_registers]
     lassign [::clock_arrival::measure core_clk] - - means
     set removed 0
     set moved 0
@@ -205,7 +200,6 @@ proc useful_skew {} {
     set moved  0
     set stages 0
     set rows {}
-    set port_registers [port_path_registers]
     foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $::skew_target] {
         lappend rows [get_full_name [get_property $path endpoint]]
     }
@@ -216,11 +210,7 @@ proc useful_skew {} {
         # The database keeps a bus bit's brackets escaped
         if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
         if {$inst eq "NULL"} { error "eco: no instance $inst_name" }
-        # Registers on port paths are left on their leaves, since sign-off
-        # limits their skew and the fifth round takes such stages off again
-        # (run 22: 23 stages off ten cand_data registers, and cand_data[48]
-        # fell from -58.2 to -135.0 ps with its five taken off)
-        if {[is_port_register $inst] || [dict exists $port_registers $inst_name]} continue
+        if {[is_port_register $inst]} continue
         # A clock gate's clock would carry every register behind it, whose
         # paths and port skew this loop does not weigh (top_18: the sample
         # gate, whose registers take the front-end ports)
