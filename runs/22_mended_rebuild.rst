@@ -140,6 +140,61 @@ ps in run 21's probe. The detailed route (11:26 to 12:01, after revision
 B's route) ended with no violation, where run 15's left one short at a
 slice's edge.
 
+The routed rounds, continued in the next working session (flow
+figures in ps, the fix stage and finish on commit 942ff6c)::
+
+    5_3_eco    wns  -72.1  tns -1494.6  hold -34.6   round 1, detailed route resumed twice (DRT-1231)
+    5_4_eco    wns  -83.3  tns -3104.0  hold -78.4   round 2, resumed once
+    5_6_eco    wns  -72.5  tns  -535.8  hold -34.2   round 3
+    5_7_eco    wns  -61.7  tns  -345.4  hold   1.6   round 4, clock tree frozen
+    5_8_eco    wns -130.8  tns  -590.4  hold   2.9   round 5, 23 skew stages off 10 port registers
+    5_9_vias   wns   -77.7 tns   -77.7  hold   2.9   fix stage, one sweep (33 swaps)
+    5_9_vias   wns    1.1  tns     0.0  hold   2.9   fix stage, three sweeps (44 swaps)
+    6_final    wns    1.1  tns     0.0  hold   2.9   cells 1039259  util 88.0
+
+Three groups of paths stood below zero after the third round:
+
+- u_combiner.u_sort.g_slot[2].value to u_combiner.u_sort.ahead[2]
+  (-72.5 ps, 27 gates). The slot register is clocked through its clock
+  gate and two buffers at 660 ps, the ahead register from the register
+  tree at 557 ps (SS, early derate). The two trees part at the port, so
+  no pessimism is removed. Useful skew could not delay ahead[2]: its
+  hold at FF was 8.0 ps on D and 5.4 ps on SI, against a margin of 8 ps.
+- u_queue.read_pointer to cand_data (up to -48.1 ps, 24 endpoints). The
+  rounds had put up to five skew stages on cand_data registers.
+- u_queue.fill[4] to u_combiner.remaining and report_data (up to -19.4
+  ps). fill[4] was clocked at 728 ps behind a split leaf, two repair
+  buffers on the split's feed and three skew stages.
+
+The fourth round stopped in setup repair before its first move::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+    'u_combiner.u_sort.g_slot\[2\].value\[0\]$_DFF_P_/QN' and net '_04007_' ...: found route to 1 pins, expected 2
+
+Commit 7d139c8 repairs setup again without buffering moves after that
+error, and the round then took 34 endpoints to one in its own view. The
+fifth round takes skew stages off port registers that stand more than 45
+ps after the mean arrival. It took 23 stages off ten cand_data registers,
+and cand_data[48] fell from -58.2 to -135.0 ps (-130.8 ps routed). The fix
+stage passed it over as beyond its limit. The other 33 swaps brought it
+to -77.7 ps, the only endpoint below zero. Commit 942ff6c sweeps the
+endpoints again while a sweep swaps anything. The fix stage was given
+again on 5_8_eco and swapped 44 cells (24 from LVT to SLVT and 20 from
+RVT to LVT, 13 of them hold buffers), which took every endpoint to +1.1
+ps or more in the flow's view.
+The rounds were marked old for it (``make -o``), since eco.tcl's content
+was that with which rounds 4 and 5 were made, and rounds 1 to 3 had not
+reached the new branch.
+
+runs/22_top_final.png shows the final layout (flow/lib/picture.py on
+6_final.def).
+
+A trial of useful skew that leaves every register on a port path on its
+leaf (commit 715ef4c, reverted by 663e4d3, so that this run's layout
+stays what the committed flow builds) was started on a copy of 5_route
+and stopped in its first round to free memory for the two tops'
+sign-off. It has no result.
+
 5. Not finished
 ===============
 

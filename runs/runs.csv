@@ -97,3 +97,11 @@ revb_01,sse_top rev B (revision A's layout with revision B's slice; SIGNOFF PASS
 22,sse_slice rev B (netlist ECO on run 22's slice),final (6_final; sign-off FAIL: one setup endpoint; flavour stage given again),-38.1,-38.1,4.9,,0,,516428,52.8,28.1,22_mended_rebuild.rst
 22,sse_top rev A (run 22's slice views; edge fix),global route with repair,-86.4,-2708.8,4.6,0,not routed,,48408,88.0,,22_mended_rebuild.rst
 22,sse_top rev A (run 22),detailed route,-79.1,-2320.5,-26.6,,0,,48408,88.0,,22_mended_rebuild.rst
+22,sse_slice rev B (flavour stage with the 60 ps guard; 4d2dc8b),final (6_final; sign-off SIGNOFF PASS with --record and with --release),9.9,0.0,4.9,,0,9335.9,516428,52.8,29.6,22_mended_rebuild.rst
+22,sse_top rev A (run 22),routed ECO round 1 (5_3_eco; resumed twice),-72.1,-1494.6,-34.6,,,,1039774,88.0,,22_mended_rebuild.rst
+22,sse_top rev A (run 22),routed ECO round 2 (5_4_eco; resumed once),-83.3,-3104.0,-78.4,,,,1039513,88.0,,22_mended_rebuild.rst
+22,sse_top rev A (run 22),routed ECO round 3 (5_6_eco),-72.5,-535.8,-34.2,,,,1039341,88.0,,22_mended_rebuild.rst
+22,sse_top rev A (run 22; 7d139c8),routed ECO round 4 (5_7_eco; setup repair again without buffering after RSZ-0074),-61.7,-345.4,1.6,,,,1039196,88.0,,22_mended_rebuild.rst
+22,sse_top rev A (run 22),routed ECO round 5 (5_8_eco; 23 skew stages off port registers),-130.8,-590.4,2.9,,,,1039259,88.0,,22_mended_rebuild.rst
+22,sse_top rev A (run 22; 7d139c8),fix stage (5_9_vias; one sweep),-77.7,-77.7,2.9,,,,1039259,88.0,,22_mended_rebuild.rst
+22,sse_top rev A (run 22; 942ff6c),final (6_final; fix stage with three sweeps),1.1,0.0,2.9,,,,1039259,88.0,,22_mended_rebuild.rst
