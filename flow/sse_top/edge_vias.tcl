@@ -372,6 +372,50 @@ if {$step eq "move"} {
     puts [format "edge_vias: %d registers swapped; hold at FF %.1f ps, setup at SS %.1f ps" $swapped \
         [sta::worst_slack -min -corner ff] [sta::worst_slack -max]]
 
+    # ------------------------------------------------- slew by threshold
+    # A data net that the last round left over the slew limit (run 22:
+    # net598, the 63 loads of the BUFx24 wire598, up to 0.359 ns at
+    # sign-off's FF against 0.32) has its driver take the SLVT twin, as
+    # revision B's flavour stage does. The twin shares the footprint and
+    # pins, so no wire moves. Pins within 5% of the limit count, and a swap
+    # stands only if the worst hold at FF stays at or above zero (or does
+    # not fall where it was below already).
+    set slew_aim 304
+    set_max_transition $slew_aim [current_design]
+    set report $out/reports/${fix_out}_slew.rpt
+    report_check_types -max_slew -violators > $report
+    set slew_drivers [dict create]
+    set fh [open $report]
+    foreach line [split [read $fh] \n] {
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin]} continue
+        set iterm [sta::sta_to_db_pin [get_pins $pin]]
+        if {$iterm eq "NULL"} { error "edge_vias: no pin $pin" }
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} { dict set slew_drivers [[$other getInst] getName] [$other getInst] }
+        }
+    }
+    close $fh
+    set slew_swaps 0
+    foreach inst [dict values $slew_drivers] {
+        set old_master [$inst getMaster]
+        if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [$old_master getName] -> base]} continue
+        set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+        if {$twin eq "NULL"} { error "edge_vias: [$old_master getName] has no SLVT twin" }
+        set hold_before [sta::worst_slack -min -corner ff]
+        $inst swapMaster $twin
+        set hold_after [sta::worst_slack -min -corner ff]
+        if {$hold_after >= min(0.0, $hold_before)} {
+            incr slew_swaps
+            puts [format "edge_vias: %s %s -> %s for slew, hold at FF %.1f ps" [$inst getName] [$old_master getName] [$twin getName] $hold_after]
+        } else {
+            $inst swapMaster $old_master
+            puts [format "edge_vias: %s kept for slew (swap would give hold %.1f ps)" [$inst getName] $hold_after]
+        }
+    }
+    set_max_transition 320 [current_design]
+    report_check_types -max_slew -violators > $out/reports/${fix_out}_slew_after.rpt
+    puts "edge_vias: $slew_swaps drivers to SLVT for slew, [sta::max_slew_violation_count] pins over 320 ps after the swaps"
+
     # ------------------------------------------------ setup by threshold
     # A setup miss of a few picoseconds left by the last round (run 15:
     # u_scheduler.rank[11][1], -1.1 ps at SS after the fourth round's
@@ -379,13 +423,15 @@ if {$step eq "move"} {
     # new cells or wires: the cells of the worst path into the endpoint
     # take the same cell in the next faster flavour (R to L, L to SL),
     # whose layout and pins are the same, the slowest stage first, until the endpoint
-    # has setup_swap_margin. A swap stands only if the endpoint gains and
+    # has setup_swap_margin, which leaves room for sign-off's own port
+    # reference (run 22: -2.8 ps at cand_data[33] from cand_ready, where this
+    # stage read +1.1 ps). A swap stands only if the endpoint gains and
     # the worst hold at FF stays at or above hold_floor (or, if already
     # below, does not fall). Misses down to setup_swap_limit are taken (run
     # 22: u_combiner.u_sort.ahead[2], 72.5 ps short after the third round on
     # a path of 27 gates, whose launch and capture clocks part at the port,
     # so that the whole tree takes the derate).
-    set setup_swap_margin 2.0
+    set setup_swap_margin 8.0
     set setup_swap_limit  80.0
     set hold_floor        0.0
     set setup_swaps 0
@@ -393,7 +439,7 @@ if {$step eq "move"} {
     # A path object lasts only until the next timing query, so the
     # endpoints are taken first and each path is found again by itself
     set endpoints {}
-    foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $setup_swap_margin] {
         lappend endpoints [list [get_full_name [get_property $path endpoint]] $setup_swap_margin]
     }
     # The outputs of the chains through the slices are timed across both
