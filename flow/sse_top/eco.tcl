@@ -194,6 +194,93 @@ proc unskew_port_registers {} {
     puts "eco: unskew took $removed skew buffers off $moved port registers"
 }
 
+# A data net that the router laid longer than placement estimated can leave
+# its far loads over the 320 ps slew limit, which a faster driver does not
+# mend (run 22: net598, the 63 loads of the BUFx24 wire598, 0.359 ns at
+# sign-off's FF, 0.356 ns with the driver's SLVT twin). Each net with a load
+# over data_slew_limit is split as the slice's rounds split one: its loads
+# are ordered along the longer side of their box, and the half with the
+# worst load goes to a copy of the driver fed from the same inputs. Only
+# buffers and inverters are split, whose copy adds one load to the net
+# before.
+set data_slew_limit 304
+proc split_slow_data_nets {} {
+    set block [ord::get_db_block]
+    set report $::out/reports/${::eco_out}_slew.rpt
+    set_max_transition $::data_slew_limit [current_design]
+    report_check_types -max_slew -violators > $report
+    set_max_transition 320 [current_design]
+    set slew_nets [dict create]
+    set fh [open $report]
+    foreach line [split [read $fh] \n] {
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin]} continue
+        set iterm [sta::sta_to_db_pin [get_pins $pin]]
+        if {$iterm eq "NULL"} { error "eco: no pin $pin" }
+        set net [$iterm getNet]
+        if {[$net getSigType] ne "CLOCK"} { dict set slew_nets [$net getName] $net }
+    }
+    close $fh
+    foreach net [dict values $slew_nets] {
+        set driver NULL
+        set loads {}
+        set worst 0.0
+        set worst_load NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                continue
+            }
+            if {![$iterm isInputSignal]} continue
+            lappend loads $iterm
+            set slew [get_property [get_pins [$iterm getName]] slew_max]
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_load $iterm
+            }
+        }
+        if {$driver eq "NULL" || [llength $loads] < 2 || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+            puts [format "eco: net %s over the slew limit (%.1f ps) has no buffer or inverter driver: left" [$net getName] $worst]
+            continue
+        }
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        set xs [lmap iterm $loads { lindex [$iterm getAvgXY] 1 }]
+        set ys [lmap iterm $loads { lindex [$iterm getAvgXY] 2 }]
+        set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                        ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+        set ordered [lsort -integer -index 1 [lmap iterm $loads { list $iterm [lindex [$iterm getAvgXY] $axis] }]]
+        set half [expr {[llength $ordered] / 2}]
+        set lower [lmap pair [lrange $ordered 0 [expr {$half - 1}]] { lindex $pair 0 }]
+        if {$worst_load in $lower} {
+            set far $lower
+        } else {
+            set far [lmap pair [lrange $ordered $half end] { lindex $pair 0 }]
+        }
+        set suffix _split
+        while {[$block findInst [$inst getName]$suffix] ne "NULL"} { append suffix _split }
+        set split_net [odb::dbNet_create $block [$net getName]$suffix]
+        set split [odb::dbInst_create $block $master [$inst getName]$suffix]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { [$split findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet] }
+        }
+        [$split findITerm [[$driver getMTerm] getName]] connect $split_net
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $far {
+            lassign [$iterm getAvgXY] - x y
+            incr sum_x $x
+            incr sum_y $y
+            $iterm disconnect
+            $iterm connect $split_net
+        }
+        $split setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+        $split setPlacementStatus PLACED
+        lappend ::rerouted $net
+        puts [format "eco: %s (%s) split, %d of %d loads moved, worst slew %.1f ps" [$inst getName] [$master getName] \
+            [llength $far] [llength $loads] $worst]
+    }
+}
+
 proc useful_skew {} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $::skew_buffer]
@@ -412,7 +499,12 @@ if {!$resume} {
             # on their leaves, since sign-off limits their skew.
             useful_skew
         }
-        if {$unskew} { unskew_port_registers }
+        # The fifth round, the last before the fix stage, also splits slow
+        # data nets
+        if {$unskew} {
+            unskew_port_registers
+            split_slow_data_nets
+        }
         port_repeaters
         global_connect
         # The port budgets count from the register clock pin nearest the
