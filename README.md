@@ -21,17 +21,19 @@ doc/images/sse_slice.png shows the slice with its cells coloured by unit.
 **The RTL at this commit is not signed off at every level.** Four rules at
 the top's ports changed after release 1.0, in both revisions (commits
 7cc46f9 and 4932355; specification 2.5 and 3, interface specification 5
-and 6). Both revisions are being laid out again at both levels from
-commit bf3d960 (run 22, runs/22_mended_rebuild.rst). Its revision A slice
-has SIGNOFF PASS (28 checks passed, 6 not applicable, run with
-`--record`), with setup +10.0 ps at SS and hold +4.8 ps at FF. Revision
-B's slice missed one setup endpoint (-38.1 ps) that its flavour stage now
-mends (commit 4d2dc8b) and is being built again, and the top is in its
-routed rounds. Run 21, the first layout of the changed RTL, failed the
-slices' sign-off on the RTL check, on one net's slew and on one setup
-endpoint of revision B, which the RTL and the flow now mend
-(runs/21_mended_rtl.rst). The figures in this README are release 1.0's,
-of the RTL before those commits, wherever no later run is named.
+and 6). Run 22 lays out both revisions again at both levels
+(runs/22_mended_rebuild.rst). Both slices have SIGNOFF PASS with the
+release bars: revision A with 29 checks passed (setup +10.0 ps at SS, hold
++4.8 ps at FF) and revision B with 30 (setup +4.0 ps, hold +4.9 ps). The
+top is not signed off in either revision. Its routed rounds and fix stage
+closed setup in the flow's own view (+1.1 ps), and its first sign-off run
+(`--record`, revision A) found setup -2.8 ps at SS on the port path
+cand_ready to cand_data[33] and one data net over the 320 ps slew limit
+(0.359 ns at FF). The flow now splits such nets in the fifth round and
+aims the fix stage at +8 ps (commits feb3310 and bba6be2), and the top is
+being built again from the fourth round's database. Revision B's top has
+not been run. The figures in this README are release 1.0's, of the RTL
+before those commits, wherever no later run is named.
 
 Release 1.0 is commit 76615c2, for both revisions. Its release run
 (run 20) built both revisions at both levels from a clean clone into an
@@ -175,19 +177,29 @@ with `SIGNOFF_FLAGS=--record` and the file committed.
 
 ## Open items
 
-signoff/pending is empty. Of the changed RTL only revision A's slice has
-passed sign-off so far, and the misses of runs 21 and 22 are mended in the
-flow and being run again. What stays open is listed below. The history of the items closed
-before the release is kept in runs/open_items_history.rst.
+signoff/pending is empty. Of the changed RTL both slices have passed
+sign-off and the top has not. What stays open is listed below. The history
+of the items closed before the release is kept in runs/open_items_history.rst.
 
-- Revision B's slice and both tops of the changed RTL are to be laid out
-  and signed off (run 22), and then a release run made with the release
-  bars. The top's first layout on it
-  (run 21, a probe on superseded slice views) read -95.8 ps after its
-  second routed round, where run 15 read -1.1 ps, on a path of the
-  combiner's sort whose capture clock arrives 141 ps before its launch
-  clock. The probe was stopped in its third round, so whether the later
-  rounds close it is not known.
+- The top of the changed RTL is not signed off in either revision (run
+  22). Its rounds were left with three groups of paths below zero: the
+  combiner's sort (u_combiner.u_sort.ahead[2], -72.5 ps after the third
+  round, 27 gates, its launch and capture trees parted at the port), the
+  candidate queue's read into cand_data, and u_queue.fill[4] behind a
+  split clock leaf. The fix stage's flavour swaps closed them in the flow's
+  view. Sign-off of that layout read -2.8 ps at SS on cand_ready to
+  cand_data[33] and 0.359 ns of slew at FF on net598 (limit 0.32). The
+  fifth round now splits such nets and the fix stage aims at +8 ps
+  (commits feb3310 and bba6be2). The layout built with them has not been
+  signed off.
+- The rounds put useful skew on registers of port paths (cand_data), which
+  the fifth round takes off again (run 22: 23 stages off ten registers,
+  and cand_data[48] fell from -58.2 to -135.0 ps). A flow that leaves
+  those registers on their leaves was written (commit 715ef4c) and taken
+  back out (663e4d3) until a run judges it.
+- Two rounds' setup repair stopped on RSZ-0074 (the fifth round of run 15
+  and the fourth of run 22). Setup is then repaired without buffering
+  moves, and the fifth round does not repair setup.
 - A full chain takes longer than a working session (run 20: about 9 hours
   on its critical path). It rests on stage databases that a build folder
   under /var/cache keeps between sessions; on a replaced machine it starts
@@ -199,25 +211,34 @@ before the release is kept in runs/open_items_history.rst.
   mark refused and leave the scheduler waiting for a report that never
   comes.
 - The captured status value has no reset and is held from the read's
-  acknowledge until the APB side drops its request; the top's crossing
-  check has not yet judged it on the changed RTL.
+  acknowledge until the APB side drops its request. The top's crossing
+  check passed on the changed RTL (8 of 8 items, run 22's first top
+  sign-off run, which as a whole failed).
+- The top testbench checks that a sample in the first core cycle after
+  core_rst_n rises is dropped, but not that the fourth is dropped and the
+  fifth taken, nor that a core-domain access whose setup phase falls in
+  the third APB cycle after the rise always ends OKAY (both seen in a
+  scratch simulation of the top).
 - The two tops' sign-off one after the other, as the chain now runs them,
-  has not been timed (run 20 ran them side by side).
+  has not been timed (run 20 ran them side by side). In run 22 a
+  revision B slice release run beside the top's round and revision A's
+  slice sign-off was killed out of memory (40 GB in use) and given again
+  alone.
 - Margins are thin: top setup +2.6 ps at SS (the scheduler, 26 logic
   levels) and +3.5 ps on the APB crossing bound, hold near +5 ps
   everywhere (the repair margin), port skew 45.0 of 50.9 ps, and revision
   B's loop slack +79.3 ps, about two gate levels (runs/worst_paths.rst).
-- The router's M6 shorts at a slice's edge have a found cause (top_19): the
-  global router's cells split the abstract's blockage edge, and at two
-  east edges the column offers no legal via. flow/sse_top/edge_fix.tcl
-  closes those columns to the global router. runs/top_19_edge_fix.patch
-  wires it into the top's global route, route and routed rounds since the
-  layout of the changed RTL. It was run in a global route of run 21's top
-  (16 columns closed, no overflow) but has not yet been through a full
-  detailed route, so edge_vias.tcl stays in the chain as the workaround.
-  Release 1.0 was built without it (commit 76615c2). Run 15's record says
-  no later round left a marker; its second round did, which the third
-  cleared.
+  In run 22 revision B's loop slack is +29.6 ps, about one gate level.
+- The router's M6 shorts at a slice's edge have a found cause (top_19),
+  and flow/sse_top/edge_fix.tcl closes those columns to the global
+  router. With it, run 22's detailed route and its five routed rounds left
+  no violation, and the via move of edge_vias.tcl found no short. That
+  move stays in the fix stage, whose flavour swaps the layout needs.
+  Release 1.0 was built without the edge fix (commit 76615c2).
+- flow/sse_top/grid_patch.tcl (stage 5_5_grid) brings a database routed
+  on the grid before commit fa73d19 to the current grid. A build from the
+  floorplan lays the current grid, so the chain does not run it. It ran at
+  fa73d19 on top_16's routed database (runs top_16 and top_17).
 - Three mutants survive. In the slice, an inverted clock at a tracker clock
   gate only moves an update half a cycle, which no output shows in a
   zero-delay simulation. At the top, `last_held` and bit 1 of `next_write`
