@@ -195,7 +195,68 @@ stays what the committed flow builds) was started on a copy of 5_route
 and stopped in its first round to free memory for the two tops'
 sign-off. It has no result.
 
-5. Not finished
+5. Sign-off of the slices with the release bars
+===============================================
+
+With their figures in runs/signoff.csv (commit 83083ae), both slices were
+signed off again with ``--release`` in the same folder, at three jobs on
+cores 8 to 10 and 11 to 13, beside the top's second round::
+
+    SIGNOFF PASS sse_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sse_slice_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Revision B's run was killed out of memory 17 minutes in (40 GB in use,
+with the top's round at 16 GB), and was given again alone at six jobs.
+Their figures equal those of the ``--record`` runs: setup +10.0 and +4.0
+ps at SS, hold +4.8 and +4.9 ps at FF, 68.11 and 68.13 mW.
+
+The project's own checks on both slices passed (floorplan, cells, SLVT
+share, scan shift of the four chains, reset), and on the top: floorplan,
+cells (26,312 synthesized), SLVT share (24 of 36,993 cells) and the scan
+shift of 36 chains through revision A's and revision B's slices. Flat
+timing waits for the tops' sign-off.
+
+6. Sign-off of the top
+======================
+
+Revision A's top was signed off with ``--record`` at seven jobs on cores 0
+to 6, from 15:46. Two checks failed before the layout checks had
+reported::
+
+    FAIL  electrical   7 of 13 items passed
+    FAIL  slack        32 of 33 items passed
+
+The sign-off's own timing read::
+
+    SS   worst setup -2.763 ps  cand_data[33]$_DFFE_PP_/D from cand_ready
+         (and -1.0 ps at cand_data[35]); worst hold +5.2 ps
+    TT   worst setup +120.8 ps, hold +4.9 ps
+    FF   worst setup +182.0 ps, hold +2.9 ps
+
+    max slew (limit 0.32 ns)  clone8725/A  0.330 SS  0.339 TT  0.359 FF
+                              3, 5 and 9 pins over at SS, TT and FF, the
+                              worst five on net598 (63 loads of the BUFx24
+                              wire598)
+
+The fix stage had read +1.1 ps at cand_data[33]. Its port budgets count
+from the register nearest the mean clock arrival, which differs from
+sign-off's (u_combiner.g_row[2].g_entry[2].value[30] at 604.7 ps at SS).
+The crossings (8 of 8), gatesim, coverage, equivalence, rtl, mutants, IR
+drop and LVS checks passed.
+
+Commit bba6be2 gives slow nets' drivers their SLVT twin in the fix stage
+and aims its setup swaps at +8 ps. On a copy of the build folder
+(/var/cache/sse-run23) it took setup to +8.2 ps in the flow's view, but
+net598's driver twin only moved its worst load from 0.359 to 0.356 ns, so
+7 pins stayed over 0.32 ns. Commit feb3310 splits such nets in the fifth
+round, as the slice's rounds do, and the fifth round was given again on
+that copy from the fourth round's database (rounds 1 to 4 marked old,
+since the split runs in the fifth round only)::
+
+    eco: wire598 (BUFx24_ASAP7_75t_R) split, 32 of 63 loads moved, worst slew 359.2 ps
+    eco: load_slew454 (BUFx24_ASAP7_75t_L) split, 23 of 46 loads moved, worst slew 318.6 ps
+
+7. Not finished
 ===============
 
 At the end of the working session the top was in its first routed round
