@@ -198,12 +198,14 @@ proc unskew_port_registers {} {
 # its far loads over the 320 ps slew limit, which a faster driver does not
 # mend (run 22: net598, the 63 loads of the BUFx24 wire598, 0.359 ns at
 # sign-off's FF, 0.356 ns with the driver's SLVT twin). Each net with a load
-# over data_slew_limit is split as the slice's rounds split one: its loads
-# are ordered along the longer side of their box, and the half with the
-# worst load goes to a copy of the driver fed from the same inputs. Only
-# buffers and inverters are split, whose copy adds one load to the net
-# before.
-set data_slew_limit 304
+# over the limit itself is split as the slice's rounds split one: its
+# loads are ordered along the longer side of their box, and the half with
+# the worst load goes to a copy of the driver fed from the same inputs.
+# Only buffers and inverters are split, whose copy adds one load to the
+# net before. Nets within 5% below the limit are left to the fix stage's
+# driver swaps, since that added load can be far out (run 22: load_slew454
+# at 318.6 ps, split, left its copy's input at 326.5 ps).
+set data_slew_limit 320
 proc split_slow_data_nets {} {
     set block [ord::get_db_block]
     set report $::out/reports/${::eco_out}_slew.rpt
