@@ -256,6 +256,18 @@ since the split runs in the fifth round only)::
     eco: wire598 (BUFx24_ASAP7_75t_R) split, 32 of 63 loads moved, worst slew 359.2 ps
     eco: load_slew454 (BUFx24_ASAP7_75t_L) split, 23 of 46 loads moved, worst slew 318.6 ps
 
+The split of load_slew454, which stood below the limit, left its copy's
+input at 326.5 ps, and 324.2 ps after the fix stage's driver swap. Commit
+5ffa290 splits only nets over the 320 ps limit itself. The fifth round was
+given once more on the copy (16:47 to 17:21, with the fix stage, finish
+and GDS)::
+
+    eco: wire598 (BUFx24_ASAP7_75t_R) split, 32 of 63 loads moved, worst slew 359.2 ps
+    5_8_eco    wns -130.8  tns -589.6  hold  2.5   electrical: 0 slew or capacitance violations
+    edge_vias: 5 drivers to SLVT for slew, 0 pins over 320 ps after the swaps
+    edge_vias: 53 cells to a faster flavour; setup at SS 8.2 ps, hold at FF 2.5 ps
+    6_final    wns    8.2  tns    0.0  hold  2.5   cells 1039245  util 88.0
+
 7. Not finished
 ===============
 
