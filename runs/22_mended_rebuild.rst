@@ -268,10 +268,44 @@ and GDS)::
     edge_vias: 53 cells to a faster flavour; setup at SS 8.2 ps, hold at FF 2.5 ps
     6_final    wns    8.2  tns    0.0  hold  2.5   cells 1039245  util 88.0
 
+A sign-off run of that layout with ``--only slack,electrical`` (17:24 to
+17:36, seven jobs) agreed::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        33 of 33 items passed
+    figures: period_ns=1.0172 setup_slack_ns=0.008213 hold_slack_ns=0.002528
+    SIGNOFF PARTIAL sse_top (not signed off): 2 passed; not run: ...
+
+The first sign-off run of revision A's top, on the layout before these
+changes, ended at 17:30 (104 minutes, drc 6,269 s at seven jobs)::
+
+    SIGNOFF FAIL sse_top (not signed off): 26 passed; failed: slack, clocks, electrical;
+        not applicable: frozen, antenna, rebuilt, faults, record
+    fail port_skew/func/SS/core_clk: 0.053543 ns (at most 0.050863), cand_data[36] at 0.6582, mean 0.6047; 8 of 203 port registers over
+    fail port_skew/func/TT/core_clk: 0.060662 ns, cand_data[36] at 0.5107, mean 0.4501; 32 of 203 over
+    fail port_skew/func/FF/core_clk: 0.063037 ns, cand_data[36] at 0.429, mean 0.3659; 36 of 203 over
+    fail slew/func/TT: 63.66 ps (at most 60), cand_data[44]$_DFFE_PP_/CLK; 1 of 6944 pins over
+
+Its drc, lvs, IR drop (1.877%), power (551.2 mW), crossings, gatesim,
+rtl and mutants checks passed. The port skew and the clock slew come from
+the clock tree, which the copy shares with it (the fifth round and the fix
+stage change no clock leaf), so a full sign-off run of the new layout,
+started at 17:36, was stopped. The cand_data registers stand on leaves
+that the port-leaf taps of clock.tcl aim within 25 ps of the mean before
+routing. In the rounds their leaves took repair buffers on their feeds
+(clkbuf_leaf_52 and clkbuf_leaf_54 behind wire2078 and wire2082), and
+the round 5 view already had cand_data[22], [41] and [15] 64 to 65 ps after
+the mean behind no skew stage. The split that the rounds gave
+clkbuf_leaf_52 three times left cand_data[44] at 70.2 ps of clock slew at
+SS in the flow's view.
+
 7. Not finished
 ===============
 
-At the end of the working session the top was in its first routed round
-and revision B's slice was waiting to be built again; the top's rounds, both tops'
-sign-off, the project's checks and the hand-off are still to run, from
-the stage databases that the build folder keeps.
+The top is not signed off in either revision. Its clock tree must bring
+the cand_data port registers within the port skew limit and cand_data[44]
+within the clock slew limit, which takes a round that edits the clock
+leaves or a new tree; then both tops' sign-off, the flat timing across
+both levels, the hand-off and a release run of the tops are still to
+run. The copy's build folder (/var/cache/sse-run23) holds
+the new top layout, and run 22's folder the slices and revision B.

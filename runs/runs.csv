@@ -105,3 +105,5 @@ revb_01,sse_top rev B (revision A's layout with revision B's slice; SIGNOFF PASS
 22,sse_top rev A (run 22),routed ECO round 5 (5_8_eco; 23 skew stages off port registers),-130.8,-590.4,2.9,,,,1039259,88.0,,22_mended_rebuild.rst
 22,sse_top rev A (run 22; 7d139c8),fix stage (5_9_vias; one sweep),-77.7,-77.7,2.9,,,,1039259,88.0,,22_mended_rebuild.rst
 22,sse_top rev A (run 22; 942ff6c),final (6_final; fix stage with three sweeps),1.1,0.0,2.9,,,,1039259,88.0,,22_mended_rebuild.rst
+22,sse_top rev A (run 22; 942ff6c),sign-off (--record; SIGNOFF FAIL: slack -2.8 ps SS; clocks port skew 63.0 ps and clock slew 63.7 ps; electrical slew 0.359 ns),-2.8,,2.9,,0,5788.8,36993,88.0,,22_mended_rebuild.rst
+22,sse_top rev A (copy of run 22 from round 4; 5ffa290),final (6_final; fifth round with the data-net split and fix stage of bba6be2; partial sign-off: slack and electrical pass),8.2,0.0,2.5,,,,1039245,88.0,,22_mended_rebuild.rst

@@ -26,14 +26,20 @@ and 6). Run 22 lays out both revisions again at both levels
 release bars: revision A with 29 checks passed (setup +10.0 ps at SS, hold
 +4.8 ps at FF) and revision B with 30 (setup +4.0 ps, hold +4.9 ps). The
 top is not signed off in either revision. Its routed rounds and fix stage
-closed setup in the flow's own view (+1.1 ps), and its first sign-off run
-(`--record`, revision A) found setup -2.8 ps at SS on the port path
-cand_ready to cand_data[33] and one data net over the 320 ps slew limit
-(0.359 ns at FF). The flow now splits such nets in the fifth round and
-aims the fix stage at +8 ps (commits feb3310 and bba6be2), and the top is
-being built again from the fourth round's database. Revision B's top has
-not been run. The figures in this README are release 1.0's, of the RTL
-before those commits, wherever no later run is named.
+closed setup in the flow's own view (+1.1 ps). Its first sign-off run
+(`--record`, revision A) passed 26 checks, drc, lvs and IR drop among
+them, and failed three: setup -2.8 ps at SS on cand_ready to
+cand_data[33], one data net over the 320 ps slew limit (0.359 ns at FF),
+and the clock tree (port skew up to 63.0 ps against 50.9 ps on the
+cand_data registers, and 63.7 ps of clock slew at TT at cand_data[44]
+against 60). The flow now splits such data nets in the fifth round and
+aims the fix stage at +8 ps (commits 5ffa290 and bba6be2). The layout
+that they give from run 22's fourth round passed sign-off's slack and
+electrical checks in a partial run (setup +8.2 ps at SS, hold +2.5 ps at
+FF). Its clock tree is the same, so the port skew and clock slew misses
+stand, and revision B's top has not been run. The figures in this README
+are release 1.0's, of the RTL before those commits, wherever no later run
+is named.
 
 Release 1.0 is commit 76615c2, for both revisions. Its release run
 (run 20) built both revisions at both levels from a clean clone into an
@@ -188,10 +194,16 @@ of the items closed before the release is kept in runs/open_items_history.rst.
   candidate queue's read into cand_data, and u_queue.fill[4] behind a
   split clock leaf. The fix stage's flavour swaps closed them in the flow's
   view. Sign-off of that layout read -2.8 ps at SS on cand_ready to
-  cand_data[33] and 0.359 ns of slew at FF on net598 (limit 0.32). The
-  fifth round now splits such nets and the fix stage aims at +8 ps
-  (commits feb3310 and bba6be2). The layout built with them has not been
-  signed off.
+  cand_data[33], 0.359 ns of slew at FF on net598 (limit 0.32), port skew
+  up to 63.0 ps on the cand_data registers (limit 50.9 ps, 36 of 203 port
+  registers over at FF) and 63.7 ps of clock slew at TT at cand_data[44]
+  (limit 60). The fifth round now splits such data nets and the fix stage
+  aims at +8 ps (commits 5ffa290 and bba6be2). The layout built with them
+  passed sign-off's slack and electrical checks in a partial run. It was
+  made in a copy of run 22's build folder with rounds 1 to 4 marked old
+  (runs/22_mended_rebuild.rst, section 6). The cand_data leaves took
+  repair buffers on their feeds in the rounds, and no round moves a leaf
+  back towards the mean: that is still to be written.
 - The rounds put useful skew on registers of port paths (cand_data), which
   the fifth round takes off again (run 22: 23 stages off ten registers,
   and cand_data[48] fell from -58.2 to -135.0 ps). A flow that leaves
