@@ -299,6 +299,23 @@ the mean behind no skew stage. The split that the rounds gave
 clkbuf_leaf_52 three times left cand_data[44] at 70.2 ps of clock slew at
 SS in the flow's view.
 
+A probe of the copy's 6_final (late arrivals at SS against the mean of
+648.3 ps over the top's 6,223 core_clk register pins) shows how the
+cand_data leaves are fed::
+
+    clkbuf_leaf_52 <- wire2078 (-65.0) <- port_clock_buffer_0_clkbuf_leaf_52 (-146.3)
+        sinks +47.7 to +53.3 ps
+    clkbuf_leaf_54 <- wire2082 (-43.6) <- wire2083 (-126.6) <- wire2089 (-163.0)
+        <- port_clock_buffer_1_clkbuf_leaf_54 (-236.7)          sinks +38.9 to +43 ps
+    clkbuf_leaf_53 <- wire2087 (-60.4) <- wire2088 (-145.6)
+        <- port_clock_buffer_1_clkbuf_leaf_53 (-233.8)          sinks +19.6 to +21.3 ps
+
+The feeds from the taps to these leaves are long wires with repair
+buffers on them. Wire delay does not shrink at the fast corner as cell
+delay does, which is why the same registers stand further from the mean
+at TT and FF (60.7 and 63.0 ps at sign-off) than at SS (53.5 ps). Flavour
+swaps on the feed buffers would not mend that; a nearer tap would.
+
 7. Not finished
 ===============
 
