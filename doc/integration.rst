@@ -117,12 +117,9 @@ from the fifth edge after it rises, or one edge later when the pin changes
 close to a clock edge. Either reset may be applied alone, and the chip's reset
 sequence does not need to order them. The configuration must be committed
 again after every core reset.
-``scan_mode`` = 1 holds both synchronizers inactive. Inside the top the four
-clearing flops of the two synchronizers are cleared asynchronously, control
-flops have a synchronous reset, and data registers that are loaded before
-they are used have none. The captured status value is one of these, so a
-core reset never changes the snapshot that a read returns. Each slice takes
-its reset already synchronized.
+The captured status value is a data register with no reset (specification
+5.3), so a core reset never changes the snapshot that a read returns. Each
+slice takes its reset already synchronized.
 
 6. Ports and timing budgets
 ===========================

@@ -52,8 +52,11 @@ tick's sample.
 ====================
 
 Reports leave through a 16-entry FIFO ahead of the registered output. A report
-transfers in a cycle with ``cand_valid`` = 1 and ``cand_ready`` = 1, and it
-stays on ``cand_data`` unchanged until it transfers. The two report formats
+that enters the empty FIFO in core cycle w, counted as in specification 3, is
+first on ``cand_data`` in cycle w + 2 when ``cand_valid`` = 0 or
+``cand_ready`` = 1 in cycle w + 1. A report transfers in a cycle with
+``cand_valid`` = 1 and ``cand_ready`` = 1, and it stays on ``cand_data``
+unchanged until it transfers. The two report formats
 are given below.
 
 ===========  ======================================  ==========================================

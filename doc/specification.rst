@@ -425,14 +425,16 @@ In mode ``scan`` the top side gets 6 ns of the 10 ns shift period.
 5.3 Resets
 ----------
 
-Each reset pin passes the reset synchronizer ``sse_reset_sync``: two flops
-with asynchronous clear, then two plain flops whose output is the domain's
-synchronous reset. Assertion and release are both aligned to the clock, and
-``scan_mode`` = 1 holds the output inactive. These four flops per domain are
-the only flops with an asynchronous clear, and they are outside the scan
-chains. Every other flop resets synchronously. The slice receives
-``core_rst_n`` already synchronized by the top. What a reset of one domain
-alone does at the ports is given in the interface specification.
+Each reset pin passes the reset synchronizer ``sse_reset_sync``: two catch
+flops with asynchronous clear, then two alignment flops with no reset, whose
+output is the domain's synchronous reset. Assertion and release are both
+aligned to the clock, and ``scan_mode`` = 1 holds the clear and the output
+inactive. The two catch flops of each domain are the only flops with an
+asynchronous clear, and they are outside the scan chains; the two alignment
+flops are scan flops in the chains. Control flops reset synchronously, and
+data registers that are loaded before they are used have no reset. The slice
+receives ``core_rst_n`` already synchronized by the top. What a reset of one
+domain alone does at the ports is given in the interface specification.
 
 5.4 Modes
 ---------
