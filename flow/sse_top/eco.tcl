@@ -125,8 +125,7 @@ proc is_port_register {inst} {
 # a port path is one that a path from a core_clk input port ends on, or that
 # starts a path to an output port.
 set unskew_limit 45.0
-proc unskew_port_registers {} {
-    set block [ord::get_db_block]
+proc port_register_names {} {
     set registers [dict create]
     foreach port [get_ports -quiet *] {
         set name [get_full_name $port]
@@ -141,10 +140,15 @@ proc unskew_port_registers {} {
         set pin [get_full_name [get_property $path startpoint]]
         if {[string first / $pin] > 0} { dict set registers [string range $pin 0 [expr {[string last / $pin] - 1}]] 1 }
     }
+    return [dict keys $registers]
+}
+
+proc unskew_port_registers {} {
+    set block [ord::get_db_block]
     lassign [::clock_arrival::measure core_clk] - - means
     set removed 0
     set moved 0
-    foreach name [dict keys $registers] {
+    foreach name [port_register_names] {
         set inst [$block findInst $name]
         if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
         if {$inst eq "NULL"} continue
@@ -192,6 +196,309 @@ proc unskew_port_registers {} {
         }
     }
     puts "eco: unskew took $removed skew buffers off $moved port registers"
+}
+
+# Port registers whose leaves are fed over long wires stand after the mean
+# clock arrival at every corner, and further at the fast corners, where
+# wire delay shrinks less than cell delay (run 22's sign-off: the cand_data
+# registers 53.5 ps after the mean at SS, 60.7 at TT and 63.0 at FF, against
+# 50.9; their leaves hung on feeds of 150 to 320 um from taps 146 to 237 ps
+# ahead of the mean, with repair buffers on them; cand_data[44] on a split
+# leaf 116 um from its other sinks, 63.7 ps of clock slew at TT). The fifth
+# round gives such leaves a hub: a feed buffer beside a tap of the same
+# tree, ahead of every clock gate, a wire to the leaves' mean position,
+# delay cells and a hub driver there, so that the feed is mostly cells and
+# tracks the mean across corners. A leaf joins when every register that it
+# clocks is a port register and it lies within hub_radius of the leaf with
+# the most late registers; a late port register on another leaf within
+# hub_move_limit of a joining leaf moves to it. Delay cells are added one at
+# a time while the hub's port registers stand earlier than hub_aim at SS,
+# with the new wires' capacitance estimated from their span (the routed
+# parasitics hold no wire for them). The feeds left without a load are
+# taken out up to the trunk.
+proc find_inst {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+    return $inst
+}
+
+# The clock arrival of a register's clock pin against the mean, in ps, for
+# each corner, as sign-off measures it (sdc.tcl's midpoint of early and late)
+proc clock_offsets {inst means} {
+    set pin [get_pins [string map {[ \\[ ] \\]} [string map {\\ ""} [$inst getName]]]/CLK]
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $arrivals core_clk]} { return {} }
+    set offsets {}
+    dict for {corner time} [dict get $arrivals core_clk] {
+        dict set offsets $corner [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]]
+    }
+    return $offsets
+}
+
+proc mean_of {values} { return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] }
+
+# Wire capacitance of a new net, before it is routed: the routed feeds of
+# the top's port leaves carry about 0.23 fF per um of their Manhattan span
+proc estimate_net_load {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+        lappend xs $x
+        lappend ys $y
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set span [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
+    set_load [expr {$::hub_wire_cap * $span}] [get_nets [string map {[ \\[ ] \\]} [string map {\\ ""} [$net getName]]]]
+}
+
+# Buffers removed from a feed that has lost its last load, up to the trunk
+proc drop_dead_feed {net} {
+    set block [ord::get_db_block]
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        set feeder [[lindex [$net getITerms] 0] getInst]
+        set name [$feeder getName]
+        if {![string match BUF* [[$feeder getMaster] getName]]} break
+        if {!([string match wire* $name] || [string match port_clock_buffer_* $name] || [string match hub_* $name])} break
+        set upstream [[$feeder findITerm A] getNet]
+        set ::rerouted [lsearch -all -inline -not -exact $::rerouted $net]
+        odb::dbInst_destroy $feeder
+        odb::dbNet_destroy $net
+        puts "eco: hub: $name removed from a feed without load"
+        set net $upstream
+    }
+    if {$net ne "NULL"} { lappend ::rerouted $net }
+}
+
+set hub_limit       30.0
+set hub_radius      80.0
+set hub_move_limit  30.0
+set hub_aim         15.0
+set hub_wire_cap    0.23
+set hub_feed_buffer BUFx12f_ASAP7_75t_L
+set hub_delay_cell  BUFx16f_ASAP7_75t_L
+set hub_driver      BUFx16f_ASAP7_75t_L
+set hub_max_delays  8
+
+proc hub_port_leaves {} {
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    set dbu   [$block getDbUnitsPerMicron]
+    lassign [::clock_arrival::measure core_clk] - - means
+    puts "eco: hub: mean register clock arrival [dict map {c t} $means {format %.1f [sta::time_sta_ui $t]}] ps"
+
+    # ------------------------------------------------- late port registers
+    set port_registers {}
+    foreach name [port_register_names] {
+        set inst [find_inst $name]
+        if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} continue
+        lappend port_registers $inst
+    }
+    set late {}
+    set leaf_of {}
+    set late_offsets {}
+    sta::worst_slack_cmd max
+    foreach inst $port_registers {
+        set offsets [clock_offsets $inst $means]
+        if {![llength $offsets]} continue
+        set worst [tcl::mathfunc::max {*}[dict values $offsets]]
+        if {$worst <= $::hub_limit} continue
+        set net [[$inst findITerm CLK] getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set leaf [$driver getInst]
+        if {![string match clkbuf_leaf_*core_clk* [$leaf getName]]} {
+            puts [format "eco: hub: %s %.1f ps late behind %s, not a leaf: left" [$inst getName] $worst [$leaf getName]]
+            continue
+        }
+        lappend late $inst
+        lappend late_offsets [dict get $offsets ss]
+        dict set leaf_of $inst $leaf
+    }
+    if {![llength $late]} { puts "eco: hub: no port register more than $::hub_limit ps late"; return 0 }
+
+    # A leaf joins the hub when every register that it clocks is a port
+    # register. A late port register on a leaf that also clocks others
+    # moves to the nearest leaf that joins.
+    # Buffers on a leaf (skew stages, the tree's dummy loads) do not count.
+    # One hub serves the leaves within hub_radius of the leaf with the most
+    # late registers.
+    set candidates {}
+    set count_of [dict create]
+    foreach inst $late { dict incr count_of [dict get $leaf_of $inst] }
+    foreach leaf [dict keys $count_of] {
+        set all_port 1
+        foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set sink [$iterm getInst]
+            if {[string match BUF* [[$sink getMaster] getName]] || [string match clkload* [$sink getName]]} continue
+            if {[lsearch -exact $port_registers $sink] < 0} { set all_port 0 }
+        }
+        if {$all_port} { lappend candidates $leaf }
+    }
+    if {![llength $candidates]} { puts "eco: hub: no leaf with late registers clocks port registers alone"; return 0 }
+    set ::hub_counts $count_of
+    set seed [lindex [lsort -decreasing -command {apply {{a b} {
+        expr {[dict get $::hub_counts $a] - [dict get $::hub_counts $b]}
+    }}} $candidates] 0]
+    lassign [$seed getLocation] seed_x seed_y
+    set hubbed {}
+    foreach leaf $candidates {
+        lassign [$leaf getLocation] x y
+        if {(abs($x - $seed_x) + abs($y - $seed_y)) / double($dbu) <= $::hub_radius} { lappend hubbed $leaf }
+    }
+    foreach inst $late {
+        set leaf [dict get $leaf_of $inst]
+        if {$leaf in $hubbed} continue
+        lassign [$inst getLocation] x y
+        set best ""
+        set best_distance inf
+        foreach other $hubbed {
+            lassign [$other getLocation] ox oy
+            set distance [expr {(abs($ox - $x) + abs($oy - $y)) / double($dbu)}]
+            if {$distance < $best_distance} { set best_distance $distance; set best $other }
+        }
+        if {$best_distance > $::hub_move_limit} {
+            puts [format "eco: hub: %s late on %s, %.1f um from the nearest hub leaf: left" [$inst getName] [$leaf getName] $best_distance]
+            continue
+        }
+        set clock_iterm [$inst findITerm CLK]
+        set old [$clock_iterm getNet]
+        $clock_iterm disconnect
+        $clock_iterm connect [[$best findITerm Y] getNet]
+        lappend ::rerouted $old [[$best findITerm Y] getNet]
+        puts [format "eco: hub: %s moved from %s to %s, %.1f um away" [$inst getName] [$leaf getName] [$best getName] $best_distance]
+    }
+
+    # ------------------------------------------------------------ the tap
+    # The hub stands at the mean of its leaves. Its tap is the clock buffer
+    # of the same tree, ahead of every clock gate, nearest the hub whose
+    # arrival leaves the feed at least one delay cell to take up.
+    set sum_x 0
+    set sum_y 0
+    foreach leaf $hubbed {
+        lassign [$leaf getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set hub_x [expr {$sum_x / [llength $hubbed]}]
+    set hub_y [expr {$sum_y / [llength $hubbed]}]
+    set leaf_inputs {}
+    foreach leaf $hubbed {
+        lappend leaf_inputs [get_property [get_pins [string map {[ \\[ ] \\]} [string map {\\ ""} [$leaf getName]]]/A] arrival_max_rise]
+    }
+    # The leaves' inputs are to come earlier by what the late registers
+    # stand after the aim; the tap leaves room for the feed buffer, the
+    # hub driver and one delay cell (about 65 ps at SS)
+    set target_input [expr {[mean_of $leaf_inputs] - ([mean_of $late_offsets] - $::hub_aim)}]
+    set tap ""
+    set tap_distance inf
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {!([string match clkbuf_*core_clk* $name] || [string match delaybuf_*core_clk $name])} continue
+        if {[string match *core_clk_regs* $name] && [string match clkbuf_leaf_* $name]} continue
+        if {$inst in $hubbed} continue
+        set arrival [get_property [get_pins [string map {[ \\[ ] \\]} $name]/Y] arrival_max_rise]
+        if {$arrival > $target_input - 65.0} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {(abs($x - $hub_x) + abs($y - $hub_y)) / double($dbu)}]
+        if {$distance < $tap_distance} { set tap_distance $distance; set tap $inst }
+    }
+    if {$tap eq ""} { puts "eco: hub: no tap found"; return 0 }
+    puts [format "eco: hub: %d leaves at (%.1f, %.1f) um, tapped from %s %.1f um away" [llength $hubbed] \
+        [expr {$hub_x / double($dbu)}] [expr {$hub_y / double($dbu)}] [$tap getName] $tap_distance]
+
+    # --------------------------------------------------------- the feed
+    # tap -> feed buffer beside the tap -> wire -> hub driver at the hub ->
+    # leaves; delay cells go in between the wire and the driver, one at a
+    # time, while the hub's port registers stand earlier than hub_aim at SS.
+    proc new_cell {master name x y} {
+        set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        return $inst
+    }
+    proc new_net {name} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $net setSigType CLOCK
+        return $net
+    }
+    lassign [$tap getLocation] tx ty
+    set feed   [new_cell $::hub_feed_buffer hub_feed_buffer $tx $ty]
+    set driver [new_cell $::hub_driver hub_driver $hub_x $hub_y]
+    set tap_net [[$tap findITerm Y] getNet]
+    [$feed findITerm A] connect $tap_net
+    set feed_net [new_net hub_feed]
+    [$feed findITerm Y] connect $feed_net
+    [$driver findITerm A] connect $feed_net
+    set hub_net [new_net hub_net]
+    [$driver findITerm Y] connect $hub_net
+    lappend ::rerouted $tap_net $feed_net $hub_net
+    set old_feeds {}
+    foreach leaf $hubbed {
+        set input [$leaf findITerm A]
+        set old [$input getNet]
+        $input disconnect
+        $input connect $hub_net
+        if {[lsearch -exact $old_feeds $old] < 0} { lappend old_feeds $old }
+    }
+    foreach net $old_feeds { drop_dead_feed $net }
+    estimate_net_load $feed_net
+    estimate_net_load $hub_net
+
+    set hub_registers {}
+    foreach leaf $hubbed {
+        foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+            set sink [$iterm getInst]
+            if {[lsearch -exact $port_registers $sink] >= 0} { lappend hub_registers $sink }
+        }
+    }
+    proc hub_offsets {registers means} {
+        sta::worst_slack_cmd max
+        set by_corner {}
+        foreach inst $registers {
+            dict for {corner offset} [clock_offsets $inst $means] { dict lappend by_corner $corner $offset }
+        }
+        return [dict map {corner values} $by_corner { list [mean_of $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] }]
+    }
+    set delays 0
+    set offsets [hub_offsets $hub_registers $means]
+    puts [format "eco: hub: %d port registers, no delay cell: %s" [llength $hub_registers] $offsets]
+    set chain_net $feed_net
+    while {$delays < $::hub_max_delays && [lindex [dict get $offsets ss] 0] < $::hub_aim} {
+        set cell [new_cell $::hub_delay_cell hub_delay_$delays $hub_x $hub_y]
+        set net [new_net hub_delay_net_$delays]
+        [$driver findITerm A] disconnect
+        [$cell findITerm A] connect $chain_net
+        [$cell findITerm Y] connect $net
+        [$driver findITerm A] connect $net
+        lappend ::rerouted $net
+        set last_net $chain_net
+        set chain_net $net
+        incr delays
+        set before [lindex [dict get $offsets ss] 0]
+        set offsets [hub_offsets $hub_registers $means]
+        set after [lindex [dict get $offsets ss] 0]
+        puts [format "eco: hub: delay cell %d: %s" $delays $offsets]
+        # The cell that overshoots the aim by more than the one before
+        # fell short of it goes again
+        if {$after > $::hub_aim && $after - $::hub_aim > $::hub_aim - $before} {
+            [$driver findITerm A] disconnect
+            [$driver findITerm A] connect $last_net
+            odb::dbInst_destroy $cell
+            set ::rerouted [lsearch -all -inline -not -exact $::rerouted $net]
+            odb::dbNet_destroy $net
+            set chain_net $last_net
+            incr delays -1
+            set offsets [hub_offsets $hub_registers $means]
+            puts [format "eco: hub: delay cell %d taken off again: %s" [expr {$delays + 1}] $offsets]
+            break
+        }
+    }
+    puts [format "eco: hub: %d delay cells; port registers on the hub at %s ps against the mean" $delays $offsets]
+    return 1
 }
 
 # A data net that the router laid longer than placement estimated can leave
@@ -505,6 +812,7 @@ if {!$resume} {
         # data nets
         if {$unskew} {
             unskew_port_registers
+            hub_port_leaves
             split_slow_data_nets
         }
         port_repeaters
