@@ -107,3 +107,6 @@ revb_01,sse_top rev B (revision A's layout with revision B's slice; SIGNOFF PASS
 22,sse_top rev A (run 22; 942ff6c),final (6_final; fix stage with three sweeps),1.1,0.0,2.9,,,,1039259,88.0,,22_mended_rebuild.rst
 22,sse_top rev A (run 22; 942ff6c),sign-off (--record; SIGNOFF FAIL: slack -2.8 ps SS; clocks port skew 63.0 ps and clock slew 63.7 ps; electrical slew 0.359 ns),-2.8,,2.9,,0,5788.8,36993,88.0,,22_mended_rebuild.rst
 22,sse_top rev A (copy of run 22 from round 4; 5ffa290),final (6_final; fifth round with the data-net split and fix stage of bba6be2; partial sign-off: slack and electrical pass),8.2,0.0,2.5,,,,1039245,88.0,,22_mended_rebuild.rst
+24,sse_top rev A (run 24; 840de73; from run 22's round 4),routed ECO round 5 (5_8_eco; port-leaf hub with three delay cells; 23 skew stages off port registers),-107.0,-500.6,4.1,,,,1039240,88.0,,24_port_leaf_hub.rst
+24,sse_top rev A (run 24; 840de73),final (6_final; fix stage: 5 SLVT drivers for slew and 54 flavour swaps),8.3,0.0,4.1,,,,1039240,88.0,,24_port_leaf_hub.rst
+24,sse_top rev A (run 24; 840de73),sign-off (--release; SIGNOFF PASS 30 checks; port skew 41.0 ps FF; clock slew 42.8 ps TT),1.5,,4.1,,0,5789.8,37008,88.0,,24_port_leaf_hub.rst

@@ -18,53 +18,48 @@ doc/images/sse_slice.png shows the slice with its cells coloured by unit.
 
 ## Status
 
-**The RTL at this commit is not signed off at every level.** Four rules at
-the top's ports changed after release 1.0, in both revisions (commits
-7cc46f9 and 4932355; specification 2.5 and 3, interface specification 5
-and 6). Run 22 lays out both revisions again at both levels
-(runs/22_mended_rebuild.rst). Both slices have SIGNOFF PASS with the
-release bars: revision A with 29 checks passed (setup +10.0 ps at SS, hold
-+4.8 ps at FF) and revision B with 30 (setup +4.0 ps, hold +4.9 ps). The
-top is not signed off in either revision. Its routed rounds and fix stage
-closed setup in the flow's own view (+1.1 ps). Its first sign-off run
-(`--record`, revision A) passed 26 checks, drc, lvs and IR drop among
-them, and failed three: setup -2.8 ps at SS on cand_ready to
-cand_data[33], one data net over the 320 ps slew limit (0.359 ns at FF),
-and the clock tree (port skew up to 63.0 ps against 50.9 ps on the
-cand_data registers, and 63.7 ps of clock slew at TT at cand_data[44]
-against 60). The flow now splits such data nets in the fifth round and
-aims the fix stage at +8 ps (commits 5ffa290 and bba6be2). The layout
-that they give from run 22's fourth round passed sign-off's slack and
-electrical checks in a partial run (setup +8.2 ps at SS, hold +2.5 ps at
-FF). Its clock tree is the same, so the port skew and clock slew misses
-stand, and revision B's top has not been run. The figures in this README
-are release 1.0's, of the RTL before those commits, wherever no later run
-is named.
+**Both revisions are signed off at both levels at release 1.1.** Four
+rules at the top's ports changed after release 1.0, in both revisions
+(commits 7cc46f9 and 4932355; specification 2.5 and 3, interface
+specification 5 and 6), so both revisions were laid out again at both
+levels. Run 22 built the slices and the top's stages up to its fourth
+routed round (runs/22_mended_rebuild.rst). Run 24 gave the top's fifth
+round again with a hub for the late port leaves (commit 840de73), its fix
+stage and finish, and signed off both revisions of the top
+(runs/24_port_leaf_hub.rst). All four configurations have SIGNOFF PASS
+with the release bars (`--release`: every check runs, nothing may be open,
+and the main figures lie within 2% of runs/signoff.csv).
+
+| Configuration | Verdict of release 1.1 (`--release`) | Checks | Run |
+|---|---|---|---|
+| `sse_slice`, revision A | SIGNOFF PASS | 29 passed, 5 not applicable | 22 |
+| `sse_top`, revision A | SIGNOFF PASS | 30 passed, 4 not applicable | 24 |
+| `sse_slice_revb` | SIGNOFF PASS | 30 passed, 4 not applicable | 22 |
+| `sse_top_revb` | SIGNOFF PASS | 31 passed, 3 not applicable | 24 |
+
+Release 1.1 is this commit. Its layouts were not built in one
+chain from a clean clone. The slices and the top up to its fourth routed
+round come from run 22, whose clone took the flow commits by `git pull`
+as they were made, and the top's fifth round, fix stage and finish from
+run 24 at 840de73. Each stage ran on the code that the release commit has
+for it (runs 22 and 24 name the commits). The record rows of the tops in
+runs/signoff.csv are release 1.0's: run 24's figures lie within 2% of
+them, as the release runs' record check found.
+
+The project's own checks pass on the release layouts: floorplan, cells,
+SLVT share, four-state reset and scan shift of every chain on both slices
+(run 22) and on the top through either revision's slices (run 24), and
+flat timing across both levels in both revisions (run 24). The figures in
+this README are release 1.1's where a run 22 or 24 is named, and release
+1.0's elsewhere.
 
 Release 1.0 is commit 76615c2, for both revisions. Its release run
 (run 20) built both revisions at both levels from a clean clone into an
-empty build folder with `make -j3 signoff`, byte for byte as runs 15, 16
-and revb_01 (the GDS streams but for their dates), and signed off all four
-configurations with the release bars (`--release`: every check runs and
-nothing may be open). The run was given again in the same folder after a
-stop at the end of a working session, and revision B's top sign-off was run
-again after the kernel had killed it out of memory beside revision A's
-(runs/20_release.rst).
+empty build folder with `make -j3 signoff` and signed off all four
+configurations with the release bars (runs/20_release.rst).
 
 Revision A is the frozen design, and revision B carries the one functional
-ECO of the bank arbiter. The verdicts are listed below.
-
-| Configuration | Verdict of release 1.0 (run 20, `--release`) | Checks | Earlier passes |
-|---|---|---|---|
-| `sse_slice`, revision A | SIGNOFF PASS | 29 passed, 5 not applicable | 15, 17 |
-| `sse_top`, revision A | SIGNOFF PASS | 30 passed, 4 not applicable | 16, 17 |
-| `sse_slice_revb` | SIGNOFF PASS | 30 passed, 4 not applicable | revb_01 |
-| `sse_top_revb` | SIGNOFF PASS | 31 passed, 3 not applicable | revb_01 |
-
-The project's own checks (floorplan, cells, SLVT share, four-state reset,
-scan shift of every chain and flat timing across both levels) pass on both
-revisions in run 20. The die-area goals of the locked limits pass on
-all four configurations (run 18).
+ECO of the bank arbiter.
 
 ## Targets and results
 
@@ -74,23 +69,24 @@ revision B's are in the next section.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 983.04 MHz (1.01725 ns), SS, extracted | setup +1.36 ps (func), +3,724 ps (scan) | 15 |
-| Core clock, top | same | setup +2.6 ps (func), +3.5 ps (scan) | 16 |
-| Flat timing, both levels | setup and hold >= 0 | SS +2.6 / +5.3 ps, FF +161.5 / +5.0 ps | 16 with 15 |
-| Hold | >= 0 at SS and FF | slice +4.90 ps (FF); top +5.3 ps (SS), +5.0 ps (FF) | 15, 16 |
-| Request-grant-advance loop | one cycle, room for two more gate levels | +278.3 ps at SS (flow report) | 15 |
-| Port register skew | within 50.9 ps of the mean arrival | 45.0 ps (FF), 0 of 203 registers over | 16 |
-| Static IR drop | slice 0.4%, top 2.1%, 2.5% in all | slice 0.33%, top 1.87% (VSS), 2.20% in all | 15, 16 |
-| Power (TT, workload) | recorded | slice 68.03 mW, top 550.31 mW | 15, 16 |
-| Throughput, `bench_max_lag_samples` | at most 16 | 5 at both levels | 18 |
-| `bench_grant_pct` | recorded | 99.68 | 18 |
-| Mutants caught | 26 of 30, control 14 of 20 | slice 29 of 30 and 20 of 20, top 28 of 30 and 20 of 20, in both revisions | 19 |
-| Coverage | 90% of lines and branches | slice 99.81% / 99.84%, top branches 99.08% | 19 |
-| Slice size | corrected plan 60,055 cells (first estimate 27,000) | 60,055 synthesized, 64,303 placed | 15 |
-| Top's own size | corrected plan 26,351 cells (first estimate 17,000) | 26,351 synthesized, 36,362 placed | 15, 16 |
-| Slice outline | die area at most 29,300 um2, utilization 52% | 156.38 x 187.11 um (29,261 um2), 52.7% | 15, 18 |
-| Top outline | die area at most 282,500 um2, channels and spine at most 12 um, 45 x 45 um PLL keep-out | 715.39 x 394.74 um (282,390 um2), channels 11.66 um, spine 11.88 um, keep-out clear | 16, 18 |
-| SLVT share | at most 28% of cells | slice 0, top 9 of 36,362 | 16 |
+| Core clock, slice | 983.04 MHz (1.01725 ns), SS, extracted | setup +10.0 ps (func), +3,757 ps (scan) | 22 |
+| Core clock, top | same | setup +1.5 ps (func), +15.6 ps (scan) | 24 |
+| Flat timing, both levels | setup and hold >= 0 | SS +8.3 / +4.1 ps, FF +186.6 / +4.4 ps | 24 with 22 |
+| Hold | >= 0 at SS and FF | slice +4.8 ps (FF); top +4.1 ps (SS), +4.4 ps (FF) | 22, 24 |
+| Request-grant-advance loop | one cycle, room for two more gate levels | +260.5 ps at SS (flow report) | 22 |
+| Port register skew | within 50.9 ps of the mean arrival | top 41.0 ps (FF), 38.3 ps (TT), 35.9 ps (SS), 0 of 203 registers over; slice 11.8 ps | 24, 22 |
+| Clock slew at register pins | at most 60 ps at TT | top 42.8 ps, slice 58.7 ps | 24, 22 |
+| Static IR drop | slice 0.4%, top 2.1%, 2.5% in all | slice 0.33%, top 1.88% (VSS), 2.20% in all | 22, 24 |
+| Power (TT, workload) | recorded | slice 68.11 mW, top 551.03 mW | 22, 24 |
+| Throughput, `bench_max_lag_samples` | at most 16 | 5 at both levels | 22, 24 |
+| `bench_grant_pct` | recorded | 99.68 | 22, 24 |
+| Mutants caught | 26 of 30, control 14 of 20 | slice 29 of 30 and 20 of 20, top 28 of 30 and 20 of 20, in both revisions | 22, 24 |
+| Coverage | 90% of lines and branches | slice 99.81% / 99.84%, top 99.62% / 99.19% | 22, 24 |
+| Slice size | corrected plan 60,055 cells (first estimate 27,000) | 60,228 synthesized, 64,552 placed | 22 |
+| Top's own size | corrected plan 26,351 cells (first estimate 17,000) | 26,312 synthesized, 37,008 placed | 24 |
+| Slice outline | die area at most 29,300 um2, utilization 52% | 156.38 x 187.11 um (29,261 um2), 52.8% | 22 |
+| Top outline | die area at most 282,500 um2, channels and spine at most 12 um, 45 x 45 um PLL keep-out | 715.39 x 394.74 um (282,394 um2), channels 11.66 um, spine 11.88 um, keep-out clear | 24 |
+| SLVT share | at most 28% of cells | slice 0, top 37 of 37,008 | 22, 24 |
 
 The planned size was corrected to the synthesis of the frozen RTL, since the
 cell counts of the plan were estimates and E = 6 is the smallest engine
@@ -124,19 +120,21 @@ eco/revb/rtl.patch is applied to a copy for synthesis, the benches and
 equivalence, and eco/revb/netlist.tcl puts the change into revision A's
 routed slice: one urgent register per engine, stitched into scan chain 1 on
 existing clock leaves, and the eligible-request gates of each bank. The
-whole slice is routed again, and eco/revb/flavor.tcl gives three drivers
-near the slew limit their SLVT twins. The top keeps revision A's layout with
-revision B's slice in its GDS. Its figures are listed below (run revb_01).
+whole slice is routed again, and eco/revb/flavor.tcl gives cells their
+SLVT twins where slew or setup calls for it (run 22: an OA211 and two OR5
+gates of the late path into engine 5's urgent register, for setup). The top keeps revision A's layout with revision B's
+slice in its GDS. Its figures are listed below (slices run 22, tops run
+24).
 
 | Figure | Revision A | Revision B |
 |---|---|---|
-| Cells added or moved by the ECO | | 120 added, 0 moved (0.19% of 2%) |
-| Slice setup SS / hold FF | +1.361 / +4.903 ps | +1.386 / +4.874 ps |
-| Loop slack (SS) | +278.3 ps | +79.3 ps |
-| Top setup SS / hold FF | +2.6 / +5.0 ps | +2.6 / +5.0 ps |
-| Flat timing SS, FF (setup / hold) | +2.6 / +5.3, +161.5 / +5.0 ps | +2.6 / +5.3, +163.5 / +4.9 ps |
-| Top power (TT) | 550.31 mW | 550.43 mW |
-| Top IR drop | 1.874% | 1.875% |
+| Cells added or changed by the ECO | | 115 added, 3 resized (0.178% of 2%) |
+| Slice setup SS / hold FF | +10.0 / +4.8 ps | +4.0 / +4.9 ps |
+| Loop slack (SS, flow report) | +260.5 ps | +29.6 ps |
+| Top setup SS / hold FF | +1.5 / +4.4 ps | +1.5 / +4.4 ps |
+| Flat timing SS, FF (setup / hold) | +8.3 / +4.1, +186.6 / +4.4 ps | +4.0 / +4.1, +188.1 / +4.4 ps |
+| Top power (TT) | 551.03 mW | 551.15 mW |
+| Top IR drop | 1.877% | 1.877% |
 | Frozen floorplan, pins, macros, clock tree | | slice 7 of 7, top 16 of 16 |
 
 doc/integration.rst gives the differences, the hand-off views, the clocks,
@@ -183,27 +181,21 @@ with `SIGNOFF_FLAGS=--record` and the file committed.
 
 ## Open items
 
-signoff/pending is empty. Of the changed RTL both slices have passed
-sign-off and the top has not. What stays open is listed below. The history
+signoff/pending is empty, and all four configurations pass sign-off with
+the release bars. What stays open is listed below. The history
 of the items closed before the release is kept in runs/open_items_history.rst.
 
-- The top of the changed RTL is not signed off in either revision (run
-  22). Its rounds were left with three groups of paths below zero: the
-  combiner's sort (u_combiner.u_sort.ahead[2], -72.5 ps after the third
-  round, 27 gates, its launch and capture trees parted at the port), the
-  candidate queue's read into cand_data, and u_queue.fill[4] behind a
-  split clock leaf. The fix stage's flavour swaps closed them in the flow's
-  view. Sign-off of that layout read -2.8 ps at SS on cand_ready to
-  cand_data[33], 0.359 ns of slew at FF on net598 (limit 0.32), port skew
-  up to 63.0 ps on the cand_data registers (limit 50.9 ps, 36 of 203 port
-  registers over at FF) and 63.7 ps of clock slew at TT at cand_data[44]
-  (limit 60). The fifth round now splits such data nets and the fix stage
-  aims at +8 ps (commits 5ffa290 and bba6be2). The layout built with them
-  passed sign-off's slack and electrical checks in a partial run. It was
-  made in a copy of run 22's build folder with rounds 1 to 4 marked old
-  (runs/22_mended_rebuild.rst, section 6). The cand_data leaves took
-  repair buffers on their feeds in the rounds, and no round moves a leaf
-  back towards the mean: that is still to be written.
+- The top's clock tree reaches the port skew limit only through the fifth
+  round's hub (run 24): the tree builder and the first four rounds leave
+  the cand_data registers 45 to 65 ps after the mean on long feeds with
+  repair buffers. cand_data[45], [48] and [50] stay behind skew stages
+  that the unskew step left (up to 41.0 ps after the mean at FF, the
+  worst port register of the release), and sample_valid, 32.6 ps late on
+  a shared leaf, has no hub leaf within reach.
+- The top's setup margin at SS is +1.5 ps on cand_ready to cand_data[34]
+  (run 24), which the hub moved 40 ps earlier; the fix stage, which aims at
+  +8 ps, read +8.3 ps, since its port budgets count from another
+  reference register than sign-off's.
 - The rounds put useful skew on registers of port paths (cand_data), which
   the fifth round takes off again (run 22: 23 stages off ten registers,
   and cand_data[48] fell from -58.2 to -135.0 ps). A flow that leaves
@@ -224,23 +216,25 @@ of the items closed before the release is kept in runs/open_items_history.rst.
   comes.
 - The captured status value has no reset and is held from the read's
   acknowledge until the APB side drops its request. The top's crossing
-  check passed on the changed RTL (8 of 8 items, run 22's first top
-  sign-off run, which as a whole failed).
+  check passed on the changed RTL (8 of 8 items in both revisions, run
+  24).
 - The top testbench checks that a sample in the first core cycle after
   core_rst_n rises is dropped, but not that the fourth is dropped and the
   fifth taken, nor that a core-domain access whose setup phase falls in
   the third APB cycle after the rise always ends OKAY (both seen in a
   scratch simulation of the top).
 - The two tops' sign-off one after the other, as the chain now runs them,
-  has not been timed (run 20 ran them side by side). In run 22 a
-  revision B slice release run beside the top's round and revision A's
-  slice sign-off was killed out of memory (40 GB in use) and given again
-  alone.
-- Margins are thin: top setup +2.6 ps at SS (the scheduler, 26 logic
-  levels) and +3.5 ps on the APB crossing bound, hold near +5 ps
-  everywhere (the repair margin), port skew 45.0 of 50.9 ps, and revision
-  B's loop slack +79.3 ps, about two gate levels (runs/worst_paths.rst).
-  In run 22 revision B's loop slack is +29.6 ps, about one gate level.
+  has not been timed. In run 24 they ran side by side (seven and six jobs)
+  beside a scan shift check; memory ran out at 46 GB and revision B's run
+  was stopped by a watchdog and started again, and the two then passed
+  side by side. In run 22 a revision B slice release run beside the top's
+  round and revision A's slice sign-off was killed out of memory (40 GB in
+  use) and given again alone.
+- Margins are thin: top setup +1.5 ps at SS (above), the APB crossing
+  bound +15.6 ps (read_select to core_value, run 24), hold near +4 to +5 ps
+  everywhere (the repair margin), port skew 41.0 of 50.9 ps, and revision
+  B's loop slack +29.6 ps, about one gate level (run 22;
+  runs/worst_paths.rst has release 1.0's paths).
 - The router's M6 shorts at a slice's edge have a found cause (top_19),
   and flow/sse_top/edge_fix.tcl closes those columns to the global
   router. With it, run 22's detailed route and its five routed rounds left
