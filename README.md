@@ -37,7 +37,7 @@ and the main figures lie within 2% of runs/signoff.csv).
 | `sse_slice_revb` | SIGNOFF PASS | 30 passed, 4 not applicable | 22 |
 | `sse_top_revb` | SIGNOFF PASS | 31 passed, 3 not applicable | 24 |
 
-Release 1.1 is this commit. Its layouts were not built in one
+Release 1.1 is commit d8f24fc. Its layouts were not built in one
 chain from a clean clone. The slices and the top up to its fourth routed
 round come from run 22, whose clone took the flow commits by `git pull`
 as they were made, and the top's fifth round, fix stage and finish from
