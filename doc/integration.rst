@@ -22,29 +22,30 @@ decides. The search results of both revisions are the same for every
 stimulus, but the grant sequence, and so the timing of the peak records, is
 not. Revision B must wait for the customer's requalification of search timing
 against its grant sequence, so both revisions ship, and the chip team selects
-one by the GDS and views it takes. The two revisions differ as listed below
-(sign-off runs 15 and 16 for revision A, revb_01 for revision B).
+one by the GDS and views it takes. The two revisions of release 1.1 differ
+as listed below (sign-off run 22 for the slices, run 24 for the tops).
 
-==============================  =====================  =====================
+==============================  =====================  =============================
 Figure                          Revision A             Revision B
-==============================  =====================  =====================
-Slice cells after synthesis     60,055                 60,157
-Slice cells placed              64,303                 64,423
-Cells added, moved by the ECO   none                   120 added, 0 moved
-Loop slack (SS, flow report)    +278.3 ps              +79.3 ps
-Slice setup (SS, func)          +1.361 ps              +1.386 ps
-Slice hold (FF)                 +4.903 ps              +4.874 ps
-Top setup (SS, func / scan)     +2.6 / +3.5 ps         +2.6 / +3.5 ps
-Top hold (SS / FF)              +5.3 / +5.0 ps         +5.3 / +5.0 ps
-Slice power (TT, workload)      68.03 mW               68.04 mW
-Top power (TT, workload)        550.31 mW              550.43 mW
-Static IR drop, top             1.874%                 1.875%
-==============================  =====================  =====================
+==============================  =====================  =============================
+Slice cells after synthesis     60,228                 60,337
+Slice cells placed              64,552                 64,667
+Cells changed by the ECO        none                   115 added, 3 resized, 0 moved
+Loop slack (SS, flow report)    +260.5 ps              +29.6 ps
+Slice setup (SS, func)          +10.038 ps             +3.965 ps
+Slice hold (FF)                 +4.847 ps              +4.866 ps
+Top setup (SS, func / scan)     +1.5 / +15.6 ps        +1.5 / +15.6 ps
+Top hold (SS / FF)              +4.1 / +4.4 ps         +4.1 / +4.4 ps
+Slice power (TT, workload)      68.11 mW               68.13 mW
+Top power (TT, workload)        551.03 mW              551.15 mW
+Static IR drop, top             1.877%                 1.877%
+==============================  =====================  =============================
 
 Revision B keeps revision A's floorplan, macros, pins and clock tree. Its six
-new registers (one per engine) join existing clock leaves and scan chain 1 of
-each slice, so each slice's chain 1 is six flops longer. The top's layout is
-revision A's, with revision B's slice in its GDS.
+new registers (one per engine) join existing clock leaves and the scan chain
+of the nearest scan flop, chain 2 of each slice in release 1.1, so each
+slice's chain 2 is six flops longer. The top's layout is revision A's, with
+revision B's slice in its GDS.
 
 3. Hand-off views
 =================
@@ -148,8 +149,8 @@ signed off with 600 ps of each functional cycle given to the top's side of
 every slice port (input and output delay 0 to 0.6 ns) and 6 ns of the shift
 cycle in mode ``scan``, with the same driver and load as above. The top's
 registers at its own ``core_clk`` ports are held within 5% of the period
-(50.9 ps) of the mean clock arrival, and sign-off read 45.0 ps at worst (FF,
-run 16).
+(50.9 ps) of the mean clock arrival, and release 1.1's sign-off read 41.0 ps
+at worst (FF, run 24).
 
 7. Power
 ========
@@ -157,11 +158,11 @@ run 16).
 The block is fed on M8 (horizontal) and M9 (vertical) at flip-chip bumps with
 16 um pads on a 50 um pitch per rail, closed to 35 um over the bank rows,
 which the bump plan must provide. The static IR limit is 2.5% per rail, of
-which 2.1% is the top's and 0.4% the slice's. Sign-off read 0.33% in the slice
-(run 15) and 1.87% at the top on the worse rail (VSS, run 16), so 2.20% in
-all. Each of the 64 SRAM macros is taken at 3 mW, which gives 192 mW for the
-macros alone. The macro model is typical-only, so every power and timing
-figure that rests on it is an estimate.
+which 2.1% is the top's and 0.4% the slice's. Release 1.1's sign-off read
+0.33% in the slice (run 22) and 1.88% at the top on the worse rail (VSS, run
+24), so 2.20% in all. Each of the 64 SRAM macros is taken at 3 mW, which gives
+192 mW for the macros alone. The macro model is typical-only, so every power
+and timing figure that rests on it is an estimate.
 
 8. Floorplan and abstract
 =========================
@@ -188,8 +189,10 @@ Scan has 36 chains of muxed scan flops. Chain 4s+k is chain k of slice s,
 chains 32 to 34 are on ``core_clk`` and chain 35 on ``apb_clk``. In mode
 ``scan`` both ``scan_mode`` and ``scan_en`` are 1 during shift, and the clock
 gates take ``scan_en`` as their test enable. The four clearing flops of the
-two reset synchronizers are the only flops outside the chains. The slice's
-four chains hold 2,406 flops each in revision A, and chain 1 holds 2,412 in
-revision B. The scan shift simulation of the final netlists shifts every
-chain of the top with its slices (83,932 flops in revision A, 83,980 in
-revision B).
+two reset synchronizers are the only flops outside the chains. In release 1.1
+the slice's chains 0 to 2 hold 2,406 flops each and chain 3 holds 2,407 in
+revision A, and revision B's chain 2 holds 2,412 (run 22). The top's own
+chains 32 to 34 hold 2,071, 2,072 and 2,072 flops and chain 35 holds 725, so
+the longest chain holds 2,407 flops in revision A and 2,412 in revision B. The
+scan shift simulation of the final netlists shifts every chain of the top with
+its slices (83,940 flops in revision A, 83,988 in revision B, run 24).

@@ -153,55 +153,58 @@ from 6 to 10 after trial synthesis, to the value whose slice comes nearest
 the first estimate of 27,000 cells. The first synthesis at E = 8 gave 64,535
 cells, with about 4,500 cells per engine, so E is set to 6, the smallest value
 allowed. The cell counts of the plan were estimates, and the function is
-neither cut nor padded to meet them, so the planned size is corrected to the
-synthesis of the frozen RTL at E = 6. The corrected figures are listed below.
-Sign-off's size check, at 1.5 times the locked cell ceilings (81,000 for the
-slice and 51,000 for the top), stays the bar against a runaway netlist.
+neither cut nor padded to meet them, so the planned size was corrected to the
+synthesis of the frozen RTL at E = 6 in release 1.0 (run 15). Sign-off's size
+check, at 1.5 times the locked cell ceilings (81,000 for the slice and 51,000
+for the top), stays the bar against a runaway netlist. The table gives the
+corrected plan beside the delivered release 1.1: its synthesis (run 22, which
+run 24 takes for the top) and its layouts (the slice of run 22, the top of
+run 24).
 
-======================  ====================  ====================  ====================
-Level                   First estimate        Planned (corrected)   Placed (final)
-======================  ====================  ====================  ====================
-Slice                   27,000                60,055                64,303
-Top's own logic         17,000                26,351                36,362
-Chip (8 slices + top)   233,000               506,791               550,786
-======================  ====================  ====================  ====================
+======================  ==============  ===================  ==============  ==============
+Level                   First estimate  Planned (corrected)  Synthesized     Placed (final)
+======================  ==============  ===================  ==============  ==============
+Slice                   27,000          60,055               60,228          64,552
+Top's own logic         17,000          26,351               26,312          37,008
+Chip (8 slices + top)   233,000         506,791              508,136         553,424
+======================  ==============  ===================  ==============  ==============
 
-The slice's cells and flops by unit are listed below, from its synthesized
-netlist before scan insertion. The engines, the loop block and the
-synchronizers are kept as modules by synthesis. The rest is flattened, and
-its anonymous cells are given the unit of the named logic they feed, so those
-rows are an attribution by connectivity.
+The slice's cells and flops by unit are listed below, from release 1.1's
+synthesized netlist (run 22) before scan insertion. The engines, the loop
+block and the synchronizers are kept as modules by synthesis. The rest is
+flattened, and its anonymous cells are given the unit of the named logic they
+feed, so those rows are an attribution by connectivity.
 
 ===================================  ========  ========  ========
 Slice unit                           Cells     Flops     Share
 ===================================  ========  ========  ========
-Engines (6, each 4,901 to 4,963)     29,546    3,798     49.2%
-Loop block and dispatcher            6,809     1,184     11.3%
-Sample writer and front end          8,241     1,504     13.7%
-Read path                            6,766     1,251     11.3%
-Normalizer                           3,724     292       6.2%
-Peak tracker and output queue        4,938     1,594     8.2%
-Scan and clock gating, other         31        1         0.1%
-Total                                60,055    9,624     100.0%
+Engines (6, each 4,901 to 4,963)     29,542    3,798     49.1%
+Loop block and dispatcher            6,798     1,184     11.3%
+Sample writer and front end          8,367     1,504     13.9%
+Read path                            6,757     1,251     11.2%
+Normalizer                           3,748     292       6.2%
+Peak tracker and output queue        4,987     1,595     8.3%
+Scan and clock gating, other         29        1         0.0%
+Total                                60,228    9,625     100.0%
 ===================================  ========  ========  ========
 
 Revision B adds six flops to the loop block, and the synthesis of its patched
-RTL gives 60,157 cells, 102 more, of which 61 are in the loop block and the
-rest come from small differences in the mapping of other units. The figures
-are from the synthesis of run 15, which every later run repeats. The top's own
-cells and flops by unit are listed below.
+RTL in release 1.1 (run 22) gives 60,337 cells, 109 more, of which 61 are in
+the loop block and the rest come from small differences in the mapping of
+other units. The top's own cells and flops by unit, from the same synthesis,
+are listed below.
 
 ===================================  ========  ========  ========
 Top unit                             Cells     Flops     Share
 ===================================  ========  ========  ========
 Scheduler                            5,470     945       20.8%
-Combiner                             11,399    3,037     43.3%
-Sort                                 1,817     350       6.9%
-Candidate queue                      2,304     932       8.7%
-APB and configuration                4,370     1,405     16.6%
-Time base and sample distribution    795       257       3.0%
+Combiner                             11,398    3,037     43.3%
+Sort                                 1,795     350       6.8%
+Candidate queue                      2,303     932       8.8%
+APB and configuration                4,362     1,405     16.6%
+Time base and sample distribution    788       257       3.0%
 Reset, synchronizers, clock gating   196       18        0.7%
-Total                                26,351    6,944     100.0%
+Total                                26,312    6,944     100.0%
 ===================================  ========  ========  ========
 
 At E = 6 a slice searches six of the eight phases of a window at each

@@ -88,27 +88,28 @@ revision B's are in the next section.
 | Top outline | die area at most 282,500 um2, channels and spine at most 12 um, 45 x 45 um PLL keep-out | 715.39 x 394.74 um (282,394 um2), channels 11.66 um, spine 11.88 um, keep-out clear | 24 |
 | SLVT share | at most 28% of cells | slice 0, top 37 of 37,008 | 22, 24 |
 
-The planned size was corrected to the synthesis of the frozen RTL, since the
+The planned size was corrected to the synthesis of the frozen RTL in release
+1.0 (run 15), since the
 cell counts of the plan were estimates and E = 6 is the smallest engine
 count allowed. Sign-off's size check (1.5 times the locked ceilings, 81,000
 and 51,000 cells) stays the bar against a runaway netlist. Cells and flops by
 unit are given in section 2.6 of the specification (runs/unit_cells.rst).
-The main ones are listed below.
+The main ones, from release 1.1's synthesis (run 22), are listed below.
 
 | Level | Unit | Cells | Flops |
 |---|---|---|---|
 | Slice | six engines, each | 4,901 to 4,963 | 633 |
-| Slice | loop block and dispatcher | 6,809 | 1,184 |
-| Slice | sample writer and front end | 8,241 | 1,504 |
-| Slice | read path | 6,766 | 1,251 |
-| Slice | normalizer | 3,724 | 292 |
-| Slice | peak tracker and output queue | 4,938 | 1,594 |
-| Top | combiner | 11,399 | 3,037 |
+| Slice | loop block and dispatcher | 6,798 | 1,184 |
+| Slice | sample writer and front end | 8,367 | 1,504 |
+| Slice | read path | 6,757 | 1,251 |
+| Slice | normalizer | 3,748 | 292 |
+| Slice | peak tracker and output queue | 4,987 | 1,595 |
+| Top | combiner | 11,398 | 3,037 |
 | Top | scheduler | 5,470 | 945 |
-| Top | APB and configuration | 4,370 | 1,405 |
-| Top | candidate queue | 2,304 | 932 |
-| Top | sort | 1,817 | 350 |
-| Top | time base and sample distribution | 795 | 257 |
+| Top | APB and configuration | 4,362 | 1,405 |
+| Top | candidate queue | 2,303 | 932 |
+| Top | sort | 1,795 | 350 |
+| Top | time base and sample distribution | 788 | 257 |
 
 ## Revision B
 
@@ -118,8 +119,8 @@ It waits for the customer's requalification of search timing against its
 grant sequence, so both revisions ship. The frozen RTL stays as it is.
 eco/revb/rtl.patch is applied to a copy for synthesis, the benches and
 equivalence, and eco/revb/netlist.tcl puts the change into revision A's
-routed slice: one urgent register per engine, stitched into scan chain 1 on
-existing clock leaves, and the eligible-request gates of each bank. The
+routed slice: one urgent register per engine, stitched into the scan chain of
+the nearest scan flop (chain 2 in run 22) on existing clock leaves, and the eligible-request gates of each bank. The
 whole slice is routed again, and eco/revb/flavor.tcl gives cells their
 SLVT twins where slew or setup calls for it (run 22: an OA211 and two OR5
 gates of the late path into engine 5's urgent register, for setup). The top keeps revision A's layout with revision B's
